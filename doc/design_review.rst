@@ -1,0 +1,169 @@
+Jericho-SCL Design Review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+who were given only the requirements and the plan and worked concrete cases
+through it step by step. A second pass over the revised plan found five more
+cases, S1 to S5. Every fix below is part of *Jericho-SCL Specification* and
+*Jericho-SCL Interface*. The covering runs are the testbench runs, the RTL
+assertions and the scripts named in each row, and their results are pending
+until those runs have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Eight 16.72 um banks in four mirrored pairs with 14 um channels need
+       189.8 um, or 205.8 um with their 2 um halos. The first outline gave the
+       row 183 um (x 55 to 238) in a 240 um box, and nine banks need more.
+     - high
+     - The box grows to 264 x 240 um with a 132 x 120 um notch. The row runs
+       from x 56 to 262 and is derived from ``NUM_BANKS``, and a ninth bank
+       goes to the northwest quadrant.
+     - floorplan check script (``make check-floorplan``)
+   * - R2
+     - A four-tap window at step 0.75 opening at y0 = 1,600 needs source lines
+       0 and 1 in its banks. Filling them when the window opens takes
+       2 x 2,880 cycles, 2,288 more than the line's 3,472-cycle slot. Three
+       four-tap windows on eight banks left the third without banks, and the
+       blender waited for it for ever.
+     - high
+     - A window takes and fills its banks two lines before y0. A window that
+       cannot get its banks is not shown in that frame, sets ``DROPPED`` and
+       ``irq``, and nothing waits for it.
+     - runs ``banks`` and ``workload`` (every line within 4*W + 64 cycles)
+   * - R3
+     - A 36-bit coefficient word written in two 32-bit transfers was read
+       between them. With c3 = -32 and new c0 to c2 the taps summed to 96, so a
+       flat 200 filtered to 150. A ``pclk`` write and a ``clk`` read of one
+       word were also asynchronous.
+     - high
+     - A staging register makes each word one macro write. A layer's words can
+       be written only while it is disabled in the working and the active
+       configuration, and other writes get ``pslverr``.
+     - run ``coef``
+   * - R4
+     - A step-2.0 four-tap window of 3,200 lines needs 18.4 M cycles against
+       the 11.1 M of a 90 Hz frame. The next ``sync_frame`` loaded the shadow
+       registers in mid-line, and the window never closed, so its banks were
+       never freed. Windows past the frame's last line leaked banks the same
+       way.
+     - high
+     - The frame start waits for the line in progress, closes every window and
+       returns every bank before the load. Short frames set ``OVERRUN``. A
+       window closes at its last row or the frame's last line, whichever comes
+       first.
+     - run ``drain``
+   * - R5
+     - Four four-tap horizontal layers fill all four coefficient read slots.
+       The vertical word at each line start took a horizontal slot, so a
+       720-pixel line took 2,884 cycles instead of 2,880.
+     - medium
+     - The horizontal word of pixel 0 is kept in a register from frame start,
+       which frees each layer's first slot of a line for the vertical word.
+     - run ``workload`` (``cycles_per_pixel`` at most 4.0), and the RTL
+       assertion of one coefficient request per slot
+   * - R6
+     - A layer's read and its write of the live word reached bank A in one
+       cycle. The write won, and the read, granted two cycles later, returned
+       together with the layer's read of bank B, so one tap word was lost at
+       every such window advance.
+     - medium
+     - Each layer issues in a fixed 16-cycle schedule, with the reads in slots
+       0 to 2 and the write in slot 8.
+     - RTL assertions of at most one tap return per layer per cycle and of no
+       read and write from one owner at one bank in one cycle, in runs
+       ``vdown`` and ``workload``
+   * - R7
+     - ``presetn`` cleared the commit request and the working registers on one
+       ``pclk`` edge, while the core's synchroniser still showed the request
+       for about 2 ns. A frame start in that time copied a torn or default
+       configuration. A core reset lost the last commit without a report.
+     - medium
+     - The APB reset clears the request at once and the working registers two
+       ``pclk`` cycles later, and the crossing paths are bounded. A core reset
+       disables every layer and sets ``CORE_RESET``.
+     - runs ``apb_reset`` and ``core_reset``
+   * - R8
+     - Registering the 128-bit write data of each layer at every bank gave
+       584 arrival flops a bank, about 1,900 cells against 1,300, plus about
+       five hold buffers for each macro input. The total of about 55,000 cells
+       filled the first outline to 50.6%.
+     - medium
+     - Write data is registered once for each layer at the bank row and shared
+       by all banks, about 1,500 cells a bank and 53,000 in all. The outline is
+       sized for the routed area at 46%.
+     - cell report of the first synthesis, utilisation script
+   * - R9
+     - The specification's limit of 100,000 cells lets synthesis reach 150,000
+       in the size check, against about 50,000 planned.
+     - medium
+     - No change. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The planned size is
+       met through ``NUM_BANKS``, and the synthesized count is reported
+       against 50,000.
+     - cell report of the first synthesis
+   * - R10
+     - With synchronous resets, ``layerN_tready`` and ``out_tvalid`` stayed
+       high for one to three edges after ``rst_n`` fell, so a port accepted a
+       transfer while the logic behind it was in reset.
+     - low
+     - Every handshake output is gated by its domain's ``port_open``, in the
+       form that S4 gives it.
+     - runs ``core_reset`` and ``apb_reset``
+   * - S1
+     - ``sync_frame`` was taken as the start of line 0, so a four-tap window at
+       y0 = 0 had no time to fill. At W = 720 its two fill rows take 5,760
+       cycles before line 0's output pass, and line 0 ended about 5,760 cycles
+       past its 2,944-cycle bound.
+     - high
+     - ``sync_frame`` starts vertical blanking. The frame start closes the
+       windows, loads the shadow registers and starts the fills of windows
+       with y0 < 2, and line 0 starts at the first ``sync_line``, which comes
+       at least two line periods later.
+     - runs ``edges`` (windows at y0 = 0 and 1) and ``sync``
+   * - S2
+     - When a 1,001-pixel source is scaled to the 1,440 columns of the panel,
+       the right half's first pixel belongs at source position 500.35, but a
+       window starting at x = 0 over a line delivered from column 500 put it at
+       499.85. The seam was half a source pixel off, with edge replication in
+       place of the neighbours.
+     - high
+     - ``HOFFSET`` and ``SRCX0`` enter the position formula, and the fetch unit
+       delivers the neighbouring pixels across the seam.
+     - run ``seam``
+   * - S3
+     - After ``rst_n`` alone in mid-frame, a fetch unit with its own reset and
+       two line requests queued answered the first new request with the two
+       stale lines, so every later row of that layer was two source lines
+       late.
+     - high
+     - ``rst_n`` resets the fetch units too. They drop their queued requests
+       and unsent beats, and the first beat after reset belongs to the first
+       new request.
+     - run ``core_reset``
+   * - S4
+     - A reset pin falling 100 ps before a clock edge dropped the
+       asynchronously asserting handshake gate inside the cycle. A neighbour
+       could take a transfer that the block's register did not capture, and a
+       coefficient write could be cut inside its cycle.
+     - medium
+     - Assertion is synchronised too. ``port_open`` is a register that closes
+       the handshakes one cycle before the synchronous reset acts and reopens
+       them in the cycle the logic leaves reset.
+     - runs ``core_reset`` and ``apb_reset``
+   * - S5
+     - A ``sync_frame`` during a line waits up to 2,944 cycles for the line to
+       complete. The request was sampled at ``sync_frame`` but loaded at the
+       line's end, so a ``presetn`` in between cleared the working registers
+       before the copy, and which commit a frame took was not defined.
+     - medium
+     - The synchronised commit request is sampled in the load cycle itself,
+       which decides which commit the frame takes.
+     - runs ``apb_reset`` and ``sync``

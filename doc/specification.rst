@@ -1,0 +1,805 @@
+Jericho-SCL Specification
+=========================
+
+Jericho-SCL is one of the two scaler and compositor banks of a phone display
+processor. It takes four image layers from the fetch units, scales each one
+horizontally and then vertically with a 4-tap, 16-phase polyphase filter,
+blends them in z-order over a background colour and sends RGB888 lines to
+post-processing. Each of the chip's two Jericho-SCL blocks composes one half of
+a 1,440 x 3,200 panel (720 columns) at up to 90 Hz, which is 207 Mpixel/s. The
+block composes one pixel every four cycles of its 1.0 GHz clock, or 250
+Mpixel/s.
+
+The block is implemented and signed off flat in ASAP7 as the module
+``jericho_scl``. It has about 50,000 standard cells, ``NUM_BANKS`` line-bank
+macros and one coefficient macro. ``NUM_BANKS`` is a parameter of the top
+module, 8 by default, with 7 to 9 allowed. Its ports and registers are given in
+*Jericho-SCL Interface*.
+
+
+Data flow
+---------
+
+A layer's source lines arrive as 128-bit beats of four ARGB8888 pixels.
+``layer_input`` requests each source line from its fetch unit, takes the beats
+into a FIFO and unpacks them. ``hscale`` computes the source position of each
+output pixel, gathers four taps and filters them. ``vscale`` combines the
+horizontally scaled row, called the live row, with up to three older rows kept
+in line banks, and writes the live row into a bank when a later output row needs
+it. The blender takes one pixel from every layer whose window covers the output
+position, blends them over the background in the order of ``BLEND_ORDER`` and
+passes the result to ``out_stream``. ``frame_ctrl`` follows ``sync_frame`` and
+``sync_line``, starts the rows of every window and asks ``bank_alloc`` for banks
+two lines before a window opens. Software writes the configuration over APB into
+``apb_regs``, and ``shadow_regs`` takes a copy at a frame start.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 10 50 24
+
+   * - Unit
+     - Count
+     - Job
+     - Rate
+   * - ``layer_input``
+     - 4
+     - stream FIFO, unpacking of beats, line requests, length check
+     - up to 4 pixels per cycle in
+   * - ``hscale``
+     - 4
+     - horizontal position, tap window, four-tap multiply and accumulate
+     - 1 pixel per 4 cycles
+   * - ``vscale``
+     - 4
+     - bank reads and writes, vertical multiply and accumulate
+     - 1 pixel per 4 cycles
+   * - ``tap_return``
+     - 4
+     - selects the read data of the layer's banks
+     - 1 word per cycle
+   * - ``bank_port``
+     - ``NUM_BANKS``
+     - arrival registers, rotating-priority arbiter, line bank, output register
+     - 1 access per cycle
+   * - ``coef_store``
+     - 1
+     - coefficient macro, its APB write port and its read schedule
+     - 1 read per cycle
+   * - ``bank_alloc``
+     - 1
+     - grants banks when a fill starts and takes them back when a window closes
+     - per line
+   * - ``frame_ctrl``
+     - 1
+     - frame and line sync, line counter, row starts, window open and close
+     - per line
+   * - ``blender``
+     - 1
+     - z-order and four blend steps over the background
+     - 1 pixel per 4 cycles
+   * - ``out_stream``
+     - 1
+     - output FIFO and AXI4-Stream handshake
+     - 1 pixel per cycle
+   * - ``apb_regs``
+     - 1
+     - APB4 completer, working registers, commit, status, interrupt
+     - pclk
+   * - ``shadow_regs``
+     - 1
+     - active configuration in the core domain, effective widths
+     - per frame
+   * - wrappers
+     -
+     - ``line_bank_ram``, ``coef_ram``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     -
+
+The four per-layer units are grouped in ``layer_pipe``, and the bank ports with
+the shared write-data registers in ``bank_row``. ``scaler_array`` holds the four
+``layer_pipe`` instances, ``bank_row`` and ``coef_store``. The top module holds
+``scaler_array`` and the control units.
+
+
+Filter arithmetic
+-----------------
+
+Window
+~~~~~~
+
+Each layer n has a window on the output at column x0 and line y0, w pixels wide
+and h lines high, and a source image of sw x sh pixels. The shown width is
+weff = 0 if x0 >= ``FRAME_WIDTH``, else min(w, ``FRAME_WIDTH`` - x0). The shadow
+registers compute weff when they load. A layer is shown only if it is enabled
+and weff > 0. Layer n has a row in output line y when it is shown, got its banks
+in this frame, and y0 <= y < y0 + h.
+
+Horizontal position
+~~~~~~~~~~~~~~~~~~~
+
+The source position of window pixel x (0 <= x < weff) is computed exactly, as a
+signed number in units of 2^-17 source pixel::
+
+    P(x)  = (2 * (x + HOFFSET) + 1) * HSTEP - 2^16 - SRCX0 * 2^17
+    i     = P >>> 17          (arithmetic shift)
+    phase = P[16:13]
+
+This is the position (x + HOFFSET + 0.5) * step - 0.5 - SRCX0, with ``HSTEP``
+an unsigned 2.16 step. Consecutive pixels differ by 2 * ``HSTEP``, so only P(0)
+needs a multiplication, and it can be computed serially at frame start.
+``HOFFSET`` is the layer column of the window's first pixel and ``SRCX0`` the
+source column of the first pixel that the fetch unit delivers. Both are 0 for
+an ordinary layer. Steps from 0x02000 (8x up) to 0x20000 (1/2 down) are
+supported.
+
+Layers split at the panel centre
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A layer that spans the panel is composed by both blocks, 720 columns each. The
+right block sets ``HOFFSET`` = 720, so its pixels take the positions that the
+full-width layer would give them, and its fetch unit delivers the source from
+``SRCX0`` on, including the neighbours that its first taps need. The left
+block's fetch unit likewise delivers the pixels past the centre that its last
+taps need. For example, a 1,001-pixel source scaled to 1,440 columns
+(``HSTEP`` = 0xB1F5) needs these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - ``HOFFSET``
+     - ``SRCX0``
+     - Delivered columns
+     - sw
+     - First pixel
+     - Last pixel
+   * - left
+     - 0
+     - 0
+     - 0 to 501
+     - 502
+     - -0.15
+     - 499.66 (taps 498 to 501)
+   * - right
+     - 720
+     - 499
+     - 499 to 1,000
+     - 502
+     - 500.35 (taps 499 to 502)
+     - 1,000.16 (edge)
+
+Positions are in source columns of the whole line. Both halves then equal the
+matching columns of the full-width result. Edge
+replication acts only at the source's true edges, because the delivered lines
+reach them there and nowhere else.
+
+Horizontal pass
+~~~~~~~~~~~~~~~
+
+The four-tap pass takes the source pixels p0 to p3 at indices i-1, i, i+1 and
+i+2, each index clamped to [0, sw-1], which replicates the edge pixels. With the
+coefficients c0 to c3 of the phase, each channel (A, R, G and B) is::
+
+    v = (c0*p0 + c1*p1 + c2*p2 + c3*p3 + 64) >>> 7,  clamped to 0..255
+
+The bilinear pass uses the same formula with the coefficients
+(0, 128 - 8*phase, 8*phase, 0), so it reads no coefficients.
+
+Vertical pass
+~~~~~~~~~~~~~
+
+Output row r of the window takes its source rows from::
+
+    Py(r)  = (2*r + 1) * VSTEP - 2^16
+    iy     = Py >>> 17
+    phase  = Py[16:13]
+
+The taps are the horizontally scaled rows iy-1 to iy+2, clamped to [0, sh-1].
+The vertical pass applies the formula of the horizontal pass to these 8-bit
+values, with the vertical coefficients (four-tap) or the bilinear weights. In
+vertical bypass, output row r is source row min(r, sh-1) after the horizontal
+pass alone.
+
+Coefficients
+~~~~~~~~~~~~
+
+A coefficient word holds four 9-bit two's complement coefficients, with unity
+at 128: c0 in bits 8:0, c1 in 17:9, c2 in 26:18 and c3 in 35:27. The macro holds
+128 words, one for each layer, direction and phase, at word address
+{layer[1:0], dir, phase[3:0]} with dir 0 for horizontal and 1 for vertical.
+
+The macro's read port is shared in a four-cycle schedule with one slot for each
+layer, in which a layer reads the horizontal word for its next pixel. The phase
+of pixel 0 is the same on every line, so its horizontal word is read at frame
+start and kept in a register. The layer's first slot of each line is then free
+for the line's vertical word.
+
+Blend
+~~~~~
+
+For each output pixel X of line y (0 <= X < ``FRAME_WIDTH``), the blender
+starts with Cd = ``BACKGROUND`` and takes the four entries of ``BLEND_ORDER``
+from the bottom (k = 0) to the top (k = 3). For entry k it takes layer
+m = ``BLEND_ORDER``\[2k+1:2k]. If layer m has a row in line y and
+x0 <= X < x0 + weff, the blender takes that layer's next pixel (Cs, As) and
+sets, for each of R, G and B::
+
+    Cd = floor((Cs*As + Cd*(255 - As) + 127) / 255)
+
+This rounds to nearest, and ties cannot occur because 255 is odd. Cd is sent as
+RGB888. Each shown layer's pixel at (X, y) is consumed exactly once, whatever
+``BLEND_ORDER`` holds (*Jericho-SCL Interface*, section "Where requests meet").
+
+
+Line banks
+----------
+
+A four-tap vertical layer uses three bank slots, a bilinear layer one slot and
+vertical bypass none. Slot k of a layer is the physical bank ``bank_map``\[k]
+that ``bank_alloc`` granted. A four-tap layer keeps source row R in slot R mod
+3, and a bilinear layer keeps it in slot 0. A bank word holds four consecutive
+pixels of a horizontally scaled row, and its address is the pixel index divided
+by 4, so a 256-word bank holds a row of up to 1,024 pixels. ``top_row`` is the
+highest source row written to the layer's slots in this window, and it starts
+at -1 when the fill begins.
+
+Each row that the layer produces, whether for the fill, as an extra row or as
+the live row, is one line request for that source row, clamped to [0, sh-1].
+The fetch unit answers requests in order, and a row that does not advance
+requests the same line again.
+
+Fill
+    When its banks are granted, the layer produces rows 0 to clamp(iy(0)+1)
+    (four-tap) or 0 to clamp(iy(0)) (bilinear) and writes each to its slot,
+    with no output. For four-tap, iy(0) is -1 or 0 at every supported step.
+
+Extra rows
+    Before the output pass of row r, the layer produces the rows top_row+1 to
+    clamp(iy(r)+1) (four-tap) or clamp(iy(r)) (bilinear) and writes them with
+    no output. This happens only after the window has advanced by two source
+    rows, that is, in vertical downscaling. At most one extra row is needed for
+    each output row, because ``VSTEP`` is at most 2.0.
+
+Output pass
+    The live row L = clamp(iy(r)+2) (four-tap) or clamp(iy(r)+1) (bilinear)
+    comes from ``hscale``. A four-tap layer reads taps clamp(iy-1) to
+    clamp(iy+1) from the slots and takes the live row as the fourth. A bilinear
+    layer reads clamp(iy) from slot 0 and takes the live row as the second.
+
+Live write
+    If iy(r+1) > iy(r) and L > top_row, the live row is also written to slot
+    L mod 3 during the pass, and top_row becomes L. Each word is written only
+    after the last read of that word address from that slot in this pass, so a
+    bank word is never written before it is read.
+
+Bypass
+    Output row r takes the live row min(r, sh-1) directly, with no banks.
+
+Each layer issues its bank requests in a fixed 16-cycle schedule, one schedule
+for each word of four pixels. The tap reads of word p go out in slots 0, 1 and
+2, and the line write in slot 8. A layer therefore never presents a read and a
+write to one bank in one cycle, and its read returns never share a cycle. A
+four-tap layer needs at most 3 reads and 1 write in 16 cycles.
+
+
+Crossbar
+--------
+
+Every bank has an arbiter with eight requesters: the tap reads of layers 0 to 3
+and the line writes of layers 0 to 3. A request is registered at the layer and
+again at the bank row. Write data is registered once for each layer at the bank
+row and shared by all banks, and only the request fields are registered for
+each bank. The arbiter grants one requester in the cycle its request arrives,
+with rotating priority (the requester after the last one granted comes first).
+
+.. list-table:: Tap read pipeline
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Register
+     - Work in the cycle before it
+   * - t0
+     - request register, layer side
+     - address generation
+   * - t1
+     - arrival register, bank side
+     - wire from the layer to the bank
+   * - t2
+     - line bank clock edge
+     - arbitration, address and data select, bank setup
+   * - t3
+     - bank output register
+     - bank clock to output
+   * - t4
+     - tap register, layer side
+     - wire back, read-data select
+
+A tap read takes exactly four cycles from t0 to t4 without contention, which is
+the bound of the block's requirements, item 6, with nothing to spare. A bank has
+one owner at a time, so under the allocation rules no request loses
+arbitration. If a request did lose, it would stay in its arrival register, and
+no new request of that requester would arrive while it is held. RTL assertions
+check that no request arrives while one is held, that a layer gets at most one
+tap return in a cycle, and that no owner presents a read and a write to one
+bank in one cycle.
+
+The arbitration stage (t1 to t2) is the block's critical path. For this reason
+the banks' clock pins join the register clock tree, not an early macro tree.
+
+
+Bank allocation
+---------------
+
+The ``NUM_BANKS`` banks form one pool. A window takes its banks when its fill
+starts, at the start of line y0-2 for y0 >= 2 and at the frame start for
+y0 < 2, and only if line y0-2 exists in the frame (y0-2 < ``FRAME_HEIGHT``).
+Requests of one cycle are served in layer order 0 to 3, and each takes the
+lowest-numbered free banks. A window that cannot get its banks is not shown in
+that frame. It is transparent, makes no line requests, sets ``DROPPED[n]`` in
+``STATUS`` and raises ``irq`` if enabled, and nothing waits for it. A layer that
+is disabled or has weff = 0 takes no banks.
+
+A window closes when its last row has completed, which is row h-1 or the
+frame's last line ``FRAME_HEIGHT``-1, whichever comes first. Its banks return
+to the pool then, and fills that start at the next line can take them. A frame
+start closes every window and returns every bank. Software keeps the number of
+banks of the windows that are open or filling at any line within ``NUM_BANKS``.
+The workload of the block's requirements, item 2, with two four-tap layers and
+one bilinear layer, needs 3 + 3 + 1 = 7 banks.
+
+
+Frame and line timing
+---------------------
+
+``sync_frame`` marks the start of vertical blanking. The frame start happens in
+the first cycle in which no line is being composed, at once if the block is
+idle, otherwise when the line in progress completes. In that cycle, in this
+order:
+
+1. every window closes and every bank returns to the pool,
+2. the shadow registers load the working registers if the synchronised commit
+   request is high in this cycle, and the core raises the acknowledge,
+3. ``STATUS.OVERRUN`` is set if the previous frame composed fewer than its
+   ``FRAME_HEIGHT`` lines,
+4. the line counter is set so that the next ``sync_line`` starts line 0,
+5. the fills of windows with y0 < 2 start, with the new configuration.
+
+Each ``sync_line`` starts the next line. A line is complete when the blender
+has passed its last pixel to the output FIFO and every layer that had a row in
+the line has finished that row, with all its bank writes granted. Each composed
+line is ``FRAME_WIDTH`` pixels long. Lines are composed only while
+``FRAME_WIDTH`` and ``FRAME_HEIGHT`` are both non-zero. The timing that the
+timing generator must keep is given in *Jericho-SCL Interface*, section
+"Requirements on the timing generator and fetch units".
+
+Latency budget
+~~~~~~~~~~~~~~
+
+With ``out_tready`` high and a fetch unit that starts each line within 8 cycles
+of its request and then sends a beat at least every 2 cycles, the last pixel of
+each line leaves within 4*W + 64 cycles of its ``sync_line`` (W is
+``FRAME_WIDTH``). Within a line, pixels leave exactly every 4 cycles, so the
+last one leaves 4*(W-1) cycles after the first. The first pixel must therefore
+leave within 68 cycles of ``sync_line``, which the units share as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - ``sync_line`` port register, ``frame_ctrl``, row start at the layers
+     - 4
+   * - request port, fetch unit start (up to 8), first beat at ``layer_input``
+     - 12
+   * - unpack, horizontal pass, vertical pass (the tap reads run while the
+       fetch is waiting)
+     - 24
+   * - blender, four steps
+     - 16
+   * - output FIFO and port register
+     - 4
+   * - total to the first pixel
+     - 60
+   * - margin
+     - 8
+
+At W = 720 the bound is 2,944 cycles. A line with an extra row spends another
+4*weff cycles in ``hscale`` before its output pass.
+
+
+Clocks and crossings
+--------------------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 200 MHz, asynchronous to each other.
+Everything runs on ``clk`` except ``apb_regs``, the APB side of the
+synchronisers and the coefficient macro's write port. Every crossing goes
+through a ``sync_cell``, is qualified by one, or is the coefficient macro
+itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 28 36
+
+   * - Signal
+     - Direction
+     - Scheme
+     - Why it is safe
+   * - ``rst_n``, ``presetn``
+     - pin to domain
+     - ``reset_sync``, three flops
+     - The pin reaches no logic but the first flop.
+   * - commit request
+     - pclk to clk
+     - ``sync_cell``, four-phase handshake
+     - One bit, held until acknowledged.
+   * - commit acknowledge
+     - clk to pclk
+     - ``sync_cell``
+     - One bit, held until the request falls.
+   * - working registers
+     - pclk to clk
+     - qualified by the synchronised request
+     - They are held while a commit is pending. An APB reset clears them two
+       pclk cycles after the request, after the core has stopped sampling it.
+   * - ``ACTIVE[3:0]``
+     - clk to pclk
+     - ``sync_cell`` for each bit
+     - Each bit changes only at a shadow load and is used on its own.
+   * - status events
+     - clk to pclk
+     - ``sync_cell`` on levels held 16 ``clk`` cycles high and at least 16 low
+     - Events of one 32-cycle period merge into one level, which ``pclk`` at
+       200 MHz samples at least three times, so no event is lost.
+   * - core running (``CORE_RESET``)
+     - clk to pclk
+     - ``sync_cell``
+     - One level, which rises once after each core reset.
+   * - coefficient words
+     - pclk to clk
+     - two-clock macro, write port on pclk
+     - A layer's words are written only while that layer is disabled in the
+       working and the active configuration, so a read never meets a write of
+       the same word.
+
+The paths from the working registers to the shadow registers are bounded to
+5 ns, one pclk period, because the last write of a working register comes at
+least one pclk cycle before the commit request rises. Every other path between
+the clocks, and each reset pin, ends at the first flop of a synchroniser and
+is bounded to 1 ns.
+
+Clock gates sit in ``clock_gate`` wrappers, one for each layer and one for each
+bank port, with ``scan_en`` on their test enable. A layer's gate is enabled by
+its active enable, its busy state or reset, and a bank port's gate by the bank
+having an owner or reset. The reset term lets a synchronous reset reach the
+gated registers.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pins. Each goes through its own
+``reset_sync``, a chain of three synchronous flops with two registered outputs:
+``port_open``, which allows the domain's handshakes, and ``rst``, the
+active-high synchronous reset of the domain. No functional register has an
+asynchronous reset, because no ASAP7 scan flop has one. Assertion and release
+are both synchronised, and the handshakes close one cycle before ``rst`` acts
+and reopen in the cycle the logic leaves reset. No port therefore accepts a
+transfer while the logic behind it is in reset. Every handshake output
+(``layerN_tready``, ``layerN_req_valid``, ``out_tvalid`` and ``pready``) is
+gated by its domain's ``port_open`` at the port. The cycle-by-cycle timing is
+given in *Jericho-SCL Interface*, section "Resets at the ports".
+
+A core reset (``rst_n`` alone) resets every ``clk`` register. The active
+configuration is cleared, so every layer is disabled and the frame size is 0,
+and nothing is composed until a commit is loaded. A commit that is pending
+during the reset stays pending and is loaded at the first frame start after it.
+The APB side sees the core leave reset and sets the sticky
+``STATUS.CORE_RESET``, so software knows to commit again. The fetch units and
+post-processing share ``rst_n``. The fetch units drop their queued requests and
+unsent beats, so the first beat after reset belongs to the first new request.
+
+An APB reset (``presetn`` alone) clears the commit request in its first cycle.
+The working registers (frame and layer registers, ``BLEND_ORDER`` and
+``BACKGROUND``) clear two ``pclk`` cycles later, from a delayed reset inside
+``apb_regs``, and ``pready`` stays low until that delayed reset has ended too.
+``STATUS`` and ``IRQ_ENABLE`` clear. The core goes on with its active
+configuration, which is either the one it had or the committed one, never a
+mixture. No reset clears the coefficient macro.
+
+``test_mode`` = 1 forces ``rst`` low and ``port_open`` high after the registers,
+so that shifting data through the reset synchronisers does not reset the logic.
+
+
+Scan
+----
+
+The block has 8 scan chains. Chains 0 to 6 hold ``clk`` registers and chain 7
+holds ``pclk`` registers, so no chain crosses a clock. In the shift mode both
+clocks run at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. The macros
+are not on the chains. The RTL ties ``scan_out`` low and leaves ``scan_in``
+unused until the chains are stitched after placement. The chain lengths are
+pending the first stitched netlist.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 16 20
+
+   * - Macro
+     - Count
+     - Use
+     - Clocks
+     - Size (um)
+   * - ``fakeram_256x128``
+     - ``NUM_BANKS``
+     - line banks, one scaled row of up to 1,024 pixels each
+     - ``clk``
+     - 16.72 x 84.0
+   * - ``fakeregfile_128x64``
+     - 1
+     - coefficients, bits 35:0 used
+     - write ``pclk``, read ``clk``
+     - 8.36 x 33.6
+
+The macros are instantiated only inside ``line_bank_ram`` and ``coef_ram``. A
+bank's read data is taken the cycle after the read, and only then, because the
+kit model's output is unknown after a cycle with ``ce_in`` low. A write and a
+read of one address in one cycle return the old data, which the bank schedule
+never uses. The kit's behavioural model of the line bank merges writes by OR
+and that of the register file has the wrong ports, so simulation uses a
+corrected model of the line bank and the project's own model of the register
+file. Both macros have only a typical timing view, so timing through them is
+derated by 10% and every figure that rests on them is an estimate.
+
+
+Floorplan
+---------
+
+Outline and regions
+~~~~~~~~~~~~~~~~~~~
+
+The block is an L-shaped box with its northeast quarter cut out, where
+post-processing sits. The floorplan script takes the width from the bank row
+and the height from the synthesized cell area, so that the L-shaped core
+reaches 46% utilisation, and the core lies 1.08 um inside the die edge. With
+eight banks the box is 264 um wide. The regions below are drawn for a height
+of 240 um, and the regions north of the bank row move up with the height that
+the script sets. The outline at the synthesized count is pending the first
+synthesis. Coordinates are in um from the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Region
+     - Contents
+   * - west column, x 0 to 52, y 40 to 236
+     - the four layer pipes, layer 0 at the north, each beside its own pins
+   * - southwest corner, x 2 to 11, y 2 to 36
+     - coefficient macro, beside the layer pipes and the APB registers
+   * - south half, x 56 to 262, y 8 to 92
+     - line banks in mirrored pairs, pins of a pair facing a shared channel
+   * - channels and the band y 92 to 118
+     - bank ports beside each bank's pins, shared write-data registers
+   * - northwest, x 80 to 132, y 130 to 236
+     - blender and output FIFO, beside the output pins on the notch edge
+   * - south strip, x 12 to 54, y 0 to 36
+     - APB registers, shadow registers, frame control, reset and scan logic
+
+A ninth bank, if ``NUM_BANKS`` is 9, is placed in the northwest quadrant beside
+the blender.
+
+Pins
+~~~~
+
+The layer streams and their line requests are on the west edge on M4, each
+layer's 146 pins beside its own pipe. The output stream is on the notch's
+inner, east-facing edge (x = 132, y 120 to 240) on M4. The other pins are on
+the south edge on M5: the APB group with ``pclk``, ``presetn``, ``irq`` and
+scan chain 7 from x 4 to 54, the sync inputs, ``scan_en`` and ``test_mode``
+from x 56 to 64, ``clk`` and ``rst_n`` at the middle of the edge, and the scan
+ports of chains 0 to 6 each under its own seventh of the block.
+
+Macros, channels and halos
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All signal pins of both macros lie on the macro's west side on M4. In each pair
+of banks the western bank is mirrored (MY) so that both banks' pins face the
+shared 14 um channel, and the coefficient macro is mirrored so that its pins
+face east. Every macro has a 2 um halo, so the cell rows in a channel are only
+10 um long. Tap insertion leaves rows shorter than 14 um beside a macro without
+well taps, so the floorplan script places the taps in the channels itself.
+
+Power grid
+~~~~~~~~~~
+
+Cells take power from rails on M1 and M2. Vertical M9 straps, 1.6 um wide
+with one strap of each net every 8 um, feed them through single-cut stacks from
+the M2 rails, and they are the block's supply pins. At that pitch every macro,
+the 8.36 um coefficient macro included, lies under a strap of each net. Over
+the macros, M5 stripes on the macros' M4 supply pins join horizontal M8 straps,
+which connect to the M9 straps. The core has no M8 straps, because each one
+took the stacks of the rails beside it.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The macros obstruct
+M1 to M4, so the crossbar's east-west buses run over the bank row on M6 and turn
+on M5 and M7. Local wiring uses M2 to M4.
+
+Core area
+~~~~~~~~~
+
+About 53,000 cells of 0.17 um\ :sup:`2` give 9,010 um\ :sup:`2` at synthesis.
+Scan, about 5,600 hold buffers on the bank inputs (five for each of the
+8 x 139 input pins), the clock tree and repair add about 16%, to about
+10,500 um\ :sup:`2`. The macros take 8 x 16.72 x 84.0 + 8.36 x 33.6 =
+11,517 um\ :sup:`2`. At 46% utilisation the core needs
+22,017 / 0.46 = 47,860 um\ :sup:`2`. A 264 x 240 um box less its quarter has
+47,520 um\ :sup:`2`, but with the core 1.08 um inside the die edge the core is
+261.84 x 237.84 - 132 x 120 = 46,440 um\ :sup:`2`, which is 47.4% at the
+estimate. The outline script therefore makes the box taller, about 250 um at
+this estimate, with a 1.08 um core margin, rows on a 2.16 um step and half a
+point kept for taps. Utilisation counts cells, taps and macros over the
+L-shaped core.
+
+Bank row
+~~~~~~~~
+
+A pair of banks with its channel and outer halos is
+2 x 16.72 + 14 + 2 x 2 = 51.44 um wide. Eight banks in four pairs need
+205.76 um, which fits x 56 to 262. Seven banks (three pairs and one bank with
+its halos) need 3 x 51.44 + 20.72 = 175.04 um. The row is 84 um high, from
+y 8 to 92, leaving the band y 92 to 118 below the notch for the bank ports and
+the shared write-data registers. The floorplan script derives the row from
+``NUM_BANKS``.
+
+A channel's rows between the halos hold 10 x 84 = 840 um\ :sup:`2`. Two bank
+ports of about 1,500 cells with their hold buffers take about
+2 x (255 + 50) = 610 um\ :sup:`2` of it, and the rest of the bank-port logic
+goes into the band.
+
+Bus wires across the centre
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel of the second pair straddles x = 132, so with eight banks five
+banks lie east of it: the eastern bank of that pair and the last two pairs.
+Across x = 132 run the write data of four layers (4 x 128 = 512 wires east),
+the read data of the five eastern banks (5 x 128 = 640 wires west) and about
+130 request and return wires, about 1,280 in all. They cross below the notch,
+in y 0 to 120. M6 gives 120 / 0.064 = 1,875 tracks there, and M4 outside the
+macros (y 0 to 8 and 92 to 118) gives another 34 / 0.048 = 708. The buses take
+half of these horizontal tracks, and the rest is left for the bank ports' own
+wiring. Over the banks themselves only M6 runs east and west, with
+84 / 0.064 = 1,312 tracks.
+
+Arbitration stage
+~~~~~~~~~~~~~~~~~
+
+The stage from the arrival register (t1) to the bank clock edge (t2) has one
+1,000 ps cycle. The setup uncertainty takes 30 ps, the arrival register's clock
+to output about 90 ps (RVT at the slow corner) and the macro's setup 55 ps
+(50 ps in its typical view plus the 10% derate), which leaves about 825 ps. The
+grant among eight requesters takes about six gate levels and the address,
+enable and data select about three more, about 500 ps at 55 ps a level. That
+leaves about 330 ps for the wire from the shared write-data registers to the
+farthest bank pin, about 200 um on M6. Any further logic in this stage must
+come out of that wire budget.
+
+Drop on the supply
+~~~~~~~~~~~~~~~~~~
+
+The specification's limit is 3% of the supply on each rail, 19 mV at 0.63 V.
+The banks draw 8 x 1.2 = 9.6 mW and the coefficient macro 0.5 mW. Taking about
+20 mW for the logic, a planning estimate, the logic draws 32 mA over the
+36,000 um\ :sup:`2` outside the macros, or 0.88 uA/um\ :sup:`2`. A rail of one
+net every 0.54 um then carries 0.48 uA for each um of its length. The kit's M1
+and M2 rails in parallel have 28 ohm/um, so a rail fed from both ends by stacks
+8 um apart drops 0.48 uA/um x 28 ohm/um x (8 um)\ :sup:`2` / 8 = 0.1 mV. Each
+stack carries 3.8 uA through about 81 ohm of single vias from V2 to V8, another
+0.3 mV. With a factor of 1.6 for the denser channels the estimate is under
+1 mV, so the strap pitch is set by access to the macros and not by the drop.
+The sign-off drop check measures the drop at the workload's power, pending the
+first routed run.
+
+SLVT share
+~~~~~~~~~~
+
+The limit is 32% of the cells. The placed design will have about 60,000 cells
+(53,000 at synthesis, 5,600 hold buffers, the clock tree and repair). SLVT
+cells are expected only on the crossbar paths, in the bank ports, the read-data
+select and the shared write-data registers, about 13,000 cells or 22%. The
+share therefore stays within the limit even if every crossbar cell became SLVT,
+and SLVT elsewhere must fit in the remaining 10 points, about 6,000 cells.
+
+
+Size estimate and NUM_BANKS
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cells
+   * - layer pipes, 4 x (input 1,500, ``hscale`` 2,500, ``vscale`` 3,000)
+     - 28,000
+   * - bank ports and read-data select, about 1,500 for each of 8 banks
+     - 12,000
+   * - shared write-data registers at the bank row (4 x 128 flops)
+     - 1,000
+   * - blender and output stream
+     - 4,500
+   * - APB registers, shadow registers, status
+     - 5,500
+   * - coefficient port, allocator, frame control, synchronisers
+     - 1,800
+   * - total at synthesis
+     - about 53,000
+
+The hold buffers and the clock tree come on top after placement.
+``NUM_BANKS`` is set after the first synthesis to the value from 7 to 9 that
+brings the synthesized count nearest to 50,000 cells, and never below 7,
+because the workload needs seven banks. Each bank moves the count by about
+1,500 cells. At the estimate above, 7 banks (about 51,500 cells) would be
+nearest.
+
+.. note::
+
+   The synthesized cell count at ``NUM_BANKS`` = 8 is pending the first
+   synthesis. ``NUM_BANKS`` stays at 8 until that count is known.
+
+
+Targets
+-------
+
+The targets of the block's requirements, items 4 and 8, are timed at SS,
+0.63 V and 100 C, with hold also at FF. The input and output delays at the
+ports are listed in *Jericho-SCL Integration Notes*, section "Port budgets".
+Results are pending the first routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Target
+     - Value
+     - Where measured
+   * - core clock ``clk``
+     - 1.0 GHz, uncertainty 30 ps setup and 8 ps hold
+     - sign-off checks ``slack``, ``sdc`` and ``corners``
+   * - APB clock ``pclk``
+     - 200 MHz, asynchronous, uncertainty 150 ps setup and 8 ps hold
+     - sign-off checks ``slack``, ``sdc``, ``crossings`` and ``constrained``
+   * - modes
+     - functional, and scan shift at 100 MHz
+     - sign-off check ``slack`` in both modes, and the project's scan shift
+       simulation through every chain
+   * - port budgets
+     - the specification's limits
+     - sign-off check ``sdc``
+   * - utilisation
+     - 46%
+     - the project's utilisation script on the placed design (cells, taps and
+       macros over the L-shaped core)
+   * - SLVT share
+     - at most 32% of cells
+     - the project's SLVT script on the final netlist
+   * - static drop on each rail
+     - 3%, with 1.2 mW for each bank and 0.5 mW for the coefficient macro
+     - sign-off check ``ir``
+   * - setup slack on each bank's crossbar paths after routing
+     - none negative
+     - the project's crossbar slack script on the routed design
+   * - throughput run of requirement 2
+     - at most 4.0 cycles per pixel, every line within 4*W + 64 cycles
+     - sign-off goal ``bench_cycles_per_pixel`` from the run
+       ``test=workload`` on the RTL, and the same run on the final netlist
+       (sign-off check ``gatesim`` and the project's netlist workload script)
