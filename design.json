@@ -26,18 +26,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jericho_scl_tb",
-    "files": ["tb/jericho_scl_tb.sv"],
+    "files": [
+      "tb/jericho_scl_tb_pkg.sv",
+      "tb/fetch_unit_model.sv",
+      "tb/apb_master.sv",
+      "tb/output_checker.sv",
+      "tb/jericho_scl_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -58,11 +82,30 @@
   "spec": "doc/specification.rst",
   "model": "model/scl_model.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": "rtl/models/fakeram_256x128.sv"},
-    {"name": "fakeregfile_128x64", "model": "rtl/models/fakeregfile_128x64.sv"}
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/models/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/models/fakeregfile_128x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Scaler (forum thread), post 'VIP Polyphase Filter with 4 taps and 16 Phases?'"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/jericho_scl.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Scaler (forum thread), post 'VIP Polyphase Filter with 4 taps and 16 Phases?'"
+    ]
+  }
 }
