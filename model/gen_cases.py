@@ -360,7 +360,7 @@ def up8():
     setup += frame_writes(width, 8, 0x808080)
     setup += layer_writes(0, 0, 0, 128, 8, sources[0], 0x2000, 0x2000)
     setup += layer_writes(1, 5, 1, 120, 7, sources[1], 0x2000, 0x2000, hmode=1, vmode=1)
-    setup += layer_writes(2, 30, 0, 60, 8, sources[2], 0x2000, 0x2000, vmode=1)
+    setup += layer_writes(2, 30, 0, 60, 8, sources[2], 0x2000, 0x2000, vmode=0)
     setup += layer_writes(3, 70, 2, 58, 6, sources[3], 0x2000, 0x2000, hmode=1)
     setup.append(commit())
     case.frame(setup, blank=1280, period=640, lines=8)
@@ -370,7 +370,7 @@ def up8():
     swap += layer_writes(0, 0, 0, 128, 8, sources[0], 0x2000, 0x2000, hmode=1, vmode=1)
     swap += layer_writes(1, 5, 1, 120, 7, sources[1], 0x2000, 0x2000)
     swap += layer_writes(2, 30, 0, 60, 8, sources[2], 0x2000, 0x2000, hmode=1)
-    swap += layer_writes(3, 70, 2, 58, 6, sources[3], 0x2000, 0x2000, vmode=1)
+    swap += layer_writes(3, 70, 2, 58, 6, sources[3], 0x2000, 0x2000, vmode=0)
     swap.append(commit())
     case.frame(swap, blank=1280, period=640, lines=8)
     return case
@@ -388,7 +388,7 @@ def edges():
     setup += layer_writes(0, 0, 0, 1024, 3, sources[0], 0x20000, 0xC000, vmode=1)
     setup += layer_writes(1, 1023, 1, 1, 1, sources[1], 0x8000, 0x8000)
     setup += layer_writes(2, 1000, 1, 100, 10, sources[2], 0x8000, 0x8000)
-    setup += layer_writes(3, 512, 0, 1024, 2, sources[3], step(300, 1024), 0x8000, hmode=1, vmode=1)
+    setup += layer_writes(3, 512, 0, 1024, 2, sources[3], step(300, 1024), 0x8000, hmode=1, vmode=0)
     setup.append(commit())
     case.frame(setup, blank=8448, period=4224, lines=3)
     return case
@@ -660,6 +660,7 @@ def drain():
     assert third[0].data == scl.OVERRUN
 
     fourth = [read(scl.STATUS)]
+    fourth += disable_layer(2)
     fourth += layer_writes(3, 16, 2, 40, 8, sources[3], step(64, 40), 0x20000, vmode=1)
     case.frame(fourth + [commit()], **timing)
     assert fourth[0].data == scl.OVERRUN

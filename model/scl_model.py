@@ -205,7 +205,7 @@ class Window:
 # block
 
 class ScalerBlock:
-    def __init__(self, images=None, num_banks=8):
+    def __init__(self, images=None, num_banks=7):
         self.num_banks = num_banks
         self.images = [None] * NUM_LAYERS
         for layer, image in enumerate(images or []):

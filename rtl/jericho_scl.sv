@@ -2,7 +2,7 @@
 module jericho_scl
   import scl_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 7
 ) (
   // layer streams
   input  logic [127:0] layer0_tdata,
