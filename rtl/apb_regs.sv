@@ -363,7 +363,7 @@ module apb_regs
 
   // check the working registers stay put while a commit is pending
   property working_held;
-    @(posedge pclk) disable iff (reset_delay2) pending |=> $stable(working_frame) && $stable(working_layer);
+    @(posedge pclk) disable iff (reset_delay2 !== 1'b0) pending |=> $stable(working_frame) && $stable(working_layer);
   endproperty
   assert property (working_held);
 

@@ -125,7 +125,7 @@ module bank_alloc
 
   // frame control spaces requests and returns apart
   property no_request_at_return;
-    @(posedge clk) disable iff (rst) (window_close != '0) |-> (pending == '0) && (fill_request == '0);
+    @(posedge clk) disable iff (rst !== 1'b0) (window_close != '0) |-> (pending == '0) && (fill_request == '0);
   endproperty
   assert property (no_request_at_return);
 

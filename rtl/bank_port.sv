@@ -31,9 +31,10 @@ module bank_port
   logic [REQUESTERS-1:0][7:0]        arrival_address;
   logic [NUM_LAYERS-1:0][1:0]        arrival_tag;
   logic [REQUESTERS-1:0]             arrival_free;
-  logic [REQUESTERS-1:0]             priority_pointer;
-  logic [2*REQUESTERS-1:0]           doubled_valid;
-  logic [2*REQUESTERS-1:0]           doubled_grant;
+  logic [REQUESTERS-1:0]             priority_mask;
+  logic [REQUESTERS-1:0]             masked_valid;
+  logic [REQUESTERS-1:0]             masked_first;
+  logic [REQUESTERS-1:0]             unmasked_first;
   logic [REQUESTERS-1:0]             grant;
   logic                              ram_enable;
   logic                              ram_write;
@@ -87,16 +88,25 @@ module bank_port
     end
   end
 
-  // rotating priority, first valid requester at or after the pointer
-  assign doubled_valid = {arrival_valid, arrival_valid};
-  assign doubled_grant = doubled_valid & ~(doubled_valid - {{REQUESTERS{1'b0}}, priority_pointer});
-  assign grant = doubled_grant[REQUESTERS-1:0] | doubled_grant[2*REQUESTERS-1:REQUESTERS];
+  // Rotating priority without a carry chain: the mask marks the requesters after the last grant,
+  // and the first masked request wins, else the first request of all
+  function automatic logic [REQUESTERS-1:0] any_below(input logic [REQUESTERS-1:0] value);
+    any_below[0] = 1'b0;
+    for (int j = 1; j < REQUESTERS; j++) begin
+      any_below[j] = any_below[j-1] | value[j-1];
+    end
+  endfunction
+
+  assign masked_valid = arrival_valid & priority_mask;
+  assign masked_first = masked_valid & ~any_below(masked_valid);
+  assign unmasked_first = arrival_valid & ~any_below(arrival_valid);
+  assign grant = (|masked_valid) ? masked_first : unmasked_first;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      priority_pointer <= {{(REQUESTERS-1){1'b0}}, 1'b1};
+      priority_mask <= '0;
     end else if (|grant) begin
-      priority_pointer <= {grant[REQUESTERS-2:0], grant[REQUESTERS-1]};
+      priority_mask <= any_below(grant);
     end
   end
 
@@ -160,11 +170,11 @@ module bank_port
   assign write_held = arrival_valid[REQUESTERS-1:NUM_LAYERS] & ~grant[REQUESTERS-1:NUM_LAYERS];
 
   // one owner never reads and writes this bank in one cycle
-  read_write_apart: assert property (@(posedge gated_clk) disable iff (rst)
+  read_write_apart: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     (arrival_valid[NUM_LAYERS-1:0] & arrival_valid[REQUESTERS-1:NUM_LAYERS]) == '0);
 
   // a request that lost arbitration is never overwritten
-  held_request_kept: assert property (@(posedge gated_clk) disable iff (rst)
+  held_request_kept: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     (arrival_valid & ~grant & incoming_valid) == '0);
 
 endmodule

@@ -17,6 +17,7 @@ module bank_row
   input  logic [NUM_LAYERS-1:0][NUM_BANKS-1:0]         write_bank,
   input  logic [NUM_LAYERS-1:0][7:0]                   write_address,
   input  logic [NUM_LAYERS-1:0][127:0]                 write_data,
+  input  logic [NUM_LAYERS-1:0]                        write_load,
   // read returns
   output logic [NUM_BANKS-1:0]                         return_valid,
   output logic [NUM_BANKS-1:0][NUM_LAYERS-1:0]         return_owner,
@@ -30,10 +31,10 @@ module bank_row
   logic [NUM_BANKS-1:0][NUM_LAYERS-1:0] write_held;
   logic [NUM_LAYERS-1:0]                any_write_held;
 
-  // write data, one register per layer for all banks
+  // write data, one register per layer for all banks, loaded ahead of the write request
   always_ff @(posedge clk) begin
     for (int n = 0; n < NUM_LAYERS; n++) begin
-      if (write_valid[n]) begin
+      if (write_load[n]) begin
         shared_write_data[n] <= write_data[n];
       end
     end
@@ -77,7 +78,7 @@ module bank_row
   end
 
   // a held write keeps its data register
-  write_data_kept: assert property (@(posedge clk) disable iff (rst)
-    (write_valid & any_write_held) == '0);
+  write_data_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ((write_valid | write_load) & any_write_held) == '0);
 
 endmodule

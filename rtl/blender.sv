@@ -224,12 +224,12 @@ module blender
 
   // check the line handshake
   property line_start_when_idle;
-    @(posedge clk) disable iff (rst) line_start |-> pixels_left == 11'd0;
+    @(posedge clk) disable iff (rst !== 1'b0) line_start |-> pixels_left == 11'd0;
   endproperty
   assert property (line_start_when_idle);
 
   property credit_in_range;
-    @(posedge clk) disable iff (rst) credit <= CREDIT_BITS'(OUTPUT_DEPTH);
+    @(posedge clk) disable iff (rst !== 1'b0) credit <= CREDIT_BITS'(OUTPUT_DEPTH);
   endproperty
   assert property (credit_in_range);
 

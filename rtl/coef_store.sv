@@ -118,7 +118,7 @@ module coef_store
 
   // a layer asks only in its own slot, so never twice in one slot
   for (genvar n = 0; n < NUM_LAYERS; n++) begin : g_check
-    own_slot_only: assert property (@(posedge clk) disable iff (rst)
+    own_slot_only: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       request_valid[n] |-> slot[n]);
   end
 

@@ -253,12 +253,12 @@ module frame_ctrl
 
   // check the row handshake
   property row_done_expected;
-    @(posedge clk) disable iff (rst) (row_done & ~rows_pending) == '0;
+    @(posedge clk) disable iff (rst !== 1'b0) (row_done & ~rows_pending) == '0;
   endproperty
   assert property (row_done_expected);
 
   property no_grant_at_close;
-    @(posedge clk) disable iff (rst) (line_complete | load) |-> fill_grant == '0;
+    @(posedge clk) disable iff (rst !== 1'b0) (line_complete | load) |-> fill_grant == '0;
   endproperty
   assert property (no_grant_at_close);
 

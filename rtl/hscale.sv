@@ -31,20 +31,20 @@ module hscale
   output logic         busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
   logic                      four_tap;
   logic                      setup_active;
   logic [3:0]                setup_count;
   logic [12:0]               setup_multiplier;
-  logic [33:0]               setup_multiplicand;
-  logic signed [33:0]        start_position;
+  logic [29:0]               setup_multiplicand;
+  logic signed [31:0]        start_position;
   logic                      first_wanted;
   logic [2:0]                first_wait;
   logic                      first_waiting;
   logic                      row_active;
-  logic signed [33:0]        position;
-  logic signed [33:0]        position_step;
+  logic signed [31:0]        position;
+  logic [18:0]               position_step;
   logic [10:0]               pixel_count;
   logic                      pixels_pending;
   logic                      tap_valid;
@@ -53,7 +53,7 @@ module hscale
   logic [3:0]                tap_phase;
   logic [3:0]                tap_next_phase;
   logic [10:0]               last_pixel;
-  logic signed [16:0]        source_index;
+  logic signed [14:0]        source_index;
   logic [3:0][10:0]          tap_index;
   logic [8:0]                base_beat;
   logic [8:0]                index_base_beat;
@@ -77,7 +77,9 @@ module hscale
   logic                      advance;
   logic                      refill_high;
   logic                      drain;
-  logic [3:0][31:0]          tap_pixels;
+  logic [2:0][2:0]           launch_offset;
+  logic [2:0]                select_offset;
+  logic [31:0]               last_tap;
   logic [3:0]                launch_phase;
   logic [35:0]               coef_word;
   logic                      select_valid;
@@ -120,14 +122,14 @@ module hscale
     if (frame_start) begin
       setup_count <= 4'd0;
       setup_multiplier <= {cfg.hoffset, 1'b1};
-      setup_multiplicand <= 34'(cfg.hstep);
-      start_position <= -34'sd65536 - signed'({5'd0, cfg.srcx0, 17'd0});
+      setup_multiplicand <= 30'(cfg.hstep);
+      start_position <= -32'sd65536 - signed'({3'd0, cfg.srcx0, 17'd0});
     end else if (setup_active) begin
       setup_count <= setup_count + 4'd1;
       setup_multiplier <= setup_multiplier >> 1;
       setup_multiplicand <= setup_multiplicand << 1;
       if (setup_multiplier[0]) begin
-        start_position <= start_position + signed'(setup_multiplicand);
+        start_position <= start_position + signed'({2'd0, setup_multiplicand});
       end
     end
   end
@@ -164,15 +166,15 @@ module hscale
     last_pixel <= 11'(cfg.src_width - 12'd1);
   end
 
-  assign source_index = position[33:17];
+  assign source_index = position[31:17];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [17:0] candidate;
-      candidate = 18'(source_index) + 18'(k - 1);
+      logic signed [15:0] candidate;
+      candidate = 16'(source_index) + 16'(k - 1);
       if (candidate < 0) begin
         tap_index[k] = 11'd0;
-      end else if (candidate > signed'({7'd0, last_pixel})) begin
+      end else if (candidate > signed'({5'd0, last_pixel})) begin
         tap_index[k] = last_pixel;
       end else begin
         tap_index[k] = candidate[10:0];
@@ -180,8 +182,12 @@ module hscale
     end
   end
 
-  assign position_step = signed'({15'd0, cfg.hstep, 1'b0});
-  assign next_phase = 4'((position[16:0] + {cfg.hstep[15:0], 1'b0}) >> 13);
+  // step between pixels, 2 * hstep, registered off the configuration
+  always_ff @(posedge clk) begin
+    position_step <= {cfg.hstep, 1'b0};
+  end
+
+  assign next_phase = 4'((position[16:0] + position_step[16:0]) >> 13);
 
   always_ff @(posedge clk) begin
     tap_registered <= tap_index;
@@ -283,17 +289,19 @@ module hscale
       position <= start_position;
       pixel_count <= 11'd0;
     end else if (accept) begin
-      position <= position + position_step;
+      position <= position + signed'({13'd0, position_step});
       pixel_count <= pixel_count + 11'd1;
     end
   end
 
-  // accept a pixel: copy its taps, ask for the next pixel's coefficients
+  // Accept a pixel: keep the window offsets of its first three taps and a copy of the last tap.
+  // The window can move on three cycles after the accept, when only the last tap is still unread.
   always_ff @(posedge clk) begin
     if (accept) begin
-      for (int k = 0; k < 4; k++) begin
-        tap_pixels[k] <= window_pixels[index_offset[k]];
+      for (int k = 0; k < 3; k++) begin
+        launch_offset[k] <= index_offset[k];
       end
+      last_tap <= window_pixels[index_offset[3]];
       launch_phase <= index_phase;
     end
   end
@@ -345,10 +353,18 @@ module hscale
     end
   end
 
+  always_comb begin
+    case (select_tap)
+      2'd0: select_offset = launch_offset[0];
+      2'd1: select_offset = launch_offset[1];
+      default: select_offset = launch_offset[2];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     operand_first <= select_tap == 2'd0;
     operand_last <= select_tap == 2'd3;
-    operand_pixel <= tap_pixels[select_tap];
+    operand_pixel <= (select_tap == 2'd3) ? last_tap : window_pixels[select_offset];
     operand_coef <= signed'(select_coef);
   end
 
@@ -375,7 +391,7 @@ module hscale
     end
   end
 
-  // accumulate
+  // accumulate, starting from the rounding constant
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       sum_done <= 1'b0;
@@ -387,7 +403,7 @@ module hscale
   always_ff @(posedge clk) begin
     if (product_valid) begin
       for (int c = 0; c < 4; c++) begin
-        sum[c] <= product_first ? 19'(product[c]) : sum[c] + 19'(product[c]);
+        sum[c] <= (product_first ? 19'sd64 : sum[c]) + 19'(product[c]);
       end
     end
   end
@@ -395,7 +411,7 @@ module hscale
   // round and clamp
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      rounded[c] = 12'((sum[c] + 19'sd64) >>> 7);
+      rounded[c] = 12'(sum[c] >>> 7);
       if (rounded[c] < 0) begin
         result[8*c +: 8] = 8'd0;
       end else if (rounded[c] > 12'sd255) begin
@@ -420,8 +436,12 @@ module hscale
       count <= 3'd0;
       in_flight <= 2'd0;
     end else begin
-      write_pointer <= write_pointer + 2'(sum_done);
-      read_pointer <= read_pointer + 2'(pixel_pop);
+      if (sum_done) begin
+        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pixel_pop) begin
+        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
       count <= count + 3'(sum_done) - 3'(pixel_pop);
       in_flight <= in_flight + 2'(accept) - 2'(sum_done);
     end

@@ -27,8 +27,6 @@ module layer_input (
   output logic         busy
 );
 
-  localparam int DEPTH = 2;
-
   logic                    request_pending;
   logic                    request_accepted;
   logic                    stream_accepted;
@@ -37,10 +35,8 @@ module layer_input (
   logic [1:0]              stale;
   logic                    push;
   logic                    pop;
-  logic [DEPTH-1:0][128:0] storage;
-  logic                    write_pointer;
-  logic                    read_pointer;
-  logic [1:0]              count;
+  logic [128:0]            storage;
+  logic                    storage_open;
   logic                    head_valid;
   logic [127:0]            head_data;
   logic                    head_last;
@@ -74,7 +70,7 @@ module layer_input (
   end
 
   // count requested lines until their last beat
-  assign stream_ready = port_open & (outstanding != 2'd0) & ((stale != 2'd0) | (count != 2'(DEPTH)));
+  assign stream_ready = port_open & (outstanding != 2'd0) & ((stale != 2'd0) | ~head_valid);
   assign stream_accepted = stream_valid & stream_ready;
   assign line_end = stream_accepted & stream_last;
 
@@ -97,29 +93,28 @@ module layer_input (
     end
   end
 
-  // beat buffer
+  // One beat register is enough, because the horizontal scaler holds two more beats and needs a
+  // new one at most every eighth cycle while it scales
   assign push = stream_accepted & (stale == 2'd0) & ~frame_start;
-  assign head_valid = count != 2'd0;
-  assign head_data = storage[read_pointer][127:0];
-  assign head_last = storage[read_pointer][128];
+  assign head_data = storage[127:0];
+  assign head_last = storage[128];
 
-  // The free entry takes the stream every cycle and only the pointers wait for stream_valid, which
-  // keeps the late input off the enables of the data flops
+  // The empty register takes the stream every cycle and only its valid flag waits for stream_valid,
+  // which keeps the late input off the enables of the data flops
   always_ff @(posedge clk) begin
-    if (count != 2'(DEPTH)) begin
-      storage[write_pointer] <= {stream_last, stream_data};
+    if (storage_open) begin
+      storage <= {stream_last, stream_data};
     end
   end
 
+  // the open flag is a copy of ~head_valid that only drives the data enables
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      count <= 2'd0;
+      head_valid <= 1'b0;
+      storage_open <= 1'b1;
     end else begin
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ pop;
-      count <= count + 2'(push) - 2'(pop);
+      head_valid <= push | (head_valid & ~pop);
+      storage_open <= ~push & ~(head_valid & ~pop);
     end
   end
 

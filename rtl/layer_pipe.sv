@@ -43,6 +43,7 @@ module layer_pipe
   output logic [NUM_BANKS-1:0]                 write_bank,
   output logic [7:0]                           write_address,
   output logic [127:0]                         write_data,
+  output logic                                 write_load,
   // line bank returns
   input  logic [NUM_BANKS-1:0]                 return_valid,
   input  logic [NUM_BANKS-1:0][NUM_LAYERS-1:0] return_owner,
@@ -195,6 +196,7 @@ module layer_pipe
     .write_bank    (write_bank),
     .write_address (write_address),
     .write_data    (write_data),
+    .write_load    (write_load),
     .out_valid     (pix_valid),
     .out_data      (pix_data),
     .out_ready     (pix_ready),
@@ -229,7 +231,7 @@ module layer_pipe
   end
 
   // the horizontal and vertical reads never share a slot
-  one_coef_request: assert property (@(posedge gated_clk) disable iff (rst)
+  one_coef_request: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     !(horizontal_request && vertical_claim));
 
 endmodule

@@ -99,7 +99,7 @@ module out_stream #(
 
   // the blender reserves an entry for every pixel it issues
   property no_overflow;
-    @(posedge clk) disable iff (rst) store_write |-> count != (INDEX_BITS + 1)'(DEPTH);
+    @(posedge clk) disable iff (rst !== 1'b0) store_write |-> count != (INDEX_BITS + 1)'(DEPTH);
   endproperty
   assert property (no_overflow);
 

@@ -53,6 +53,7 @@ module scaler_array
   logic [NUM_LAYERS-1:0][NUM_BANKS-1:0]        write_bank;
   logic [NUM_LAYERS-1:0][7:0]                  write_address;
   logic [NUM_LAYERS-1:0][127:0]                write_data;
+  logic [NUM_LAYERS-1:0]                       write_load;
   logic [NUM_BANKS-1:0]                        return_valid;
   logic [NUM_BANKS-1:0][NUM_LAYERS-1:0]        return_owner;
   logic [NUM_BANKS-1:0][1:0]                   return_tag;
@@ -97,6 +98,7 @@ module scaler_array
       .write_bank          (write_bank[n]),
       .write_address       (write_address[n]),
       .write_data          (write_data[n]),
+      .write_load          (write_load[n]),
       .return_valid        (return_valid),
       .return_owner        (return_owner),
       .return_tag          (return_tag),
@@ -139,6 +141,7 @@ module scaler_array
     .write_bank   (write_bank),
     .write_address(write_address),
     .write_data   (write_data),
+    .write_load   (write_load),
     .return_valid (return_valid),
     .return_owner (return_owner),
     .return_tag   (return_tag),

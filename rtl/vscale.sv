@@ -39,6 +39,7 @@ module vscale
   output logic [NUM_BANKS-1:0] write_bank,
   output logic [7:0]           write_address,
   output logic [127:0]         write_data,
+  output logic                 write_load,
   // scaled pixels
   output logic                 out_valid,
   output logic [31:0]          out_data,
@@ -46,7 +47,7 @@ module vscale
   output logic                 busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -61,17 +62,28 @@ module vscale
   state_t                      state;
   logic                        four_tap;
   logic                        bypass;
+  logic                        bilinear;
   logic                        job_row;
   logic                        row_started;
   logic [11:0]                 row_count;
-  logic signed [33:0]          position_y;
-  logic signed [33:0]          position_y_next;
+  logic [18:0]                 position_step;
+  logic signed [31:0]          position_y;
   logic signed [13:0]          top_row;
   logic [12:0]                 last_row;
-  logic signed [16:0]          source_row;
-  logic signed [16:0]          source_row_next;
-  logic [3:0][12:0]            clamped_row;
-  logic [3:0][12:0]            plan_row;
+  logic signed [14:0]          source_row;
+  logic signed [15:0]          row_excess;
+  logic [3:0]                  row_below;
+  logic [3:0]                  row_above;
+  logic [12:0]                 row_center;
+  logic [1:0]                  center_slot;
+  logic                        row_advance;
+  logic [1:0]                  last_slot;
+  logic [3:1][12:0]            clamped_row;
+  logic [3:0][1:0]             clamped_slot;
+  logic [3:1][12:0]            plan_row;
+  logic [3:0][1:0]             plan_slot;
+  logic [1:0]                  top_slot;
+  logic [1:0]                  extra_slot;
   logic                        plan_advance;
   logic [3:0]                  plan_phase;
   logic [12:0]                 plan_bypass_row;
@@ -79,7 +91,7 @@ module vscale
   logic [12:0]                 live_row;
   logic [12:0]                 extra_row;
   logic                        need_extra;
-  logic [12:0]                 written_row;
+  logic [1:0]                  written_slot;
   logic [12:0]                 pass_line;
   logic                        pass_output;
   logic                        pass_write;
@@ -87,6 +99,7 @@ module vscale
   logic [2:0]                  pass_read_mask;
   logic [2:0][NUM_BANKS-1:0]   pass_read_bank;
   logic [NUM_BANKS-1:0]        pass_write_bank;
+  logic [1:0]                  pass_slot;
   logic [3:0]                  pass_phase;
   logic                        pass_filtered;
   logic                        pass_bilinear;
@@ -115,11 +128,12 @@ module vscale
   logic [8:0]                  coef_live;
   logic [2:0][8:0]             coef_tap;
   logic [2:0]                  tap_use;
-  logic [2:0][31:0]            collect;
   logic [1:0]                  lane;
   logic                        select_valid;
-  logic [1:0]                  select_step;
+  logic [2:0]                  select_step;
   logic [1:0]                  select_lane;
+  logic [31:0]                 select_pixel;
+  logic [8:0]                  select_coef;
   logic                        operand_valid;
   logic                        operand_first;
   logic                        operand_last;
@@ -143,11 +157,11 @@ module vscale
   logic [2:0]                  count;
 
   // residue of a row number modulo 3, from the sum of its base-4 digits
-  function automatic logic [1:0] modulo_three(input logic [12:0] value);
+  function automatic logic [1:0] modulo_three(input logic [13:0] value);
     logic [4:0] digits;
     logic [2:0] folded;
     digits = 5'(value[1:0]) + 5'(value[3:2]) + 5'(value[5:4]) + 5'(value[7:6]) + 5'(value[9:8])
-             + 5'(value[11:10]) + 5'(value[12]);
+             + 5'(value[11:10]) + 5'(value[13:12]);
     folded = 3'(digits[1:0]) + 3'(digits[3:2]) + 3'(digits[4]);
     case (folded)
       3'd1, 3'd4, 3'd7: modulo_three = 2'd1;
@@ -156,38 +170,68 @@ module vscale
     endcase
   endfunction
 
+  // slot of the row k - 1 rows after a row in the given slot
+  function automatic logic [1:0] slot_after(input logic [1:0] slot, input int k);
+    logic [2:0] total;
+    total = 3'(slot) + 3'(k + 2);
+    slot_after = (total >= 3'd6) ? 2'(total - 3'd6) : (total >= 3'd3) ? 2'(total - 3'd3) : 2'(total);
+  endfunction
+
   function automatic logic [NUM_BANKS-1:0] bank_select(input logic [BANK_INDEX_BITS-1:0] index);
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_select[b] = index == BANK_INDEX_BITS'(b);
     end
   endfunction
 
-  assign four_tap = cfg.vmode >= VMODE_FOUR_TAP;
-  assign bypass = cfg.vmode == VMODE_BYPASS;
-
-  // rows around the source position of the current output row
+  // mode, sizes and the step between rows (2 * vstep), registered off the configuration
   always_ff @(posedge clk) begin
+    four_tap <= cfg.vmode >= VMODE_FOUR_TAP;
+    bypass <= cfg.vmode == VMODE_BYPASS;
+    bilinear <= cfg.vmode == VMODE_BILINEAR;
     last_row <= cfg.src_height - 13'd1;
+    last_slot <= modulo_three({1'b0, last_row});
     last_pixel <= cfg.eff_width - 11'd1;
+    position_step <= {cfg.vstep, 1'b0};
   end
+
+  assign source_row = position_y[31:17];
+
+  // Compare the tap rows with the source edges while the position settles, and clamp them in the
+  // next cycle, so that neither step carries the full compare and select. The slot of the centre
+  // row is taken three rows on, so that row -1 gives slot 2.
+  assign row_excess = 16'(source_row) - signed'({3'd0, last_row});
 
   always_ff @(posedge clk) begin
-    position_y_next <= position_y + signed'({15'd0, cfg.vstep, 1'b0});
+    if (state == SETTLE) begin
+      for (int k = 0; k < 4; k++) begin
+        row_below[k] <= source_row < 15'(1 - k);
+        row_above[k] <= row_excess > 16'(1 - k);
+      end
+      row_center <= source_row[12:0];
+      center_slot <= modulo_three(14'(source_row + 15'sd3));
+      // the next row lies further down when the fraction and the step carry past a row
+      row_advance <= (position_y[16:0] > ~position_step[16:0]) | (position_step[18:17] != 2'd0);
+    end
   end
 
-  assign source_row = position_y[33:17];
-  assign source_row_next = position_y_next[33:17];
-
+  // clamped rows and their slots (row mod 3); tap 0 needs its slot only
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [17:0] candidate;
-      candidate = 18'(source_row) + 18'(k - 1);
-      if (candidate < 0) begin
+      if (row_below[k]) begin
+        clamped_slot[k] = 2'd0;
+      end else if (row_above[k]) begin
+        clamped_slot[k] = last_slot;
+      end else begin
+        clamped_slot[k] = slot_after(center_slot, k);
+      end
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (row_below[k]) begin
         clamped_row[k] = 13'd0;
-      end else if (candidate > signed'({5'd0, last_row})) begin
+      end else if (row_above[k]) begin
         clamped_row[k] = last_row;
       end else begin
-        clamped_row[k] = candidate[12:0];
+        clamped_row[k] = row_center + 13'(k - 1);
       end
     end
   end
@@ -195,7 +239,8 @@ module vscale
   always_ff @(posedge clk) begin
     if (state == PLAN_ROWS) begin
       plan_row <= clamped_row;
-      plan_advance <= source_row_next > source_row;
+      plan_slot <= clamped_slot;
+      plan_advance <= row_advance;
       plan_phase <= position_y[16:13];
       plan_bypass_row <= 13'(row_count) > last_row ? last_row : 13'(row_count);
     end
@@ -206,23 +251,25 @@ module vscale
   assign live_row = four_tap ? plan_row[3] : plan_row[2];
   assign extra_row = 13'(top_row + 14'sd1);
   assign need_extra = ~bypass & (top_row < signed'({1'b0, extra_last}));
-  assign written_row = need_extra ? extra_row : live_row;
+  assign extra_slot = (top_slot == 2'd2) ? 2'd0 : top_slot + 2'd1;
+  assign written_slot = need_extra ? extra_slot : (four_tap ? plan_slot[3] : plan_slot[2]);
 
   always_ff @(posedge clk) begin
     if (state == PLAN_PASS) begin
-      pass_line <= bypass ? plan_bypass_row : written_row;
+      pass_line <= bypass ? plan_bypass_row : (need_extra ? extra_row : live_row);
       pass_output <= ~need_extra;
       pass_write <= ~bypass & (need_extra | (plan_advance & (signed'({1'b0, live_row}) > top_row)));
       pass_reads <= ~bypass & ~need_extra;
       pass_read_mask <= four_tap ? 3'b111 : 3'b010;
+      pass_slot <= written_slot;
       pass_phase <= plan_phase;
       pass_filtered <= four_tap & ~need_extra;
-      pass_bilinear <= cfg.vmode == VMODE_BILINEAR;
+      pass_bilinear <= bilinear;
       if (four_tap) begin
         for (int k = 0; k < 3; k++) begin
-          pass_read_bank[k] <= bank_select(bank_map[modulo_three(plan_row[k])]);
+          pass_read_bank[k] <= bank_select(bank_map[plan_slot[k]]);
         end
-        pass_write_bank <= bank_select(bank_map[modulo_three(written_row)]);
+        pass_write_bank <= bank_select(bank_map[written_slot]);
       end else begin
         for (int k = 0; k < 3; k++) begin
           pass_read_bank[k] <= bank_select(bank_map[0]);
@@ -302,19 +349,26 @@ module vscale
 
   // window geometry
   always_ff @(posedge clk) begin
+    if (fill_start || frame_start) begin
+      row_count <= 12'd0;
+    end else if (state == RUN && !pass_active && hscale_idle && pass_output) begin
+      row_count <= row_count + 12'd1;
+    end
+  end
+
+  // A frame start needs no term here, because every window starts again with its fill
+  always_ff @(posedge clk) begin
     if (fill_start) begin
-      row_count <= 12'd0;
-      position_y <= signed'({16'd0, cfg.vstep}) - 34'sd65536;
+      position_y <= signed'({14'd0, cfg.vstep}) - 32'sd65536;
       top_row <= -14'sd1;
-    end else if (frame_start) begin
-      row_count <= 12'd0;
+      top_slot <= 2'd2;
     end else if (state == RUN && !pass_active && hscale_idle) begin
       if (pass_output) begin
-        row_count <= row_count + 12'd1;
-        position_y <= position_y_next;
+        position_y <= position_y + signed'({13'd0, position_step});
       end
       if (pass_write) begin
         top_row <= signed'({1'b0, pass_line});
+        top_slot <= pass_slot;
       end
     end
   end
@@ -331,8 +385,8 @@ module vscale
   assign next_word = pass_go ? 8'd0 : mac_count[9:2] + 8'd1;
 
   // A short last word is written in a period of its own, started once the write of the word before
-  // it has left, because its data register is still in use until then
-  assign write_clear = ~period_write | (period_slot >= 5'd8);
+  // it has reached the bank, because the bank row still holds that word's data until then
+  assign write_clear = ~period_write | (period_slot >= 5'd9);
   assign final_trigger = final_wanted & write_clear;
   assign trigger = pass_go | word_trigger | final_trigger;
   assign pass_finished = pass_active & (mac_count == cfg.eff_width) & ~final_wanted & (period_slot == 5'd10);
@@ -424,20 +478,19 @@ module vscale
     end
   end
 
-  // live row words, held for the write in slot 8
+  // Collect the live row word in place. The bank row copies a whole word in the cycle after its
+  // last pixel, long before the next word's first pixel arrives, and holds it for the write in slot 8.
   always_ff @(posedge clk) begin
     if (mac_start && pass_write) begin
-      for (int l = 0; l < 3; l++) begin
-        if (lane == 2'(l)) begin
-          collect[l] <= pixel_data;
-        end
-      end
-      if (lane == 2'd3) begin
-        write_data <= {pixel_data, collect[2], collect[1], collect[0]};
-      end
+      write_data[32*lane +: 32] <= pixel_data;
     end
-    if (final_trigger) begin
-      write_data[95:0] <= {collect[2], collect[1], collect[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      write_load <= 1'b0;
+    end else begin
+      write_load <= pass_write & (word_trigger | final_trigger);
     end
   end
 
@@ -485,21 +538,31 @@ module vscale
     end
   end
 
-  // tap select: the live pixel first, then the three bank taps
+  // tap select: the live pixel first, then the three bank taps, one-hot step
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       select_valid <= 1'b0;
-      select_step <= 2'd0;
+      select_step <= 3'd0;
       operand_valid <= 1'b0;
     end else begin
       operand_valid <= mac_start | select_valid;
       if (mac_start) begin
         select_valid <= 1'b1;
-        select_step <= 2'd0;
+        select_step <= 3'b001;
       end else if (select_valid) begin
-        select_valid <= select_step != 2'd2;
-        select_step <= select_step + 2'd1;
+        select_valid <= ~select_step[2];
+        select_step <= {select_step[1:0], 1'b0};
       end
+    end
+  end
+
+  always_comb begin
+    select_pixel = '0;
+    select_coef = '0;
+    for (int k = 0; k < 3; k++) begin
+      select_pixel = select_pixel
+                     | ({32{select_step[k] & tap_use[k]}} & tap_word[k][32*select_lane +: 32]);
+      select_coef = select_coef | ({9{select_step[k]}} & coef_tap[k]);
     end
   end
 
@@ -511,10 +574,10 @@ module vscale
       operand_first <= 1'b1;
       operand_last <= 1'b0;
     end else begin
-      operand_pixel <= tap_use[select_step] ? tap_word[select_step][32*select_lane +: 32] : 32'd0;
-      operand_coef <= signed'(coef_tap[select_step]);
+      operand_pixel <= select_pixel;
+      operand_coef <= signed'(select_coef);
       operand_first <= 1'b0;
-      operand_last <= select_step == 2'd2;
+      operand_last <= select_step[2];
     end
   end
 
@@ -541,7 +604,7 @@ module vscale
     end
   end
 
-  // accumulate
+  // accumulate, starting from the rounding constant
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       sum_done <= 1'b0;
@@ -553,7 +616,7 @@ module vscale
   always_ff @(posedge clk) begin
     if (product_valid) begin
       for (int c = 0; c < 4; c++) begin
-        sum[c] <= product_first ? 19'(product[c]) : sum[c] + 19'(product[c]);
+        sum[c] <= (product_first ? 19'sd64 : sum[c]) + 19'(product[c]);
       end
     end
   end
@@ -561,7 +624,7 @@ module vscale
   // round and clamp
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      rounded[c] = 12'((sum[c] + 19'sd64) >>> 7);
+      rounded[c] = 12'(sum[c] >>> 7);
       if (rounded[c] < 0) begin
         result[8*c +: 8] = 8'd0;
       end else if (rounded[c] > 12'sd255) begin
@@ -589,8 +652,12 @@ module vscale
       count <= 3'd0;
       in_flight <= 2'd0;
     end else begin
-      write_pointer <= write_pointer + 2'(push);
-      read_pointer <= read_pointer + 2'(pop);
+      if (push) begin
+        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
       count <= count + 3'(push) - 3'(pop);
       in_flight <= in_flight + 2'(mac_start) - 2'(sum_done);
     end
@@ -599,6 +666,7 @@ module vscale
   assign out_valid = count != 3'd0;
   assign out_data = storage[read_pointer];
 
-  assign busy = (state != IDLE) | row_started | pass_active | out_valid | read_valid | write_valid | row_done;
+  assign busy = (state != IDLE) | row_started | pass_active | out_valid | read_valid | write_valid | write_load
+                | row_done;
 
 endmodule
