@@ -1,0 +1,107 @@
+# Worst setup slack on each line bank's crossbar paths
+#
+# Run in an OpenROAD or OpenSTA shell with these environment variables:
+#   SCL_LIBS     slow-corner Liberty files, macros' last
+#   SCL_NETLIST  routed netlist
+#   SCL_SPEF     parasitics of the routed netlist
+#   SCL_SDC      functional-mode constraints
+# A bank's crossbar paths are those into its arrival registers, from them to the
+# macro's pins, from the macro to its output register, and from that register
+# to the layers' tap registers. Any negative slack, or a bank with no path,
+# fails the check.
+
+foreach name {SCL_LIBS SCL_NETLIST SCL_SPEF SCL_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "bank_slack: FAIL $name is not set"
+    exit 2
+  }
+}
+
+# load the routed design
+foreach library $::env(SCL_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(SCL_NETLIST)
+link_design jericho_scl
+read_sdc $::env(SCL_SDC)
+read_spef $::env(SCL_SPEF)
+set_propagated_clock [all_clocks]
+
+# find the banks by their macros
+set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+if {[llength $macros] == 0} {
+  puts "bank_slack: FAIL no fakeram_256x128 instance in the netlist"
+  exit 2
+}
+
+# worst slack over a set of paths, or empty
+proc worst_slack {args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set failures 0
+puts [format "%-6s %12s %12s %12s %12s %12s" bank into_arrival arrival_ram ram_output output_tap worst]
+set macro_names {}
+foreach instance $macros {
+  lappend macro_names [get_full_name $instance]
+}
+foreach macro [lsort -dictionary $macro_names] {
+  if {![regexp {^(.*)\.ram\.macro$} $macro -> port]} {
+    puts "bank_slack: FAIL macro $macro is not inside a bank port"
+    incr failures
+    continue
+  }
+  regexp {g_bank\[(\d+)\]} $port -> bank
+  set arrival [get_cells -quiet "${port}.arrival*"]
+  set output [get_cells -quiet "${port}.return_*"]
+  set ram_inputs [get_pins -quiet "${macro}/addr_in* ${macro}/wd_in* ${macro}/we_in ${macro}/ce_in"]
+  if {[llength $arrival] == 0 || [llength $output] == 0 || [llength $ram_inputs] == 0} {
+    puts "bank_slack: FAIL bank $bank: its arrival or output registers or macro pins were not found"
+    incr failures
+    continue
+  }
+
+  # the four path groups of this bank
+  set slacks [list \
+    [worst_slack -to $arrival] \
+    [worst_slack -to $ram_inputs] \
+    [worst_slack -from $macro -to $output] \
+    [worst_slack -from $output]]
+  set worst ""
+  foreach slack $slacks {
+    if {$slack eq ""} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set shown {}
+  foreach slack [concat $slacks [list $worst]] {
+    lappend shown [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+  }
+  puts [format "%-6s %12s %12s %12s %12s %12s" $bank {*}$shown]
+  if {"" in $slacks} {
+    puts "bank_slack: FAIL bank $bank has a path group with no constrained path"
+    incr failures
+  } elseif {$worst < 0} {
+    puts "bank_slack: FAIL bank $bank has negative setup slack"
+    incr failures
+  }
+  puts "FIGURE bank${bank}_crossbar_slack_ps [lindex $shown end]"
+}
+
+if {$failures > 0} {
+  puts "bank_slack: FAIL $failures banks"
+  exit 1
+}
+puts "bank_slack: PASS every bank's crossbar paths have non-negative setup slack"
+exit 0
