@@ -1,0 +1,81 @@
+# Own simulations: four-state reset check, scan shift and the workload on the final netlist
+
+# The simulator is poppy; it runs four-state from X by default.
+SIM = poppy sim
+SIM_DIR = $(BUILD)/sim
+SIM_CELL_DIR = $(SIM_DIR)/cells
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+FINAL_NETLIST ?= $(ECO_DIR)/jericho_scl.v
+SCAN_LOG ?= $(FLOW_WORK)/logs/asap7/jericho_scl/base/3_1_place_gp_skip_io.log
+RTL_FILES = rtl/scl_pkg.sv $(filter-out rtl/scl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS = rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_128x64.sv
+BENCH_FILES = tb/jericho_scl_tb_pkg.sv tb/fetch_unit_model.sv tb/apb_master.sv tb/output_checker.sv tb/jericho_scl_tb.sv
+ICG_MODELS = $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+.PHONY: xcheck xcheck-selftest scan-shift scan-shift-selftest netlist-workload sim-cells
+
+# The kit ships RVT models only; the LVT and SLVT cells behave alike, so copies are renamed at run time.
+sim-cells: $(SIM_CELL_DIR)/.done
+$(SIM_CELL_DIR)/.done:
+	@mkdir -p $(SIM_CELL_DIR)
+	@for model in $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_CELL_MODELS)/empty.v; do \
+	  name=$$(basename $$model .v); \
+	  cp $$model $(SIM_CELL_DIR)/$$name.v; \
+	  for flavour in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(SIM_CELL_DIR)/$${name}_$$flavour.v; \
+	  done; \
+	done
+	@touch $@
+
+# Four-state simulation: no control output is unknown after reset
+xcheck:
+	@mkdir -p $(SIM_DIR)/xcheck
+	@echo "xcheck: four-state simulation of the RTL"
+	$(SIM) $(RTL_FILES) $(MACRO_MODELS) $(ICG_MODELS) tests/xcheck/xcheck_tb.sv --top xcheck_tb --seed 1 \
+	  > $(SIM_DIR)/xcheck/run.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck/run.log; exit 1; }
+	@grep "^xcheck:" $(SIM_DIR)/xcheck/run.log
+	@grep -q "xcheck: PASS" $(SIM_DIR)/xcheck/run.log
+
+# The same check must fail on a copy of the RTL whose output head register has lost its reset
+xcheck-selftest:
+	@rm -rf $(SIM_DIR)/xcheck_fault && mkdir -p $(SIM_DIR)/xcheck_fault
+	@cp -r rtl $(SIM_DIR)/xcheck_fault/
+	@patch -s -p1 -d $(SIM_DIR)/xcheck_fault < tests/xcheck/no_head_reset.patch
+	@if $(SIM) $(addprefix $(SIM_DIR)/xcheck_fault/,$(RTL_FILES) $(MACRO_MODELS)) $(ICG_MODELS) tests/xcheck/xcheck_tb.sv \
+	    --top xcheck_tb --seed 1 > $(SIM_DIR)/xcheck_fault/run.log 2>&1; then \
+	  echo "xcheck-selftest: FAIL the check passed an RTL without the head register's reset"; exit 1; \
+	else \
+	  grep -m3 "unknown" $(SIM_DIR)/xcheck_fault/run.log; \
+	  echo "xcheck-selftest: PASS the check rejected an RTL without the head register's reset"; \
+	fi
+
+# Scan shift through every chain of the final netlist, lengths from the stitching step's log
+scan_lengths = $$(sed -n 's/^Scan: chain \([0-9]\), \([0-9]*\) flops.*/+chain\1=\2/p' $(SCAN_LOG) | tr '\n' ' ')
+scan-shift: $(SIM_CELL_DIR)/.done
+	@mkdir -p $(SIM_DIR)/scan
+	@test -s $(FINAL_NETLIST) && test -s $(SCAN_LOG)
+	@echo "scan-shift: chains $(scan_lengths)"
+	$(SIM) $(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(FINAL_NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+	  -nospecify --seed 1 $(scan_lengths) > $(SIM_DIR)/scan/run.log 2>&1 || { tail -20 $(SIM_DIR)/scan/run.log; exit 1; }
+	@grep "^scan_shift:" $(SIM_DIR)/scan/run.log
+	@grep -q "scan_shift: PASS" $(SIM_DIR)/scan/run.log
+
+# The shift check must fail when one chain is claimed a flip-flop longer than it is
+scan-shift-selftest: $(SIM_CELL_DIR)/.done
+	@mkdir -p $(SIM_DIR)/scan_fault
+	@lengths="$(scan_lengths)"; wrong=$$(echo $$lengths | awk '{split($$1, part, "="); $$1 = part[1] "=" part[2] + 1; print}'); \
+	if $(SIM) $(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(FINAL_NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+	    -nospecify --seed 1 $$wrong > $(SIM_DIR)/scan_fault/run.log 2>&1; then \
+	  echo "scan-shift-selftest: FAIL the check passed a wrong chain length"; exit 1; \
+	else \
+	  echo "scan-shift-selftest: PASS the check rejected a wrong chain length ($$(echo $$wrong | cut -d' ' -f1))"; \
+	fi
+
+# Requirement 2's workload on the final netlist
+netlist-workload: $(SIM_CELL_DIR)/.done
+	@mkdir -p $(SIM_DIR)/workload
+	@test -s $(FINAL_NETLIST)
+	$(SIM) $(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) --top jericho_scl_tb -nospecify \
+	  --seed 1 --threads 4 +test=workload +period_ns=1.0 > $(SIM_DIR)/workload/run.log 2>&1 || { tail -20 $(SIM_DIR)/workload/run.log; exit 1; }
+	@grep "FIGURE\|worst line\|BENCH" $(SIM_DIR)/workload/run.log
+	@tail -1 $(SIM_DIR)/workload/run.log | grep -q "BENCH PASS"
