@@ -481,8 +481,10 @@ module vscale
   // Collect the live row word in place. The bank row copies a whole word in the cycle after its
   // last pixel, long before the next word's first pixel arrives, and holds it for the write in slot 8.
   always_ff @(posedge clk) begin
-    if (mac_start && pass_write) begin
-      write_data[32*lane +: 32] <= pixel_data;
+    for (int l = 0; l < 4; l++) begin
+      if (mac_start && pass_write && lane == 2'(l)) begin
+        write_data[32*l +: 32] <= pixel_data;
+      end
     end
   end
 
