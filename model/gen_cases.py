@@ -625,6 +625,14 @@ def banks():
     change.append(commit())
     case.frame(change, tagged=[read(scl.STATUS, 11)], **timing)
     assert case.frames[1].actions[-1].data == 0
+
+    # layer 1 at step 2.0 and an odd width closes after line 2, and layer 2 takes its banks on line 3
+    reuse = disable_layer(0)
+    reuse += layer_writes(1, 10, 0, 49, 3, sources[1], step(40, 49), 0x20000)
+    reuse += layer_writes(2, 20, 5, 40, 5, sources[2], step(24, 40), 0x10000)
+    reuse += layer_writes(3, 5, 2, 54, 6, sources[3], step(36, 54), 0x10000, vmode=0)
+    reuse.append(commit())
+    case.frame(reuse, **timing)
     return case
 
 
@@ -664,6 +672,19 @@ def drain():
     fourth += layer_writes(3, 16, 2, 40, 8, sources[3], step(64, 40), 0x20000, vmode=1)
     case.frame(fourth + [commit()], **timing)
     assert fourth[0].data == scl.OVERRUN
+
+    # a frame start with no lines, whose fills are still in flight at the next frame start
+    layer1 = layer_writes(1, 8, 0, 45, 8, sources[1], step(32, 45), 0x14000, hmode=1, vmode=1)
+    layer2 = layer_writes(2, 4, 1, 56, 8, sources[2], step(40, 56), 0x18000)
+    fifth = layer_writes(0, 0, 0, 64, 8, sources[0], step(48, 64), 0xC000)
+    fifth += layer1 + layer2 + disable_layer(3)
+    case.frame(fifth + [commit()], blank=0, period=640, lines=0)
+
+    # layer 0 fills again behind its abandoned line, layers 1 and 2 are off while their lines drain
+    case.frame(disable_layer(1) + disable_layer(2) + [commit()], **timing)
+
+    # layers 1 and 2 back on
+    case.frame(layer1 + layer2 + [commit()], **timing)
     return case
 
 

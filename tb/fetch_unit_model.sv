@@ -64,7 +64,7 @@ module fetch_unit_model
 
       // Take a request
       if (req_valid && req_ready) begin
-        latency = slow ? int'($urandom_range(100, 0)) : 3;
+        latency = slow ? int'($urandom_range(100, 0)) : line_latency(layer, int'(req_line), frame_started);
         if (int'(req_line) >= source_height)
           report_error($sformatf("layer %0d requests line %0d of a %0d-line source at cycle %0d",
                                  layer, req_line, source_height, cycle));

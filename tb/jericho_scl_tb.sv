@@ -331,13 +331,15 @@ module jericho_scl_tb;
     return list;
   endfunction
 
-  // Read every register at its reset value
+  // Read every register at its reset value, twice in a row, so that a bit that toggles shows at one of the
+  // two reads, three pclk cycles apart
   task automatic check_reset_values();
     word_queue_t list = register_list();
 
     apb_read(12'h000, 32'h0);
     foreach (list[index])
-      apb_read(list[index][11:0], reset_value(list[index][11:0]));
+      repeat (2)
+        apb_read(list[index][11:0], reset_value(list[index][11:0]));
   endtask
 
   // Exercise the register file while no commit is pending

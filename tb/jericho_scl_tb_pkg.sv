@@ -97,6 +97,16 @@ package jericho_scl_tb_pkg;
     return normal;
   endfunction
 
+  // Cycles from a request to its first beat. The drain run keeps the fills of its frame 4 in flight over the
+  // next frame start, and the banks run answers layer 1 late for a row that its frame 2 window never needs.
+  function automatic int line_latency(int layer, int line, int frame);
+    if (test_name == "drain" && frame == 4)
+      return 1000;
+    if (test_name == "banks" && frame == 2 && layer == 1 && line == 7)
+      return 700;
+    return 3;
+  endfunction
+
   // Load every file of the case
   task automatic load_case(string name);
     word_queue_t config_words;
