@@ -113,6 +113,12 @@ set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[7]}]
 if {$constraint_mode eq "layout"} {
     set_input_delay {*}$core_side -max [expr {0.4 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+    set_input_delay {*}$apb_side -max [expr {0.4 * $apb_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_side -min 0 -add_delay [get_ports scan_en]
+    # scan_en enables the flops of both clocks. Each flop takes it on its own clock's budget, so the
+    # pairing of one clock's budget with the other clock's flops is no path.
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Asynchronous resets

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/synth/jericho_scl.v"
-def = "build/final/jericho_scl.def"
-gds = "build/final/jericho_scl.gds"
+def = "build/eco/jericho_scl.def"
+gds = "build/eco/jericho_scl.gds"
 
 [[mode]]
 name = "func"

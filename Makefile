@@ -1,0 +1,217 @@
+# Jericho-SCL build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+SYNTH_DIR ?= $(BUILD)/synth
+NETLIST ?= $(SYNTH_DIR)/jericho_scl.v
+NETLIST_SDC ?= $(SYNTH_DIR)/jericho_scl.sdc
+FLOW_WORK ?= $(BUILD)/flow
+STAMPS = $(FLOW_WORK)/stamps
+RESULTS = $(FLOW_WORK)/results/asap7/jericho_scl/base
+FINAL_DIR = $(BUILD)/final
+ECO_DIR = $(BUILD)/eco
+VIEWS_DIR = $(BUILD)/views
+PLACE_DIR = $(BUILD)/place
+
+.DEFAULT_GOAL := all
+
+include tools/flow.mk
+include tools/synth.mk
+include tools/sim.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) SCL_SDC_FILE=$(abspath $(NETLIST_SDC))
+DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
+
+.PHONY: all synth floorplan place cts route final eco views picture ci-flow \
+  check-floorplan check-floorplan-selftest clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: final eco views picture
+
+synth: $(NETLIST) $(NETLIST_SDC)
+$(NETLIST_SDC): $(NETLIST)
+
+# Stage inputs, tracked by content
+COMMON_INPUTS = tools/flow.mk flow/config.mk
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(NETLIST) $(NETLIST_SDC) flow/outline.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+CTS_INPUTS = $(COMMON_INPUTS) $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb
+FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb flow/layer_rc.tcl
+ECO_INPUTS = $(COMMON_INPUTS) $(RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl
+VIEWS_INPUTS = $(COMMON_INPUTS) $(ECO_DIR)/jericho_scl.odb flow/views.tcl flow/layer_rc.tcl \
+  flow/abstract_notch.py
+
+# A stamp is rewritten only when the digest of its inputs changes
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(STAMPS)/floorplan.sum: $(NETLIST) $(NETLIST_SDC) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(STAMPS)/route.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS))
+$(STAMPS)/eco.sum: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(STAMPS)/views.sum: $(ECO_DIR)/jericho_scl.odb FORCE
+	$(call stamp,$(VIEWS_INPUTS))
+
+# Write the DEF beside each stage's database
+define write_def
+	ODB_FILE=$(1) DEF_FILE=$(basename $(1)).def $(DB_TOOL) flow/write_def.tcl
+endef
+
+# Floorplan: outline, pins, macros, taps, grid and scan flops
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(NETLIST_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_def,$@)
+
+# Placement, with the scan chains stitched after a first global placement
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	@mkdir -p $(PLACE_DIR)
+	NETLIST_FILE=$(PLACE_DIR)/jericho_scl.v $(call write_def,$@)
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	$(call write_def,$@)
+
+# Global and detailed routing, then filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-route
+	$(call write_def,$@)
+
+# Final report and GDS merged with the macros, copied where sign-off reads them
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+	$(call write_def,$(RESULTS)/6_final.odb)
+	@mkdir -p $(FINAL_DIR)
+	for kind in odb def v sdc spef gds; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/jericho_scl.$$kind; done
+
+# Timing fixes on the routed database, with its own database and GDS
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/jericho_scl/eco
+eco: $(ECO_DIR)/jericho_scl.gds
+$(ECO_DIR)/jericho_scl.odb $(ECO_DIR)/jericho_scl.gds: $(STAMPS)/eco.sum
+	@mkdir -p $(ECO_DIR)
+	ECO_INPUT=$(abspath $(RESULTS)/6_final.odb) ECO_SDC=$(abspath $(RESULTS)/6_final.sdc) \
+	  $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	for kind in odb def v sdc spef gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/jericho_scl.$$kind; done
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+views: $(VIEWS_DIR)/jericho_scl.lef
+$(VIEWS_DIR)/jericho_scl.lef: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(ECO_DIR)/jericho_scl.sdc > $(VIEWS_DIR)/views.sdc
+	for corner in slow fast; do \
+	  VIEWS_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) VIEWS_SDC=$(abspath $(VIEWS_DIR)/views.sdc) \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl run || exit 1; \
+	done
+	python3 flow/abstract_notch.py $(VIEWS_DIR)/jericho_scl.box.lef $(ECO_DIR)/jericho_scl.def $(VIEWS_DIR)/jericho_scl.lef
+	cp $(ECO_DIR)/jericho_scl.gds $(VIEWS_DIR)/jericho_scl.gds
+
+# Picture of the final layout
+picture: doc/layout.png
+doc/layout.png: $(BUILD)/jericho_scl.png
+	cp $< $@
+$(BUILD)/jericho_scl.png: $(ECO_DIR)/jericho_scl.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO_DIR)/jericho_scl.def PICTURE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl
+
+# Continuous integration: placement, then the floorplan and scan check
+ci-flow: place check-floorplan
+
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_DEF=$(RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(DB_TOOL) scripts/check_floorplan.tcl
+
+# The check must fail once a west pin is moved to the north edge
+check-floorplan-selftest: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/check
+	python3 scripts/move_pin.py $(RESULTS)/3_place.def layer0_tvalid north $(BUILD)/check/pin_north.def
+	@if CHECK_DEF=$(BUILD)/check/pin_north.def CHECK_CONFIG=flow/config.mk \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(DB_TOOL) scripts/check_floorplan.tcl; then \
+	  echo "Self-test failed: the check passed a pin on the north edge"; exit 1; \
+	else \
+	  echo "Self-test passed: the check rejected a pin on the north edge"; \
+	fi
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(ECO_DIR) $(VIEWS_DIR)
+
+# Own checks of the targets that the sign-off command does not measure
+SIGNOFF_CONFIG = signoff/jericho_scl.toml
+CHECK_NETLIST ?= $(ECO_DIR)/jericho_scl.v
+CHECK_SPEF ?= $(ECO_DIR)/jericho_scl.spef
+
+.PHONY: model-test cases-check slvt slvt-selftest bank-slack bank-slack-selftest own-checks selftests \
+  signoff ci ci-signoff ci-early
+
+# Reference model self-test, with its planted faults, and the committed cases against a fresh generation
+model-test:
+	python3 model/test_model.py
+	@if python3 model/test_model.py --fault filter > /dev/null; then echo "model-test: FAIL a planted fault passed"; exit 1; fi
+	@echo "model-test: the planted filter fault fails as it must"
+
+cases-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	@for run in $$(ls $(BUILD)/cases); do diff -r -q $(BUILD)/cases/$$run tests/cases/$$run || exit 1; done
+	@echo "cases-check: the committed cases equal a fresh generation"
+
+# SLVT share of the final netlist (at most 32% of cells), and its negative case
+slvt:
+	tclsh scripts/slvt_share.tcl $(CHECK_NETLIST) 32
+slvt-selftest:
+	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_share/too_many_slvt.v 32; then \
+	  echo "slvt-selftest: FAIL the check passed a netlist with 75% SLVT"; exit 1; \
+	else echo "slvt-selftest: PASS the check rejected a netlist with 75% SLVT"; fi
+
+# Worst setup slack of each bank's crossbar paths on the routed block, and its negative case
+BANK_SLACK = SCL_LIBS="$(SYNTH_LIBS)" SCL_NETLIST=$(CHECK_NETLIST) SCL_SPEF=$(CHECK_SPEF)
+bank-slack: $(SYNTH_LIBS)
+	$(BANK_SLACK) SCL_SDC=constraints/jericho_scl_func.sdc $(OPENROAD_EXE) -no_init -exit scripts/bank_slack.tcl
+bank-slack-selftest: $(SYNTH_LIBS)
+	@if $(BANK_SLACK) SCL_SDC=tests/cases/bank_slack/tight_clock.sdc $(OPENROAD_EXE) -no_init -exit scripts/bank_slack.tcl \
+	    > $(BUILD)/bank_slack_selftest.log 2>&1; then \
+	  echo "bank-slack-selftest: FAIL the check passed a 300 ps clock"; exit 1; \
+	else grep -m2 "FAIL" $(BUILD)/bank_slack_selftest.log; echo "bank-slack-selftest: PASS the check rejected a 300 ps clock"; fi
+
+selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest bank-slack-selftest scan-shift-selftest
+
+own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
+
+# Full sign-off: every stage from the RTL to the GDS and its ECO, the command, then the own checks
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) -k own-checks
+
+# Continuous integration: the README's test command
+ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest ci-flow check-floorplan-selftest \
+  equiv-placed ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
+
+ci-early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
