@@ -34,7 +34,7 @@ synth: $(NETLIST) $(NETLIST_SDC)
 $(NETLIST_SDC): $(NETLIST)
 
 # Stage inputs, tracked by content
-COMMON_INPUTS = tools/flow.mk flow/config.mk
+COMMON_INPUTS = tools/flow.mk flow/config.mk $(NETLIST_SDC)
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(NETLIST) $(NETLIST_SDC) flow/outline.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
