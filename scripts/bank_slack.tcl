@@ -23,9 +23,11 @@ foreach library $::env(SCL_LIBS) {
 }
 read_verilog $::env(SCL_NETLIST)
 link_design jericho_scl
-read_sdc $::env(SCL_SDC)
 read_spef $::env(SCL_SPEF)
-set_propagated_clock [all_clocks]
+
+# The constraints see a built tree, so clocks propagate and port budgets count from the mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SCL_SDC)
 
 # find the banks by their macros
 set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
@@ -62,8 +64,9 @@ foreach macro [lsort -dictionary $macro_names] {
   regexp {g_bank\[(\d+)\]} $port -> bank
   set arrival [get_cells -quiet "${port}.arrival*"]
   set output [get_cells -quiet "${port}.return_*"]
+  set taps [get_cells -quiet "u_scaler_array.g_layer*.layer.taps.*"]
   set ram_inputs [get_pins -quiet "${macro}/addr_in* ${macro}/wd_in* ${macro}/we_in ${macro}/ce_in"]
-  if {[llength $arrival] == 0 || [llength $output] == 0 || [llength $ram_inputs] == 0} {
+  if {[llength $arrival] == 0 || [llength $output] == 0 || [llength $ram_inputs] == 0 || [llength $taps] == 0} {
     puts "bank_slack: FAIL bank $bank: its arrival or output registers or macro pins were not found"
     incr failures
     continue
@@ -74,7 +77,7 @@ foreach macro [lsort -dictionary $macro_names] {
     [worst_slack -to $arrival] \
     [worst_slack -to $ram_inputs] \
     [worst_slack -from $macro -to $output] \
-    [worst_slack -from $output]]
+    [worst_slack -from $output -to $taps]]
   set worst ""
   foreach slack $slacks {
     if {$slack eq ""} {
