@@ -1,32 +1,34 @@
 Jericho-SCL Design Review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it,
-who were given only the requirements and the plan and worked concrete cases
-through it step by step. A second pass over the revised plan found five more
+Before design work, the plan was checked against concrete cases worked step by
+step from the requirements. A second pass over the revised plan found five more
 cases, S1 to S5. Every fix below is part of *Jericho-SCL Specification* and
-*Jericho-SCL Interface*. The covering runs are the testbench runs, the RTL
-assertions and the scripts named in each row, and their results are pending
-until those runs have been made.
+*Jericho-SCL Interface*. Each row names the testbench runs (*Testbench cases*),
+RTL assertions, scripts and run records that cover it and what they gave. A
+result is written as passed only where the check was run and passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 29 7 25 18 16
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Result
    * - R1
      - Eight 16.72 um banks in four mirrored pairs with 14 um channels need
        189.8 um, or 205.8 um with their 2 um halos. The first outline gave the
        row 183 um (x 55 to 238) in a 240 um box, and nine banks need more.
      - high
-     - The box grows to 264 x 240 um with a 132 x 120 um notch. The row runs
-       from x 56 to 262 and is derived from ``NUM_BANKS``, and a ninth bank
-       goes to the northwest quadrant.
-     - floorplan check script (``make check-floorplan``)
+     - The box is 264 um wide, with room for four pairs from x 56, and its
+       height follows from the cell area. The row is derived from
+       ``NUM_BANKS``, and a ninth bank goes to the north-west quadrant.
+     - ``make check-floorplan`` on the placed run
+     - seven banks placed in a 264.00 x 237.60 um box, check result
+       pending
    * - R2
      - A four-tap window at step 0.75 opening at y0 = 1,600 needs source lines
        0 and 1 in its banks. Filling them when the window opens takes
@@ -38,6 +40,7 @@ until those runs have been made.
        cannot get its banks is not shown in that frame, sets ``DROPPED`` and
        ``irq``, and nothing waits for it.
      - runs ``banks`` and ``workload`` (every line within 4*W + 64 cycles)
+     - passed, worst line 2,922 cycles against 2,944
    * - R3
      - A 36-bit coefficient word written in two 32-bit transfers was read
        between them. With c3 = -32 and new c0 to c2 the taps summed to 96, so a
@@ -48,6 +51,7 @@ until those runs have been made.
        be written only while it is disabled in the working and the active
        configuration, and other writes get ``pslverr``.
      - run ``coef``
+     - passed
    * - R4
      - A step-2.0 four-tap window of 3,200 lines needs 18.4 M cycles against
        the 11.1 M of a 90 Hz frame. The next ``sync_frame`` loaded the shadow
@@ -60,6 +64,7 @@ until those runs have been made.
        window closes at its last row or the frame's last line, whichever comes
        first.
      - run ``drain``
+     - passed
    * - R5
      - Four four-tap horizontal layers fill all four coefficient read slots.
        The vertical word at each line start took a horizontal slot, so a
@@ -68,7 +73,9 @@ until those runs have been made.
      - The horizontal word of pixel 0 is kept in a register from frame start,
        which frees each layer's first slot of a line for the vertical word.
      - run ``workload`` (``cycles_per_pixel`` at most 4.0), and the RTL
-       assertion of one coefficient request per slot
+       assertions ``one_coef_request`` in ``layer_pipe`` and
+       ``own_slot_only`` in ``coef_store``
+     - run passed, 4.0 cycles per pixel
    * - R6
      - A layer's read and its write of the live word reached bank A in one
        cycle. The write won, and the read, granted two cycles later, returned
@@ -77,9 +84,10 @@ until those runs have been made.
      - medium
      - Each layer issues in a fixed 16-cycle schedule, with the reads in slots
        0 to 2 and the write in slot 8.
-     - RTL assertions of at most one tap return per layer per cycle and of no
-       read and write from one owner at one bank in one cycle, in runs
-       ``vdown`` and ``workload``
+     - RTL assertions ``single_return`` in ``tap_return`` and
+       ``read_write_apart`` and ``held_request_kept`` in ``bank_port``, in
+       runs ``vdown`` and ``workload``
+     - runs passed
    * - R7
      - ``presetn`` cleared the commit request and the working registers on one
        ``pclk`` edge, while the core's synchroniser still showed the request
@@ -89,7 +97,9 @@ until those runs have been made.
      - The APB reset clears the request at once and the working registers two
        ``pclk`` cycles later, and the crossing paths are bounded. A core reset
        disables every layer and sets ``CORE_RESET``.
-     - runs ``apb_reset`` and ``core_reset``
+     - runs ``apb_reset`` and ``core_reset``, and the RTL assertion
+       ``working_held`` in ``apb_regs``
+     - runs passed
    * - R8
      - Registering the 128-bit write data of each layer at every bank gave
        584 arrival flops a bank, about 1,900 cells against 1,300, plus about
@@ -97,18 +107,22 @@ until those runs have been made.
        filled the first outline to 50.6%.
      - medium
      - Write data is registered once for each layer at the bank row and shared
-       by all banks, about 1,500 cells a bank and 53,000 in all. The outline is
-       sized for the routed area at 46%.
-     - cell report of the first synthesis, utilisation script
+       by all banks. The outline is sized for the routed area at 46%.
+     - *First synthesis and the bank count*, the utilisation item of
+       ``make check-floorplan``, and ``make bank-slack`` on the ECO database
+     - 11,771 cells for the bank ports of seven banks, 45.2% utilisation
+       placed, crossbar slack at least 98.4 ps on every bank
    * - R9
      - The specification's limit of 100,000 cells lets synthesis reach 150,000
        in the size check, against about 50,000 planned.
      - medium
      - No change. The limit is a ceiling at twice the estimate, because
-       synthesis settings alone move the count by half. The planned size is
-       met through ``NUM_BANKS``, and the synthesized count is reported
-       against 50,000.
-     - cell report of the first synthesis
+       synthesis settings alone move the count by half. ``NUM_BANKS`` brings
+       the count nearest the planned size, and the synthesized count is
+       reported against 50,000.
+     - *First synthesis and the bank count*, and the flat synthesis
+     - 60,148 cells at seven banks, about 20% over 50,000 and within the
+       limit
    * - R10
      - With synchronous resets, ``layerN_tready`` and ``out_tvalid`` stayed
        high for one to three edges after ``rst_n`` fell, so a port accepted a
@@ -116,7 +130,10 @@ until those runs have been made.
      - low
      - Every handshake output is gated by its domain's ``port_open``, in the
        form that S4 gives it.
-     - runs ``core_reset`` and ``apb_reset``
+     - runs ``core_reset`` and ``apb_reset``, the RTL assertions
+       ``core_ports_closed`` and ``apb_port_closed`` in ``jericho_scl``, and
+       the four-state check after reset (``make xcheck``)
+     - runs passed, no unknown control output after reset
    * - S1
      - ``sync_frame`` was taken as the start of line 0, so a four-tap window at
        y0 = 0 had no time to fill. At W = 720 its two fill rows take 5,760
@@ -128,6 +145,7 @@ until those runs have been made.
        with y0 < 2, and line 0 starts at the first ``sync_line``, which comes
        at least two line periods later.
      - runs ``edges`` (windows at y0 = 0 and 1) and ``sync``
+     - passed
    * - S2
      - When a 1,001-pixel source is scaled to the 1,440 columns of the panel,
        the right half's first pixel belongs at source position 500.35, but a
@@ -138,6 +156,7 @@ until those runs have been made.
      - ``HOFFSET`` and ``SRCX0`` enter the position formula, and the fetch unit
        delivers the neighbouring pixels across the seam.
      - run ``seam``
+     - passed
    * - S3
      - After ``rst_n`` alone in mid-frame, a fetch unit with its own reset and
        two line requests queued answered the first new request with the two
@@ -148,6 +167,7 @@ until those runs have been made.
        and unsent beats, and the first beat after reset belongs to the first
        new request.
      - run ``core_reset``
+     - passed
    * - S4
      - A reset pin falling 100 ps before a clock edge dropped the
        asynchronously asserting handshake gate inside the cycle. A neighbour
@@ -158,6 +178,7 @@ until those runs have been made.
        the handshakes one cycle before the synchronous reset acts and reopens
        them in the cycle the logic leaves reset.
      - runs ``core_reset`` and ``apb_reset``
+     - passed
    * - S5
      - A ``sync_frame`` during a line waits up to 2,944 cycles for the line to
        complete. The request was sampled at ``sync_frame`` but loaded at the
@@ -167,3 +188,4 @@ until those runs have been made.
      - The synchronised commit request is sampled in the load cycle itself,
        which decides which commit the frame takes.
      - runs ``apb_reset`` and ``sync``
+     - passed

@@ -15,9 +15,9 @@ Clocks
 (200 MHz) clocks the APB port and ``irq``. The block treats the two clocks as
 asynchronous, so you can drive ``pclk`` from any source, a divided ``clk``
 included, and no timing between them is needed at the top. ``pclk`` must not
-run slower than 70 MHz, because status events reach the APB side as levels
-held for 16 ``clk`` cycles. ``clk`` enters at
-the middle of the south edge. Both clocks must run while their reset is
+run slower than about 60 MHz, because status events reach the APB side as
+levels held for 16 ``clk`` cycles, which ``pclk`` must sample. ``clk`` enters
+at the middle of the south edge. Both clocks must run while their reset is
 asserted, because the resets act synchronously.
 
 
@@ -28,14 +28,14 @@ Resets
 time, since the block synchronises both edges. Hold each one low for at least
 two cycles of its clock. Either can be asserted alone.
 
-Drive the fetch units and post-processing from the same ``rst_n`` as the block.
-Each fetch unit must drop its queued requests and unsent beats in reset, so
-that the first beat after reset belongs to the first new request. Otherwise
-every later line of that layer arrives late by the requests that the unit still
-held. Post-processing must reset with the block because ``out_tvalid`` falls
-without a transfer when the port closes. ``presetn`` is the APB interconnect's
-reset. After a core reset software sees ``STATUS.CORE_RESET`` and must commit
-its configuration again.
+``rst_n`` must reset the fetch units and post-processing too. Each fetch unit
+must drop its queued requests and unsent beats in reset, so that the first beat
+after reset belongs to the first new request. Otherwise every later line of
+that layer arrives late by the requests that the unit still held.
+Post-processing must reset with the block because ``out_tvalid`` falls without
+a transfer when the port closes. ``presetn`` is the APB interconnect's reset.
+After a core reset while the APB side runs, software sees
+``STATUS.CORE_RESET`` and must commit its configuration again.
 
 
 Timing generator
@@ -109,45 +109,53 @@ every mode.
 Outline and pins
 ----------------
 
-The block is an L inside a W x H box, with the northeast quarter cut out for
-post-processing. Its corners, from the southwest corner, are (0, 0), (W, 0),
-(W, H/2), (W/2, H/2), (W/2, H) and (0, H). With eight banks W is 264 um. H
-follows from the synthesized cell area, about 250 um at the cell estimate, and
-the outline at the synthesized count is pending the first synthesis.
+The block is an L inside a W x H box, with the north-east quarter cut out for
+post-processing. At seven banks W is 264.00 um and H is 237.60 um
+(*Jericho-SCL Specification*, section "Floorplan"). The corners, from the
+south-west corner, are (0, 0), (W, 0), (W, H/2), (W/2, H/2), (W/2, H) and
+(0, H), and the notch runs from (132.00, 118.80) to the north-east corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 10 60
 
    * - Edge
      - Pins
+     - Contents
    * - west, on M4, from H/6 to H - 4
+     - 584
      - the four layer streams and line requests, layer 0 at the north, 146
-       pins for each layer beside its own pipe
-   * - notch, on M4, x = W/2, from H/2 + 4 to H - 4
+       pins for each layer in its own band
+   * - notch, on M4, from H/2 + 4 to H - 4
+     - 28
      - the output stream, facing post-processing
    * - south, on M5
-     - APB with ``pclk``, ``presetn``, ``irq`` and scan chain 7 from x 4 to 54,
-       ``sync_frame``, ``sync_line``, ``scan_en`` and ``test_mode`` from x 56
-       to 64, ``clk`` and ``rst_n`` at x = W/2, and the scan ports of chains 0
-       to 6 spread along the edge
+     - 110
+     - APB with ``pclk``, ``presetn``, ``irq`` and scan chain 7 from x 4 to
+       54, ``sync_frame``, ``sync_line``, ``scan_en`` and ``test_mode`` from
+       x 56 to 64, ``clk`` and ``rst_n`` at x = W/2, and the scan ports of
+       chains 0 to 6 each under its own seventh of the edge
 
-The block uses M1 to M7 for signals and M8 and M9 for its power grid, so the
-top cannot route over it.
+The notch pins end 0.096 um inside the L, short of the notch edge, because the
+router treats the notch edge as wide metal and needs its wider spacing there.
+You connect to them from the east, through the open strip that the LEF leaves
+between each pin and the notch edge. The block uses M2 to M7 for signals and
+M8 and M9 for its power grid, and the top cannot route over it.
 
 
 Power
 -----
 
 The block's supply pins, ``VDD`` and ``VSS``, are its M9 straps, which run
-north to south, 1.6 um wide, with one strap of each net every 8 um. Connect the
+north to south, 0.8 um wide, with one strap of each net every 4 um. Connect the
 top's grid to every strap. The block's limit on static drop is 3% of the
 supply, from its straps to every cell and macro pin, at the workload's power.
 In a hierarchy the drops of the levels add, so the chip's budget is shared.
 This block takes 3%, and the top's grid must bring the supply to the straps
 within the rest of the chip's budget. The drop uses 1.2 mW for each line bank
-and 0.5 mW for the coefficient macro. The block's power at the workload is
-pending the first routed run.
+and 0.5 mW for the coefficient macro. The flow's own estimate of the drop is
+given in *Jericho-SCL Specification*, section "Drop on the supply". The block's
+power at the workload and the sign-off drop are pending.
 
 
 Scan
@@ -159,15 +167,16 @@ chain 7 into the top's ``pclk`` test domain. In shift, both clocks run at
 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` holds both
 domains out of reset with their ports open, so keep it high for the whole test.
 ``scan_en`` also drives the test enable of the block's clock gates. In
-functional use tie both low. The chain lengths are pending the first stitched
-netlist.
+functional use tie both low. The chain lengths are given in *Jericho-SCL
+Specification*, section "Scan".
 
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database, after any ECO,
-into ``build/views/``:
+``make views`` builds the views from the routed database after its ECO repair,
+into ``build/views/``. The timing views and parasitics are written in one run
+for each corner, slow (SS) and fast (FF).
 
 .. list-table::
    :header-rows: 1
@@ -178,17 +187,25 @@ into ``build/views/``:
    * - ``jericho_scl.gds``
      - layout, with the macros' layouts merged in
    * - ``jericho_scl.lef``
-     - abstract with the outline, pins and obstructions
-   * - ``jericho_scl_SS.lib``, ``jericho_scl_FF.lib``
-     - timing models at the slow and fast corners
+     - abstract with the box outline, pins and obstructions, the obstructions
+       cut back to the L and an open strip from each notch pin to the notch
+       edge
+   * - ``jericho_scl.slow.lib``, ``jericho_scl.fast.lib``
+     - timing models at the slow and the fast corner
    * - ``jericho_scl.v``
      - final netlist
-   * - ``jericho_scl_SS.spef``, ``jericho_scl_FF.spef``
-     - parasitics at maximum and minimum RC
-   * - ``jericho_scl.sdc``, ``jericho_scl_shift.sdc``
-     - constraints of the functional and the shift mode
+   * - ``jericho_scl.slow.spef``, ``jericho_scl.fast.spef``
+     - parasitics of the routed wires, extracted in each corner's run with the
+       kit's one set of extraction rules
+   * - ``jericho_scl.sdc``
+     - constraints of the functional mode with propagated clocks
+   * - ``jericho_scl.box.lef``, ``views.sdc``
+     - intermediate files: the abstract before the notch is cut out, and the
+       functional constraints without their driving cells, from which the
+       views are written
 
-The reference model is the repository's ``model`` folder, which also writes the
-testbench's cases. No view has been built yet. The macros have only typical
-timing views, derated by 10%, so every timing figure in the Liberty views will
-be an estimate.
+The shift-mode constraints are not written as a view. They are the
+repository's own, in the ``constraints`` folder. The reference model is the
+repository's ``model`` folder, which also writes the testbench's cases. The
+macros have only typical timing views, derated by 10%, so every timing figure
+in the Liberty views is an estimate.

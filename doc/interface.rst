@@ -225,7 +225,9 @@ outstanding, and the fetch unit limits them with ``layerN_req_ready``.
 The fetch unit answers every request in order with ceil(sw/4) beats of that
 line, leftmost pixels first, and ``layerN_tlast`` on the last beat. Pixels past
 sw in the last beat are ignored. The stream follows AXI4-Stream rules, and
-``layerN_tready`` can go low in any cycle.
+``layerN_tready`` can go low in any cycle. After the first beat of a line the
+block takes at most one beat every two cycles, so ``layerN_tready`` can be low
+for a cycle between beats even when the FIFO has room.
 
 
 Output stream
@@ -253,14 +255,18 @@ Registers
 ---------
 
 The APB4 completer has no wait states, so a transfer completes in its access
-phase. ``paddr`` is a byte address, and registers are 32 bits wide and
-little-endian. An address with ``paddr[1:0]`` other than 0 is unmapped.
-``pstrb`` applies byte by byte to register writes. A read of a write-only or
-unmapped address returns 0. A write to an unmapped address is ignored with
-``pslverr`` = 0. ``pslverr`` is 1 only where this section says so, and a write
-that gets ``pslverr`` changes nothing. A field of an RW or RW* register reads
-back as written, and unused bits read 0. A value outside a field's listed range
-is stored and read back as written, but the output for it is not specified.
+phase. ``prdata`` and ``pslverr`` are registered at the end of the setup phase,
+so a read returns the value that the register held then, and whether a write is
+refused is decided then too. ``paddr`` is a byte address, and registers are 32
+bits wide and little-endian. An address with ``paddr[1:0]`` other than 0 is
+unmapped, and so is every address from 0xC00 on, since only 0x800 to 0xBFF is
+the coefficient window. ``pstrb`` applies byte by byte to register writes. A
+read of a write-only or unmapped address returns 0. A write to an unmapped
+address is ignored with ``pslverr`` = 0. ``pslverr`` is 1 only where this
+section says so, and a write that gets ``pslverr`` changes nothing. A field of
+an RW or RW* register reads back as written, and unused bits read 0. A value
+outside a field's listed range is stored and read back as written, but the
+output for it is not specified.
 
 .. list-table:: Access types
    :header-rows: 1
@@ -273,7 +279,7 @@ is stored and read back as written, but the output for it is not specified.
    * - RW1C
      - read, and write 1 to clear a bit
    * - RO
-     - read only, writes ignored
+     - read only, writes ignored with ``pslverr`` = 0
    * - RW*
      - working register, read and write while no commit is pending. A write
        while a commit is pending gets ``pslverr`` = 1 and is dropped.
@@ -391,7 +397,8 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
      - ``COMMIT``
      - Writing 1 requests a commit. Reads 1 while the commit is pending, that
        is, while the request or its acknowledge is still up. Writing 0, or
-       writing 1 while a commit is pending, does nothing.
+       writing 1 while a commit is pending, does nothing and gets
+       ``pslverr`` = 0.
    * - ``STATUS``
      - 0
      - ``OVERRUN``
@@ -409,7 +416,10 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
      - 9
      - ``CORE_RESET``
      - The core has left a reset while the APB side was running, and it runs
-       with a cleared configuration.
+       with a cleared configuration. The bit is set on the rising edge of a
+       synchronised flag that the core raises when it leaves reset. If both
+       resets are released together, the flag can rise while the APB side is
+       still in reset, and the bit then stays 0.
    * - ``IRQ_ENABLE``
      - 9:0
      - enables
@@ -500,13 +510,14 @@ Commit
 ~~~~~~
 
 Software writes the working registers and then writes ``CTRL.COMMIT`` = 1. The
-request passes a synchroniser to the core. At the next frame start whose load
-cycle sees the synchronised request high, the core copies the working registers
-into the active configuration and raises its acknowledge. The acknowledge passes
-a synchroniser back to ``pclk``, which clears the request, and the core then
-clears the acknowledge. ``CTRL.COMMIT`` reads 0 again once both are low. The
-working registers are held while a commit is pending, so the copy never sees
-them change.
+request passes a two-flop synchroniser and one more ``clk`` register, and the
+output of that third flop is the synchronised request. At the next frame start
+whose load cycle sees the synchronised request high, the core copies the
+working registers into the active configuration and raises its acknowledge. The
+acknowledge passes a synchroniser back to ``pclk``, which clears the request,
+and the core then clears the acknowledge. ``CTRL.COMMIT`` reads 0 again once
+both are low. The working registers are held while a commit is pending, so the
+copy never sees them change.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -525,10 +536,13 @@ commit enables.
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
 
-Each event in the core sets its ``STATUS`` bit within 32 ``clk`` cycles and
-three ``pclk`` cycles, and no event is lost. ``irq`` is a ``pclk`` register
-output, high when any bit of ``STATUS`` is set with its bit of ``IRQ_ENABLE``,
-one cycle after a change of either.
+Events cross to ``pclk`` as levels held 16 ``clk`` cycles high and 16 low, so
+events of one bit within 32 cycles merge into one. Each event sets its
+``STATUS`` bit within 32 ``clk`` cycles and three ``pclk`` cycles, and no event
+is lost while ``pclk`` runs above the minimum of *Jericho-SCL Integration
+Notes*, section "Clocks". ``irq`` is a ``pclk`` register output, high when any
+bit of ``STATUS`` is set with its bit of ``IRQ_ENABLE``, one cycle after a
+change of either.
 
 
 Resets at the ports
@@ -626,8 +640,8 @@ Where requests meet
        frame if one is left and none is being composed, is held as an early
        ``sync_line`` if a line is being composed, and is ignored otherwise.
    * - A held ``sync_line`` at a frame start
-     - It is dropped in the load cycle. A ``sync_line`` in the load cycle or in
-       the four cycles after it, while the frame start is in progress, is held,
+     - It is dropped in the load cycle. A ``sync_line`` that arrives during the
+       five cycles of the frame start, the load cycle included, is held,
        starts line 0 when the frame start ends and sets ``OVERRUN``.
    * - Two fills asking for banks in one cycle
      - Served in layer order 0 to 3, each taking the lowest-numbered free
@@ -683,8 +697,8 @@ A fetch unit must:
   every 2 cycles,
 * for a layer split at the panel centre, deliver the source from ``SRCX0`` on,
   with the neighbours across the centre that the taps need,
-* share ``rst_n`` with the block, dropping its queued requests and unsent beats
-  in reset.
+* be reset by ``rst_n`` with the block, as *Jericho-SCL Integration Notes*,
+  section "Resets", gives it.
 
 Lines that break these rules are still composed correctly, but late, and
 ``OVERRUN`` is set where a ``sync_line`` has to be held.

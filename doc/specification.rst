@@ -11,9 +11,9 @@ block composes one pixel every four cycles of its 1.0 GHz clock, or 250
 Mpixel/s.
 
 The block is implemented and signed off flat in ASAP7 as the module
-``jericho_scl``. It has about 50,000 standard cells, ``NUM_BANKS`` line-bank
+``jericho_scl``. It has about 60,000 standard cells, ``NUM_BANKS`` line-bank
 macros and one coefficient macro. ``NUM_BANKS`` is a parameter of the top
-module, 8 by default, with 7 to 9 allowed. Its ports and registers are given in
+module, 7 by default, with 7 to 9 allowed. Its ports and registers are given in
 *Jericho-SCL Interface*.
 
 
@@ -130,6 +130,8 @@ needs a multiplication, and it can be computed serially at frame start.
 ``HOFFSET`` is the layer column of the window's first pixel and ``SRCX0`` the
 source column of the first pixel that the fetch unit delivers. Both are 0 for
 an ordinary layer. Steps from 0x02000 (8x up) to 0x20000 (1/2 down) are
+supported. The block holds P in 32 bits, which keeps it exact for every step up
+to 0x20000 with ``HOFFSET`` and ``SRCX0`` up to 4,095. Larger steps are not
 supported.
 
 Layers split at the panel centre
@@ -338,32 +340,39 @@ Requests of one cycle are served in layer order 0 to 3, and each takes the
 lowest-numbered free banks. A window that cannot get its banks is not shown in
 that frame. It is transparent, makes no line requests, sets ``DROPPED[n]`` in
 ``STATUS`` and raises ``irq`` if enabled, and nothing waits for it. A layer that
-is disabled or has weff = 0 takes no banks.
+is disabled or has weff = 0 takes no banks, and no fill starts while
+``FRAME_WIDTH`` or ``FRAME_HEIGHT`` is 0.
 
-A window closes when its last row has completed, which is row h-1 or the
-frame's last line ``FRAME_HEIGHT``-1, whichever comes first. Its banks return
-to the pool then, and fills that start at the next line can take them. A frame
-start closes every window and returns every bank. Software keeps the number of
-banks of the windows that are open or filling at any line within ``NUM_BANKS``.
-The workload of the block's requirements, item 2, with two four-tap layers and
-one bilinear layer, needs 3 + 3 + 1 = 7 banks.
+A window closes when its row h-1 has completed. When line ``FRAME_HEIGHT``-1
+completes, every window that is still open closes, whether or not it has had a
+row. The banks of a closed window return to the pool, and fills that start at
+the next line can take them. A frame start closes every window and returns
+every bank. Software keeps the number of banks of the windows that are open or
+filling at any line within ``NUM_BANKS``. The workload of the block's
+requirements, item 2, with two four-tap layers and one bilinear layer, needs
+3 + 3 + 1 = 7 banks.
 
 
 Frame and line timing
 ---------------------
 
-``sync_frame`` marks the start of vertical blanking. The frame start happens in
+``sync_frame`` marks the start of vertical blanking. The frame start begins in
 the first cycle in which no line is being composed, at once if the block is
-idle, otherwise when the line in progress completes. In that cycle, in this
-order:
+idle, otherwise when the line in progress completes. It takes five cycles. In
+the first, the load cycle:
 
-1. every window closes and every bank returns to the pool,
+1. every window closes,
 2. the shadow registers load the working registers if the synchronised commit
-   request is high in this cycle, and the core raises the acknowledge,
-3. ``STATUS.OVERRUN`` is set if the previous frame composed fewer than its
-   ``FRAME_HEIGHT`` lines,
-4. the line counter is set so that the next ``sync_line`` starts line 0,
-5. the fills of windows with y0 < 2 start, with the new configuration.
+   request is high, and the core raises the acknowledge,
+3. ``STATUS.OVERRUN`` is set if ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` of the
+   ending frame are both non-zero and it composed fewer than ``FRAME_HEIGHT``
+   lines,
+4. the line counter is set so that the next ``sync_line`` starts line 0.
+
+The layers abandon their fills and rows in the second cycle, and every bank
+returns to the pool in the fourth. The two cycles between let bank requests
+that are still in flight reach bank ports whose clocks still run. The fills of
+windows with y0 < 2 start in the fifth cycle, with the new configuration.
 
 Each ``sync_line`` starts the next line. A line is complete when the blender
 has passed its last pixel to the output FIFO and every layer that had a row in
@@ -405,8 +414,12 @@ leave within 68 cycles of ``sync_line``, which the units share as follows.
    * - margin
      - 8
 
-At W = 720 the bound is 2,944 cycles. A line with an extra row spends another
-4*weff cycles in ``hscale`` before its output pass.
+At W = 720 the bound is 2,944 cycles. In the run ``workload`` the worst line
+ends 2,922 cycles after its ``sync_line``.
+
+In vertical downscaling a line first produces its extra row, which spends
+another 4*weff cycles in ``hscale`` before the output pass. The last pixel of
+such a line leaves within 8*W + 72 cycles of its ``sync_line``.
 
 
 Clocks and crossings
@@ -475,6 +488,12 @@ its active enable, its busy state or reset, and a bank port's gate by the bank
 having an owner or reset. The reset term lets a synchronous reset reach the
 gated registers.
 
+The clock trees are built after placement. While the ``clk`` tree is built the
+banks' clock pins are held back, and afterwards each one is joined to the leaf
+net of the nearest register of its old clock net. In the routed run of commit
+15fbab8, ``clk`` reaches its registers 448 to 456 ps after the pin, with 7.6 ps
+of skew, and ``pclk`` reaches its registers about 265 ps after its pin.
+
 
 Resets
 ------
@@ -493,13 +512,13 @@ gated by its domain's ``port_open`` at the port. The cycle-by-cycle timing is
 given in *Jericho-SCL Interface*, section "Resets at the ports".
 
 A core reset (``rst_n`` alone) resets every ``clk`` register. The active
-configuration is cleared, so every layer is disabled and the frame size is 0,
-and nothing is composed until a commit is loaded. A commit that is pending
-during the reset stays pending and is loaded at the first frame start after it.
-The APB side sees the core leave reset and sets the sticky
-``STATUS.CORE_RESET``, so software knows to commit again. The fetch units and
-post-processing share ``rst_n``. The fetch units drop their queued requests and
-unsent beats, so the first beat after reset belongs to the first new request.
+configuration is cleared, so every layer is disabled, the frame size is 0,
+``BLEND_ORDER`` is 0xE4 and the background is 0, and nothing is composed until
+a commit is loaded. A commit that is pending during the reset stays pending and
+is loaded at the first frame start after it. The APB side sees the core leave
+reset and sets the sticky ``STATUS.CORE_RESET``, so software knows to commit
+again. The fetch units and post-processing are reset with the block, as
+*Jericho-SCL Integration Notes*, section "Resets", requires.
 
 An APB reset (``presetn`` alone) clears the commit request in its first cycle.
 The working registers (frame and layer registers, ``BLEND_ORDER`` and
@@ -518,10 +537,30 @@ Scan
 
 The block has 8 scan chains. Chains 0 to 6 hold ``clk`` registers and chain 7
 holds ``pclk`` registers, so no chain crosses a clock. In the shift mode both
-clocks run at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. The macros
-are not on the chains. The RTL ties ``scan_out`` low and leaves ``scan_in``
-unused until the chains are stitched after placement. The chain lengths are
-pending the first stitched netlist.
+clocks run at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. The RTL ties
+``scan_out`` low and leaves ``scan_in`` unused. Every flop is swapped for its
+scan twin after the floorplan, and the chains are stitched by location after a
+first global placement. ``scan_en`` drives a buffer tree of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Flops each
+     - Clock
+   * - 0
+     - 1,899
+     - ``clk``
+   * - 1 to 6
+     - 1,900
+     - ``clk``
+   * - 7
+     - 734
+     - ``pclk``
+
+The 42 flops of the synchronisers (``sync_cell`` and ``reset_sync``) and the
+macros are not on the chains.
 
 
 Memories
@@ -561,122 +600,109 @@ derated by 10% and every figure that rests on them is an estimate.
 Floorplan
 ---------
 
-Outline and regions
-~~~~~~~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
-The block is an L-shaped box with its northeast quarter cut out, where
-post-processing sits. The floorplan script takes the width from the bank row
-and the height from the synthesized cell area, so that the L-shaped core
-reaches 46% utilisation, and the core lies 1.08 um inside the die edge. With
-eight banks the box is 264 um wide. The regions below are drawn for a height
-of 240 um, and the regions north of the bank row move up with the height that
-the script sets. The outline at the synthesized count is pending the first
-synthesis. Coordinates are in um from the southwest corner.
+The block is an L-shaped box with its north-east quarter cut out, where
+post-processing sits. The die is a six-point polygon, so no row, cell, supply
+strap or wire enters the notch. The core lies 1.08 um inside the die edge. The
+outline script takes the width from the bank row and the height from the
+netlist's cell area, as the sections "Bank row" and "Core area" derive them. At
+seven banks the box is 264.00 x 237.60 um, and the notch runs from
+(132.00, 118.80) to the north-east corner, 25.0% of the box. Coordinates are in
+um from the south-west corner.
+
+The floorplan script fixes the macros and the pins. The logic has no placement
+regions, and the placer puts it by its connections to them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 56
+   :widths: 30 70
 
-   * - Region
-     - Contents
-   * - west column, x 0 to 52, y 40 to 236
-     - the four layer pipes, layer 0 at the north, each beside its own pins
-   * - southwest corner, x 2 to 11, y 2 to 36
-     - coefficient macro, beside the layer pipes and the APB registers
-   * - south half, x 56 to 262, y 8 to 92
-     - line banks in mirrored pairs, pins of a pair facing a shared channel
-   * - channels and the band y 92 to 118
-     - bank ports beside each bank's pins, shared write-data registers
-   * - northwest, x 80 to 132, y 130 to 236
-     - blender and output FIFO, beside the output pins on the notch edge
-   * - south strip, x 12 to 54, y 0 to 36
-     - APB registers, shadow registers, frame control, reset and scan logic
-
-A ninth bank, if ``NUM_BANKS`` is 9, is placed in the northwest quadrant beside
-the blender.
-
-Pins
-~~~~
-
-The layer streams and their line requests are on the west edge on M4, each
-layer's 146 pins beside its own pipe. The output stream is on the notch's
-inner, east-facing edge (x = 132, y 120 to 240) on M4. The other pins are on
-the south edge on M5: the APB group with ``pclk``, ``presetn``, ``irq`` and
-scan chain 7 from x 4 to 54, the sync inputs, ``scan_en`` and ``test_mode``
-from x 56 to 64, ``clk`` and ``rst_n`` at the middle of the edge, and the scan
-ports of chains 0 to 6 each under its own seventh of the block.
+   * - Item
+     - Place
+   * - coefficient macro
+     - south-west corner at (2.0, 2.16), mirrored so that its pins face east
+   * - line banks 0 to 6
+     - south row at y 8.64, from x 58.0 (bank 0) to 212.3 (bank 6), in
+       mirrored pairs whose pins face a shared 14 um channel
+   * - ninth bank, if ``NUM_BANKS`` is 9
+     - north-west quadrant at (60, H/2 + 8)
+   * - pins
+     - as *Jericho-SCL Integration Notes*, section "Outline and pins", gives
+       them
 
 Macros, channels and halos
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All signal pins of both macros lie on the macro's west side on M4. In each pair
 of banks the western bank is mirrored (MY) so that both banks' pins face the
-shared 14 um channel, and the coefficient macro is mirrored so that its pins
-face east. Every macro has a 2 um halo, so the cell rows in a channel are only
-10 um long. Tap insertion leaves rows shorter than 14 um beside a macro without
-well taps, so the floorplan script places the taps in the channels itself.
-
-Power grid
-~~~~~~~~~~
-
-Cells take power from rails on M1 and M2. Vertical M9 straps, 1.6 um wide
-with one strap of each net every 8 um, feed them through single-cut stacks from
-the M2 rails, and they are the block's supply pins. At that pitch every macro,
-the 8.36 um coefficient macro included, lies under a strap of each net. Over
-the macros, M5 stripes on the macros' M4 supply pins join horizontal M8 straps,
-which connect to the M9 straps. The core has no M8 straps, because each one
-took the stacks of the rails beside it.
-
-Routing layers
-~~~~~~~~~~~~~~
-
-Signals route on M1 to M7, and M8 and M9 carry only power. The macros obstruct
-M1 to M4, so the crossbar's east-west buses run over the bank row on M6 and turn
-on M5 and M7. Local wiring uses M2 to M4.
-
-Core area
-~~~~~~~~~
-
-About 53,000 cells of 0.17 um\ :sup:`2` give 9,010 um\ :sup:`2` at synthesis.
-Scan, about 5,600 hold buffers on the bank inputs (five for each of the
-8 x 139 input pins), the clock tree and repair add about 16%, to about
-10,500 um\ :sup:`2`. The macros take 8 x 16.72 x 84.0 + 8.36 x 33.6 =
-11,517 um\ :sup:`2`. At 46% utilisation the core needs
-22,017 / 0.46 = 47,860 um\ :sup:`2`. A 264 x 240 um box less its quarter has
-47,520 um\ :sup:`2`, but with the core 1.08 um inside the die edge the core is
-261.84 x 237.84 - 132 x 120 = 46,440 um\ :sup:`2`, which is 47.4% at the
-estimate. The outline script therefore makes the box taller, about 250 um at
-this estimate, with a 1.08 um core margin, rows on a 2.16 um step and half a
-point kept for taps. Utilisation counts cells, taps and macros over the
-L-shaped core.
+shared channel. Every macro has a 2 um halo, so the cell rows in a channel are
+only 10 um long. Each macro's y is a multiple of 2.16 um, which is a row
+boundary and also puts the macro's M4 pins on their tracks.
 
 Bank row
 ~~~~~~~~
 
 A pair of banks with its channel and outer halos is
-2 x 16.72 + 14 + 2 x 2 = 51.44 um wide. Eight banks in four pairs need
-205.76 um, which fits x 56 to 262. Seven banks (three pairs and one bank with
-its halos) need 3 x 51.44 + 20.72 = 175.04 um. The row is 84 um high, from
-y 8 to 92, leaving the band y 92 to 118 below the notch for the bank ports and
-the shared write-data registers. The floorplan script derives the row from
-``NUM_BANKS``.
+2 x 16.72 + 14 + 2 x 2 = 51.44 um wide. The row starts at x 56, east of the
+layer pipes' pins, and the script reserves four pair places, 205.76 um, so the
+box is 2 x ceil((56 + 205.76 + 1.08) / 2) = 264 um wide at seven or eight
+banks. Seven banks fill three pairs and the western place of the fourth, so the
+row ends at x 231. The banks lie from y 8.64 to 92.64, which leaves a band of
+rows about 26 um high between the bank row and the notch.
 
-A channel's rows between the halos hold 10 x 84 = 840 um\ :sup:`2`. Two bank
-ports of about 1,500 cells with their hold buffers take about
-2 x (255 + 50) = 610 um\ :sup:`2` of it, and the rest of the bank-port logic
-goes into the band.
+Core area
+~~~~~~~~~
+
+The outline script measures the netlist as the floorplan reads it. In the
+floorplan run of commit 15fbab8 the cells take 8,953 um\ :sup:`2`. Each of the
+14,033 flops that go on the chains is later swapped for a scan twin five sites
+(0.27 um) wider, which adds 1,023 um\ :sup:`2`. Repair, hold buffers and the
+clock tree are taken as 8% of these cells, and the macros take
+7 x 16.72 x 84.0 + 8.36 x 33.6 = 10,112 um\ :sup:`2`. At the 46% target, less
+half a point for taps and end caps, the core needs
+(9,976 x 1.08 + 10,112) / 0.455 = 45,903 um\ :sup:`2`.
+
+With W = 264 um and the 1.08 um margin, the L-shaped core has
+0.75 x W x H - 2.16 x H - 2.16 x 261.84 um\ :sup:`2`. That gives H = 237.28 um,
+which is rounded up to the 2.16 um row pitch, 237.60 um. The core is then
+261.84 x 235.44 - 132.00 x 118.80 = 45,966 um\ :sup:`2`. Utilisation counts
+cells, taps and macros over the L-shaped core. It is 45.2% after placement
+(20,774 um\ :sup:`2`) and 47.4% after repair on the routed block.
+
+Power grid
+~~~~~~~~~~
+
+Cells take power from rails on M1 and M2. Vertical M9 straps, 0.8 um wide with
+one strap of each net every 4 um, feed the rails through single-cut stacks of
+minimum-width metal, and they are the block's supply pins. The stacks leave
+most M3 to M8 tracks under the straps free. Over the macros, M5 stripes on the
+macros' M4 supply pins join horizontal M8 straps of the same width and pitch,
+which connect to the M9 straps.
+
+The plan's mesh on M8 and M9 exists only over the macros. Over the core the M8
+straps were left out, because with them the grid generator dropped the stacks
+from the rails beside each M8 strap to M9.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, clocks on M4 to M7, and M8 and M9 carry only power.
+The macros obstruct M1 to M4, so wires that cross the bank row use M5 to M7.
 
 Bus wires across the centre
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The channel of the second pair straddles x = 132, so with eight banks five
-banks lie east of it: the eastern bank of that pair and the last two pairs.
-Across x = 132 run the write data of four layers (4 x 128 = 512 wires east),
-the read data of the five eastern banks (5 x 128 = 640 wires west) and about
-130 request and return wires, about 1,280 in all. They cross below the notch,
-in y 0 to 120. M6 gives 120 / 0.064 = 1,875 tracks there, and M4 outside the
-macros (y 0 to 8 and 92 to 118) gives another 34 / 0.048 = 708. The buses take
-half of these horizontal tracks, and the rest is left for the bank ports' own
+The channel of the second pair straddles x = 132, so with seven banks four
+banks lie east of it: the eastern bank of that pair, the third pair and the
+seventh bank. Across x = 132 run the write data of four layers
+(4 x 128 = 512 wires east), the read data of the four eastern banks
+(4 x 128 = 512 wires west) and about 130 request and return wires, about 1,150
+in all. They cross below the notch, in y 0 to 118.8. M6 gives
+118.8 / 0.064 = 1,856 tracks there, and M4 outside the macros (y 0 to 8.64 and
+92.64 to 118.8) gives another 34.8 / 0.048 = 725. The buses take less than half
+of these horizontal tracks, and the rest is left for the bank ports' own
 wiring. Over the banks themselves only M6 runs east and west, with
 84 / 0.064 = 1,312 tracks.
 
@@ -691,70 +717,78 @@ grant among eight requesters takes about six gate levels and the address,
 enable and data select about three more, about 500 ps at 55 ps a level. That
 leaves about 330 ps for the wire from the shared write-data registers to the
 farthest bank pin, about 200 um on M6. Any further logic in this stage must
-come out of that wire budget.
+come out of that wire budget. The measured slack is given in the section
+"Targets".
 
 Drop on the supply
 ~~~~~~~~~~~~~~~~~~
 
 The specification's limit is 3% of the supply on each rail, 19 mV at 0.63 V.
-The banks draw 8 x 1.2 = 9.6 mW and the coefficient macro 0.5 mW. Taking about
-20 mW for the logic, a planning estimate, the logic draws 32 mA over the
-36,000 um\ :sup:`2` outside the macros, or 0.88 uA/um\ :sup:`2`. A rail of one
-net every 0.54 um then carries 0.48 uA for each um of its length. The kit's M1
-and M2 rails in parallel have 28 ohm/um, so a rail fed from both ends by stacks
-8 um apart drops 0.48 uA/um x 28 ohm/um x (8 um)\ :sup:`2` / 8 = 0.1 mV. Each
-stack carries 3.8 uA through about 81 ohm of single vias from V2 to V8, another
-0.3 mV. With a factor of 1.6 for the denser channels the estimate is under
-1 mV, so the strap pitch is set by access to the macros and not by the drop.
-The sign-off drop check measures the drop at the workload's power, pending the
-first routed run.
-
-SLVT share
-~~~~~~~~~~
-
-The limit is 32% of the cells. The placed design will have about 60,000 cells
-(53,000 at synthesis, 5,600 hold buffers, the clock tree and repair). SLVT
-cells are expected only on the crossbar paths, in the bank ports, the read-data
-select and the shared write-data registers, about 13,000 cells or 22%. The
-share therefore stays within the limit even if every crossbar cell became SLVT,
-and SLVT elsewhere must fit in the remaining 10 points, about 6,000 cells.
+Most of the drop is in the M1 and M2 rails, so the M9 straps are placed every
+4 um for each net to keep the rail runs between stacks short. The flow's own
+estimate on the routed block of commit 15fbab8, at its power estimate of
+140 mW, is 1.45% on ``VDD`` and 1.26% on ``VSS``. The sign-off drop check,
+which takes the workload's power with 1.2 mW for each bank and 0.5 mW for the
+coefficient macro, is pending.
 
 
-Size estimate and NUM_BANKS
----------------------------
+Size and NUM_BANKS
+------------------
+
+``NUM_BANKS`` was set from the first synthesis, which counted 73,247 cells at
+eight banks (commit 89250f1, *First synthesis and the bank count*). Each bank
+costs about 1,300 cells, so the count cannot reach 50,000 through
+``NUM_BANKS``. Seven banks, the fewest that the workload of requirement 2
+needs, give the count nearest 50,000 that the rule of 7 to 9 allows.
+
+After an area pass on the scalers, the flat synthesis of commit 15fbab8 at
+seven banks gives 60,148 cells and 14,075 registers, with 18,860 um\ :sup:`2`
+of cells and macros at the synthesis estimate. 91.7% of the cells are RVT,
+5.5% LVT and 2.9% SLVT. The block stays about 20% over the planned 50,000
+cells, because the two filters are larger than planned. The hierarchical build
+of the same commit (``make synth-modules``) splits the count as follows. Logic
+is optimised across module borders there, so its total differs slightly from
+the flat count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
-   * - Part
+   * - Part (7 banks)
      - Cells
-   * - layer pipes, 4 x (input 1,500, ``hscale`` 2,500, ``vscale`` 3,000)
-     - 28,000
-   * - bank ports and read-data select, about 1,500 for each of 8 banks
+     - Plan
+   * - ``hscale``, 4 instances
+     - 16,740
+     - 10,000
+   * - ``vscale``, 4 instances
+     - 15,682
      - 12,000
-   * - shared write-data registers at the bank row (4 x 128 flops)
+   * - ``layer_input`` and ``layer_pipe``, 4 instances each
+     - 3,426
+     - 6,000
+   * - ``bank_port``, ``line_bank_ram`` and ``tap_return``
+     - 11,771
+     - 10,500
+   * - ``bank_row`` (shared write data)
+     - 1,556
      - 1,000
-   * - blender and output stream
+   * - ``blender`` and ``out_stream``
+     - 3,786
      - 4,500
-   * - APB registers, shadow registers, status
+   * - ``apb_regs``, ``shadow_regs``, synchronisers and reset synchronisers
+     - 3,877
      - 5,500
-   * - coefficient port, allocator, frame control, synchronisers
+   * - ``coef_store``, ``coef_ram``, ``bank_alloc`` and ``frame_ctrl``
+     - 1,753
      - 1,800
-   * - total at synthesis
-     - about 53,000
+   * - top module, ``scaler_array`` and clock gates
+     - 2,202
+     -
+   * - total
+     - 60,793
+     - 51,300
 
-The hold buffers and the clock tree come on top after placement.
-``NUM_BANKS`` is set after the first synthesis to the value from 7 to 9 that
-brings the synthesized count nearest to 50,000 cells, and never below 7,
-because the workload needs seven banks. Each bank moves the count by about
-1,500 cells. At the estimate above, 7 banks (about 51,500 cells) would be
-nearest.
-
-.. note::
-
-   The synthesized cell count at ``NUM_BANKS`` = 8 is pending the first
-   synthesis. ``NUM_BANKS`` stays at 8 until that count is known.
+Scan twins, hold buffers, the clock tree and repair come on top in layout.
 
 
 Targets
@@ -763,43 +797,86 @@ Targets
 The targets of the block's requirements, items 4 and 8, are timed at SS,
 0.63 V and 100 C, with hold also at FF. The input and output delays at the
 ports are listed in *Jericho-SCL Integration Notes*, section "Port budgets".
-Results are pending the first routed run.
+The results below come from the routed block after its ECO repair. The
+sign-off checks are pending.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 22 22 32 24
 
    * - Target
      - Value
      - Where measured
+     - Result
    * - core clock ``clk``
      - 1.0 GHz, uncertainty 30 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc`` and ``corners``
+     - pending
    * - APB clock ``pclk``
      - 200 MHz, asynchronous, uncertainty 150 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc``, ``crossings`` and ``constrained``
+     - pending
    * - modes
      - functional, and scan shift at 100 MHz
      - sign-off check ``slack`` in both modes, and the project's scan shift
-       simulation through every chain
+       simulation through every chain of the final netlist
+     - scan shift passes through all 8 chains, ``slack`` pending
    * - port budgets
      - the specification's limits
      - sign-off check ``sdc``
+     - pending
    * - utilisation
      - 46%
-     - the project's utilisation script on the placed design (cells, taps and
+     - the project's floorplan check on the placed design (cells, taps and
        macros over the L-shaped core)
+     - 45.2% placed, 47.4% after repair
    * - SLVT share
      - at most 32% of cells
      - the project's SLVT script on the final netlist
+     - 4.67%
    * - static drop on each rail
      - 3%, with 1.2 mW for each bank and 0.5 mW for the coefficient macro
      - sign-off check ``ir``
+     - pending
    * - setup slack on each bank's crossbar paths after routing
      - none negative
-     - the project's crossbar slack script on the routed design
+     - the project's crossbar slack script on the ECO database, with the
+       flow's parasitics at the slow corner
+     - at least 98.4 ps on every bank (bank 3 worst)
    * - throughput run of requirement 2
      - at most 4.0 cycles per pixel, every line within 4*W + 64 cycles
      - sign-off goal ``bench_cycles_per_pixel`` from the run
        ``test=workload`` on the RTL, and the same run on the final netlist
        (sign-off check ``gatesim`` and the project's netlist workload script)
+     - 4.0 on the RTL and on the final netlist, sign-off pending
+
+
+Verification
+------------
+
+The testbench runs of *Testbench cases* pass on the RTL, and the RTL checks
+below were run on it. The project's checks of the layout are listed in the
+section "Targets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Check
+     - Bar
+     - Result
+   * - the 12 testbench runs on the RTL
+     - every run passes
+     - pass, in about 3.5 s, with 4.0 cycles per pixel in ``workload``
+   * - line and branch coverage
+     - 90% each
+     - pass
+   * - mutation check over all modules
+     - 26 of 30 mutants caught
+     - open, 24 of 30 caught (*Mutation runs*)
+   * - mutation check in the control logic
+     - 14 of 20 mutants caught
+     - pass, 16 of 20 caught
+   * - four-state check after reset (``make xcheck``)
+     - no unknown control output
+     - pass

@@ -98,3 +98,8 @@ scheme = "synchroniser"
 from = ["u_shadow_regs.layer_cfg"]
 to = ["u_apb_regs.u_active_sync.meta"]
 reason = "active layer enables, which change only at a shadow load"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no APB register has a field in bits 31 to 29, so the completer never reads them"
