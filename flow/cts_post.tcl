@@ -59,9 +59,21 @@ foreach entry $::macro_clock_pins {
     set leaf [$block findNet $root_name]
     puts "Clock tree: $inst_name/$pin goes back on $root_name, no register leaf found"
   }
-  [$inst findITerm $pin] connect $leaf
-  puts "Clock tree: $inst_name/$pin on [$leaf getName]"
+
+  # Give the macro pin a buffer of its own at the pin, so that the leaf's registers carry neither the long
+  # wire nor the macro's pin load. On a shared leaf they reached 94 ps of clock slew at the typical corner.
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "clkbuf_macro_$index"]
+  set branch [odb::dbNet_create $block "clknet_macro_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $branch
+  [$inst findITerm $pin] connect $branch
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: $inst_name/$pin on [$leaf getName] through [$buffer getName]"
 }
+global_connect
 
 # Time the built tree with the constraints read again, then repair at both corners
 set ::clock_tree_built 1

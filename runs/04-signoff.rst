@@ -1,0 +1,31 @@
+Sign-off runs
+=============
+
+First whole run
+---------------
+
+The first whole run of the sign-off command on the routed and ECO-repaired block (commit 15fbab8, the
+database of commit 401fe4e's flow) passed 25 checks, among them slack in both modes at both corners, DRC, LVS,
+IR drop, power, equivalence, the RTL proof, gate-level simulation, crossings and every constraint check.
+It failed three:
+
+::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": pwdata[29], pwdata[30], pwdata[31]
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 94.225 ps (at most 60), u_scaler_array.banks.g_bank[6].port.return_data[91]$_DFFE_PP_/CLK; 14 of 14075 pins over
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for jericho_scl: run once with --record, and commit it
+    figures: ... power_mw=53.371 period_ns=1 setup_slack_ns=0.067913 hold_slack_ns=0.015558 ...
+
+No register field uses APB data bits 31 to 29, so those three inputs are listed as allowed with that reason.
+
+The slow clock pins sat on clock-tree leaves that reached two or three sinks up to 56 um apart along the
+bank row (``clknet_leaf_1__015046_``, a BUFx8 driving a 73 um span). A first attempt buffered long clock
+wires in the ECO stage (``repair_clock_nets -max_wire_length 30``). It inserted 232 buffers in 82 clock nets,
+unbalanced the tree, and repair then added 8,577 hold buffers and still ended at -99.8 ps WNS and -66 ps
+hold, so it was dropped. The fix went to the tree itself: the tree builder now holds register clock pins
+to a slew limit of 60 ps at the corner it builds at.
+
+The record check needs a recorded run, which the next whole run makes.
