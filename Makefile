@@ -213,5 +213,8 @@ ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
 
+# The placed netlist comes from the placement stage.
+equiv-placed: $(RESULTS)/3_place.odb
+
 ci-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
