@@ -27,8 +27,8 @@ result is written as passed only where the check was run and passed.
        height follows from the cell area. The row is derived from
        ``NUM_BANKS``, and a ninth bank goes to the north-west quadrant.
      - ``make check-floorplan`` on the placed run
-     - seven banks placed in a 264.00 x 237.60 um box, check result
-       pending
+     - seven banks placed in a 264.00 x 237.60 um box, the check passes
+       (commit 1594703)
    * - R2
      - A four-tap window at step 0.75 opening at y0 = 1,600 needs source lines
        0 and 1 in its banks. Filling them when the window opens takes
@@ -111,7 +111,7 @@ result is written as passed only where the check was run and passed.
      - *First synthesis and the bank count*, the utilisation item of
        ``make check-floorplan``, and ``make bank-slack`` on the ECO database
      - 11,771 cells for the bank ports of seven banks, 45.2% utilisation
-       placed, crossbar slack at least 98.4 ps on every bank
+       placed, crossbar slack at least 58.4 ps on every bank (commit 1594703)
    * - R9
      - The specification's limit of 100,000 cells lets synthesis reach 150,000
        in the size check, against about 50,000 planned.

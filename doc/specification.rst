@@ -490,9 +490,13 @@ gated registers.
 
 The clock trees are built after placement. While the ``clk`` tree is built the
 banks' clock pins are held back, and afterwards each one is joined to the leaf
-net of the nearest register of its old clock net. In the routed run of commit
-15fbab8, ``clk`` reaches its registers 448 to 456 ps after the pin, with 7.6 ps
-of skew, and ``pclk`` reaches its registers about 265 ps after its pin.
+net of the nearest register of its old clock net through a buffer of its own at
+the macro pin, so that the leaf's registers carry neither the long wire nor the
+macro's pin load. The tree builder holds register clock pins to 60 ps of slew.
+In the sign-off run of commit 1594703, ``clk`` reaches its registers 424 ps
+after the pin at the slow corner on average, with 38 ps of skew, ``pclk``
+reaches its registers 237 ps after its pin, and the worst register clock pin
+slew at the typical corner is 35 ps.
 
 
 Resets
@@ -729,7 +733,8 @@ Most of the drop is in the M1 and M2 rails, so the M9 straps are placed every
 estimate on the routed block of commit 15fbab8, at its power estimate of
 140 mW, is 1.45% on ``VDD`` and 1.26% on ``VSS``. The sign-off drop check,
 which takes the workload's power with 1.2 mW for each bank and 0.5 mW for the
-coefficient macro, is pending.
+coefficient macro, found 0.54% (3.8 mV) on the worst rail at 53.4 mW on the
+block of commit 1594703.
 
 
 Size and NUM_BANKS
@@ -797,8 +802,9 @@ Targets
 The targets of the block's requirements, items 4 and 8, are timed at SS,
 0.63 V and 100 C, with hold also at FF. The input and output delays at the
 ports are listed in *Jericho-SCL Integration Notes*, section "Port budgets".
-The results below come from the routed block after its ECO repair. The
-sign-off checks are pending.
+The results below come from the routed block after its ECO repair, at commit
+1594703, and from the whole sign-off run on it, which passed every check but
+the mutation check.
 
 .. list-table::
    :header-rows: 1
@@ -811,44 +817,44 @@ sign-off checks are pending.
    * - core clock ``clk``
      - 1.0 GHz, uncertainty 30 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc`` and ``corners``
-     - pending
+     - +35.0 ps worst setup (SS), +16.4 ps worst hold (FF)
    * - APB clock ``pclk``
      - 200 MHz, asynchronous, uncertainty 150 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc``, ``crossings`` and ``constrained``
-     - pending
+     - pass
    * - modes
      - functional, and scan shift at 100 MHz
      - sign-off check ``slack`` in both modes, and the project's scan shift
        simulation through every chain of the final netlist
-     - scan shift passes through all 8 chains, ``slack`` pending
+     - both modes pass ``slack``; scan shift passes through all 8 chains
    * - port budgets
      - the specification's limits
      - sign-off check ``sdc``
-     - pending
+     - pass
    * - utilisation
      - 46%
      - the project's floorplan check on the placed design (cells, taps and
        macros over the L-shaped core)
-     - 45.2% placed, 47.4% after repair
+     - 45.2% placed, 47.6% after the ECO
    * - SLVT share
      - at most 32% of cells
      - the project's SLVT script on the final netlist
-     - 4.67%
+     - 3.36%
    * - static drop on each rail
      - 3%, with 1.2 mW for each bank and 0.5 mW for the coefficient macro
      - sign-off check ``ir``
-     - pending
+     - 0.54% (3.8 mV) on the worst rail at 53.4 mW
    * - setup slack on each bank's crossbar paths after routing
      - none negative
      - the project's crossbar slack script on the ECO database, with the
        flow's parasitics at the slow corner
-     - at least 98.4 ps on every bank (bank 3 worst)
+     - at least 58.4 ps on every bank (bank 4 worst)
    * - throughput run of requirement 2
      - at most 4.0 cycles per pixel, every line within 4*W + 64 cycles
      - sign-off goal ``bench_cycles_per_pixel`` from the run
        ``test=workload`` on the RTL, and the same run on the final netlist
        (sign-off check ``gatesim`` and the project's netlist workload script)
-     - 4.0 on the RTL and on the final netlist, sign-off pending
+     - 4.0 on the RTL and on the final netlist, goal passed
 
 
 Verification

@@ -29,3 +29,36 @@ hold, so it was dropped. The fix went to the tree itself: the tree builder now h
 to a slew limit of 60 ps at the corner it builds at.
 
 The record check needs a recorded run, which the next whole run makes.
+
+Second whole run
+----------------
+
+With each macro clock pin on its own buffer (commit 1594703) the whole run, recorded in ``signoff.csv``,
+ended open on the mutation check alone:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF OPEN jericho_scl (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ================  ================
+Figure                      First run         Second run
+==========================  ================  ================
+setup slack, worst          +67.9 ps          +35.0 ps
+hold slack, worst           +15.6 ps          +16.4 ps
+register clock pin slew     94.2 ps (TT)      35.4 ps (TT)
+clock skew                  n/a               38.4 ps
+power at the workload       53.4 mW           53.4 mW
+static drop, worst rail     passed            0.54% (3.8 mV)
+DRC markers beyond stock    0                 0
+==========================  ================  ================
+
+The macros' clock now arrives one buffer after their registers, which costs setup slack on the paths out of
+the banks: the worst crossbar slack fell from 98.4 ps to 58.4 ps (bank 4, flow's parasitics). Every path
+still meets.

@@ -10,12 +10,14 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 03      89250f1  68,600  placement    -18.2     -0.25     n/a        n/a                    n/a  264 x 270 um
 03      6b5f7b7  60,148  ECO, routed  -59.4     -32.8     +17.7      1,157 edges, 0 short   0    47.4%
 03      401fe4e  60,148  ECO, routed  0         0         +15.8      1,958 tracks, 0 short  0    47.4%
+04      1594703  60,148  sign-off     +35.0     0         +16.4      2,109 tracks, 0 short  0    47.6%
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
-WNS, TNS and hold are the flow's own figures at the slow corner; the sign-off command's figures are in the
-README at the top of the repository. Overflow is global routing's count over the adjusted capacity, where
+WNS, TNS and hold are the flow's own figures at the slow corner, except in row 04, which gives the sign-off
+command's worst setup slack (a positive WNS) and its worst hold slack at the fast corner. Overflow is global routing's count over the adjusted capacity, where
 no edge was short of real tracks. ``signoff.csv`` holds the main figures of the last recorded sign-off run.
 
 - 01-first-synthesis.rst: the first synthesis's cell count and the choice of seven banks
 - 02-mutants.rst: the mutation runs, one reading fault found by them, and the survivors
 - 03-layout.rst: the outline, power grid and scan-enable runs
+- 04-signoff.rst: the two whole sign-off runs and the clock slew fix between them
