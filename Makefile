@@ -19,7 +19,8 @@ include tools/flow.mk
 include tools/synth.mk
 include tools/sim.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps depend on one another's files, so they run one at a time even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(abspath $(FLOW_WORK)) SCL_SDC_FILE=$(abspath $(NETLIST_SDC))
 DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
