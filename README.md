@@ -82,7 +82,7 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (through `.ci/run`): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run on the placed DEF. |
+| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run on the placed DEF. |
 | `make` | Every stage from the RTL to the GDS, the scripted ECO, the hand-off views and the layout picture. A stage runs again only when its inputs' content changes. |
 | `make signoff` | `make`, then the whole `signoff run signoff/jericho_scl.toml`, then the project's own checks. |
 | `make views` | GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC in `build/views/`. |
