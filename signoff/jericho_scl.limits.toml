@@ -81,3 +81,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 4.0
+
+# outline at RTL freeze: the 264.0 x 237.6 um bounding box of the L-shaped die, sized for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 62730.0
