@@ -448,7 +448,14 @@ module hscale
   end
 
   assign pixel_valid = count != 3'd0;
-  assign pixel_data = storage[read_pointer];
+  // The pointer wraps at DEPTH - 1, so it never reaches 3; the read names each entry, so that no pointer value
+  // reads past the end of the array
+  always_comb begin
+    pixel_data = storage[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (read_pointer == 2'(k)) pixel_data = storage[k];
+    end
+  end
 
   assign busy = setup_active | first_wanted | first_waiting | row_active | pixel_valid;
 

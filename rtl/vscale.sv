@@ -183,6 +183,14 @@ module vscale
     end
   endfunction
 
+  // bank of a slot; slots run 0 to 2, and the select names each, so that no slot value reads past the end of
+  // the map
+  function automatic logic [BANK_INDEX_BITS-1:0] slot_bank(input bank_map_t map, input logic [1:0] slot);
+    slot_bank = map[0];
+    if (slot == 2'd1) slot_bank = map[1];
+    if (slot == 2'd2) slot_bank = map[2];
+  endfunction
+
   // mode, sizes and the step between rows (2 * vstep), registered off the configuration
   always_ff @(posedge clk) begin
     four_tap <= cfg.vmode >= VMODE_FOUR_TAP;
@@ -267,9 +275,9 @@ module vscale
       pass_bilinear <= bilinear;
       if (four_tap) begin
         for (int k = 0; k < 3; k++) begin
-          pass_read_bank[k] <= bank_select(bank_map[plan_slot[k]]);
+          pass_read_bank[k] <= bank_select(slot_bank(bank_map, plan_slot[k]));
         end
-        pass_write_bank <= bank_select(bank_map[written_slot]);
+        pass_write_bank <= bank_select(slot_bank(bank_map, written_slot));
       end else begin
         for (int k = 0; k < 3; k++) begin
           pass_read_bank[k] <= bank_select(bank_map[0]);
@@ -666,7 +674,14 @@ module vscale
   end
 
   assign out_valid = count != 3'd0;
-  assign out_data = storage[read_pointer];
+  // The pointer wraps at DEPTH - 1, so it never reaches 3; the read names each entry, so that no pointer value
+  // reads past the end of the array
+  always_comb begin
+    out_data = storage[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (read_pointer == 2'(k)) out_data = storage[k];
+    end
+  end
 
   assign busy = (state != IDLE) | row_started | pass_active | out_valid | read_valid | write_valid | write_load
                 | row_done;
