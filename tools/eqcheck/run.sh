@@ -32,13 +32,13 @@ else
     cp "$netlist" "$work/in/netlist.v"
 fi
 
-# Where the RTL leaves a value open (an x, a read past an array's end), synthesis may pick any value, so the
-# reference's x has to count as a don't-care there
+# Prove with the reference's x free, so that the netlist has to agree whatever an x holds. The reference still
+# writes an x as the default of a register's input select wherever its enable is off; those cannot reach a
+# register, and they are listed here for the log.
 golden_x=free
 open_values=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$reference.findings" || true)
 if [[ -n $open_values ]]; then
-    golden_x=dont_care
-    echo "equivalence: golden_x is dont_care, because the reference leaves values open:"
+    echo "equivalence: the reference names open values, proved with golden_x free:"
     echo "$open_values" | head -20
 fi
 
