@@ -5,6 +5,7 @@
 #   SCL_NETLIST  routed netlist
 #   SCL_SPEF     parasitics of the routed netlist
 #   SCL_SDC      functional-mode constraints
+#   SCL_REPORTS  optional folder for each bank's worst path
 # A bank's crossbar paths are those into its arrival registers, from them to the
 # macro's pins, from the macro to its output register, and from that register
 # to the layers' tap registers. Any negative slack, or a bank with no path,
@@ -73,19 +74,28 @@ foreach macro [lsort -dictionary $macro_names] {
   }
 
   # the four path groups of this bank
-  set slacks [list \
-    [worst_slack -to $arrival] \
-    [worst_slack -to $ram_inputs] \
-    [worst_slack -from $macro -to $output] \
-    [worst_slack -from $output -to $taps]]
+  set groups [list \
+    [list -to $arrival] \
+    [list -to $ram_inputs] \
+    [list -from $macro -to $output] \
+    [list -from $output -to $taps]]
+  set slacks {}
   set worst ""
-  foreach slack $slacks {
-    if {$slack eq ""} {
-      continue
-    }
-    if {$worst eq "" || $slack < $worst} {
+  set worst_group {}
+  foreach group $groups {
+    set slack [worst_slack {*}$group]
+    lappend slacks $slack
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
+      set worst_group $group
     }
+  }
+
+  # keep the bank's worst path
+  if {[info exists ::env(SCL_REPORTS)] && $worst_group ne ""} {
+    file mkdir $::env(SCL_REPORTS)
+    report_checks -path_delay max -format full_clock -fields {slew cap} -digits 1 {*}$worst_group \
+      > [file join $::env(SCL_REPORTS) bank$bank.rpt]
   }
   set shown {}
   foreach slack [concat $slacks [list $worst]] {
