@@ -48,7 +48,9 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# Build the tree from LVT buffers. RVT ones took 50 to 67 ps a level at the slow corner, and the registers'
+# clock then arrived 450 ps after the pin.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN = 15
 
