@@ -25,7 +25,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(FLOW_WORK)) SCL_SDC_FILE=$(abspath $(NETLIST_SDC))
 DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
 
-.PHONY: all synth floorplan place cts route final eco views picture ci-flow \
+.PHONY: all synth floorplan place cts route final eco views picture ci-flow clock-report excerpts \
   check-floorplan check-floorplan-selftest clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -43,7 +43,7 @@ CTS_INPUTS = $(COMMON_INPUTS) $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_p
 ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb
 FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb flow/layer_rc.tcl
 ECO_INPUTS = $(COMMON_INPUTS) $(RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl
-VIEWS_INPUTS = $(COMMON_INPUTS) $(ECO_DIR)/jericho_scl.odb flow/views.tcl flow/layer_rc.tcl \
+VIEWS_INPUTS = $(COMMON_INPUTS) $(ECO_DIR)/jericho_scl.odb flow/views.tcl flow/layer_rc.tcl constraints/*.sdc \
   flow/abstract_notch.py
 
 # A stamp is rewritten only when the digest of its inputs changes
@@ -118,18 +118,123 @@ $(ECO_DIR)/jericho_scl.odb $(ECO_DIR)/jericho_scl.gds: $(STAMPS)/eco.sum
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	for kind in odb def v sdc spef gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/jericho_scl.$$kind; done
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, and SDC for each mode
+VIEWS_RUN = VIEWS_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  $(ORFS) FLOW_VARIANT=eco NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 views: $(VIEWS_DIR)/jericho_scl.lef
 $(VIEWS_DIR)/jericho_scl.lef: $(STAMPS)/views.sum
 	@mkdir -p $(VIEWS_DIR)
 	grep -v set_driving_cell $(ECO_DIR)/jericho_scl.sdc > $(VIEWS_DIR)/views.sdc
 	for corner in slow fast; do \
-	  VIEWS_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) VIEWS_SDC=$(abspath $(VIEWS_DIR)/views.sdc) \
-	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner \
-	    RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl run || exit 1; \
+	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/views.sdc) $(VIEWS_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/constraints/jericho_scl_$$mode.sdc \
+	    $(VIEWS_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_$$mode run || exit 1; \
 	done
 	python3 flow/abstract_notch.py $(VIEWS_DIR)/jericho_scl.box.lef $(ECO_DIR)/jericho_scl.def $(VIEWS_DIR)/jericho_scl.lef
 	cp $(ECO_DIR)/jericho_scl.gds $(VIEWS_DIR)/jericho_scl.gds
+
+# Clock tree figures of the routed block at each corner, one corner a session
+CHECK_DIR = $(BUILD)/check
+clock-report: $(CHECK_DIR)/clock_slow.txt $(CHECK_DIR)/clock_fast.txt
+$(CHECK_DIR)/clock_%.txt: $(VIEWS_DIR)/jericho_scl.lef scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	CLOCK_REPORT_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) CLOCK_REPORT_SPEF=$(abspath $(VIEWS_DIR)/jericho_scl.$*.spef) \
+	  CLOCK_REPORT_SDC=$(abspath constraints/jericho_scl_func.sdc) \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS=$* RUN_LOG_NAME_STEM=clock_$* RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl run \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/^Clock report/,$$p' $@.log | grep -v "^\[" > $@
+	@grep -q "^Clock tree clk:.*buffers" $@ || { echo "clock-report: no tree figures in $@.log"; exit 1; }
+	@cat $@
+
+# Read-back of the views as the top's integration reads them, into build/views/readback/
+READBACK_DIR = $(VIEWS_DIR)/readback
+READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STA_EXE ?= sta
+READBACK_TOLERANCE_PS ?= 10
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+readback_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(SYNTH_MACRO_LIBS)
+READBACK_LIBS_slow = $(call readback_libs,SS)
+READBACK_LIBS_fast = $(call readback_libs,FF)
+
+# Run one read-back step into NAME.log, keep its own lines in NAME.txt, and pass on its exit status
+define readback
+	@mkdir -p $(READBACK_DIR)
+	@echo "views-check: $(1)"
+	@$(2) > $(READBACK_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -v "^Warning\|^\[INFO\|^\[WARNING\|^read \|generated-by" $(READBACK_DIR)/$(1).log > $(READBACK_DIR)/$(1).txt; \
+	  cat $(READBACK_DIR)/$(1).txt; exit $$status
+endef
+
+LEF_READBACK = READBACK_TECH_LEF=$(TECH_LEF) READBACK_DEF=$(ECO_DIR)/jericho_scl.def \
+  $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/readback_lef.tcl
+GDS_READBACK = $(READBACK_PYTHON) scripts/readback_gds.py
+LIB_READBACK = READBACK_SDC=$(VIEWS_DIR)/views.sdc READBACK_OUT=$(READBACK_DIR) READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) \
+  READBACK_NETLIST=$(VIEWS_DIR)/jericho_scl.v
+STA_READBACK = READBACK_NETLIST=$(VIEWS_DIR)/jericho_scl.v READBACK_RECORD=runs/signoff.csv \
+  READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS)
+STA_RUN = $(STA_EXE) -no_init -no_splash -threads 4 -exit
+
+LIB_CHECKS = $(foreach corner,slow fast,views-check-lib-$(corner))
+STA_CHECKS = $(foreach mode,func shift,$(foreach corner,slow fast,views-check-sta-$(mode)-$(corner)))
+.PHONY: views-check views-check-lef views-check-gds views-check-lib views-check-sta views-check-selftest \
+  $(LIB_CHECKS) $(STA_CHECKS)
+
+views-check: views-check-lef views-check-gds views-check-lib views-check-sta
+	@echo "views-check: PASS every view read back in line with the routed block and the sign-off record"
+
+# Abstract: outline, pins, straps and the free notch, and the pin table of the integration notes
+views-check-lef: $(VIEWS_DIR)/jericho_scl.lef
+	$(call readback,lef,READBACK_LEF=$(VIEWS_DIR)/jericho_scl.lef $(LEF_READBACK))
+	python3 scripts/pin_table.py $(VIEWS_DIR)/jericho_scl.lef --doc doc/integration.rst > $(READBACK_DIR)/pins.rst
+
+# Layout: top cell, box, macro references and the cells without geometry
+views-check-gds: $(VIEWS_DIR)/jericho_scl.lef
+	$(call readback,gds,$(GDS_READBACK) $(VIEWS_DIR)/jericho_scl.gds $(ECO_DIR)/jericho_scl.def)
+
+# Timing models against the routed block at the same corner
+views-check-lib: $(LIB_CHECKS)
+$(LIB_CHECKS): views-check-lib-%: $(VIEWS_DIR)/jericho_scl.lef
+	$(call readback,lib_$*_block,READBACK_SIDE=block READBACK_CORNER=$* READBACK_LIBS="$(READBACK_LIBS_$*)" \
+	  READBACK_SPEF=$(VIEWS_DIR)/jericho_scl.$*.spef $(LIB_READBACK) $(STA_RUN) scripts/readback_lib.tcl)
+	$(call readback,lib_$*,READBACK_SIDE=model READBACK_CORNER=$* READBACK_LIB=$(VIEWS_DIR)/jericho_scl.$*.lib \
+	  $(LIB_READBACK) $(STA_RUN) scripts/readback_lib.tcl)
+
+# Worst setup at the slow corner and hold at the fast one in each mode, against the sign-off record.
+# The record's setup slack is the functional mode's, so the shift mode need only stay above it.
+views-check-sta: $(STA_CHECKS)
+$(STA_CHECKS): views-check-sta-%: $(VIEWS_DIR)/jericho_scl.lef
+	$(call readback,sta_$*,$(if $(filter shift-%,$*),READBACK_ABOVE_ONLY=1) READBACK_MODE=$(word 1,$(subst -, ,$*)) \
+	  READBACK_CORNER=$(word 2,$(subst -, ,$*)) READBACK_LIBS="$(READBACK_LIBS_$(word 2,$(subst -, ,$*)))" \
+	  READBACK_SPEF=$(VIEWS_DIR)/jericho_scl.$(word 2,$(subst -, ,$*)).spef \
+	  READBACK_SDC=$(VIEWS_DIR)/jericho_scl.$(word 1,$(subst -, ,$*)).sdc $(STA_READBACK) $(STA_RUN) scripts/readback_sta.tcl)
+
+# Each read-back must fail on a bad input: a LEF without a pin, a GDS without a bank, the fast model
+# against the slow block, and the functional constraints with a 900 ps clock
+SELFTEST_DIR = $(READBACK_DIR)/selftest
+expect_failure = if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
+	  echo "views-check-selftest: FAIL the $(2) read-back passed $(3)"; exit 1; \
+	else grep -m3 "FAIL" $(SELFTEST_DIR)/$(2).log; echo "views-check-selftest: PASS the $(2) read-back rejected $(3)"; fi
+views-check-selftest: views-check-lib-slow
+	@mkdir -p $(SELFTEST_DIR)
+	@sed '/^  PIN layer0_tvalid$$/,/^  END layer0_tvalid$$/d' $(VIEWS_DIR)/jericho_scl.lef > $(SELFTEST_DIR)/no_pin.lef
+	@$(call expect_failure,READBACK_LEF=$(SELFTEST_DIR)/no_pin.lef $(LEF_READBACK),lef,a LEF without layer0_tvalid)
+	@$(READBACK_PYTHON) -c "import sys, klayout.db as kdb; layout = kdb.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.cell('jericho_scl'); bank = layout.cell('fakeram_256x128').cell_index(); \
+	  [instance.delete() for instance in list(top.each_inst()) if instance.cell_index == bank]; \
+	  layout.write(sys.argv[2])" $(VIEWS_DIR)/jericho_scl.gds $(SELFTEST_DIR)/no_bank.gds
+	@$(call expect_failure,$(GDS_READBACK) $(SELFTEST_DIR)/no_bank.gds $(ECO_DIR)/jericho_scl.def,gds,a GDS without its line banks)
+	@cp $(READBACK_DIR)/lib_slow_block.tsv $(SELFTEST_DIR)/
+	@$(call expect_failure,READBACK_SIDE=model READBACK_CORNER=slow READBACK_LIB=$(VIEWS_DIR)/jericho_scl.fast.lib \
+	  $(LIB_READBACK) READBACK_OUT=$(SELFTEST_DIR) $(STA_RUN) scripts/readback_lib.tcl,lib,the fast model against the slow block)
+	@sed 's/-name clk -period 1000.0000/-name clk -period 900.0000/' $(VIEWS_DIR)/jericho_scl.func.sdc > $(SELFTEST_DIR)/fast_clock.sdc
+	@grep -q "period 900.0000" $(SELFTEST_DIR)/fast_clock.sdc
+	@$(call expect_failure,READBACK_MODE=func READBACK_CORNER=slow READBACK_LIBS="$(READBACK_LIBS_slow)" \
+	  READBACK_SPEF=$(VIEWS_DIR)/jericho_scl.slow.spef READBACK_SDC=$(SELFTEST_DIR)/fast_clock.sdc $(STA_READBACK) \
+	  $(STA_RUN) scripts/readback_sta.tcl,sta,a 900 ps clock)
 
 # Picture of the final layout
 picture: doc/layout.png
@@ -188,24 +293,37 @@ slvt-selftest:
 	  echo "slvt-selftest: FAIL the check passed a netlist with 75% SLVT"; exit 1; \
 	else echo "slvt-selftest: PASS the check rejected a netlist with 75% SLVT"; fi
 
-# Worst setup slack of each bank's crossbar paths on the routed block, and its negative case
-BANK_SLACK = SCL_LIBS="$(SYNTH_LIBS)" SCL_NETLIST=$(CHECK_NETLIST) SCL_SPEF=$(CHECK_SPEF)
-bank-slack: $(SYNTH_LIBS)
-	$(BANK_SLACK) SCL_SDC=constraints/jericho_scl_func.sdc $(OPENROAD_EXE) -no_init -exit scripts/bank_slack.tcl
-bank-slack-selftest: $(SYNTH_LIBS)
+# Worst setup slack of each bank's crossbar paths on the routed block, at the slow corner with the parasitics
+# extracted for the hand-off views, and its negative case
+BANK_SLACK_SPEF ?= $(VIEWS_DIR)/jericho_scl.slow.spef
+BANK_SLACK = SCL_LIBS="$(SYNTH_LIBS)" SCL_NETLIST=$(CHECK_NETLIST) SCL_SPEF=$(BANK_SLACK_SPEF)
+bank-slack: $(SYNTH_LIBS) $(VIEWS_DIR)/jericho_scl.lef
+	@mkdir -p $(CHECK_DIR)
+	@{ $(BANK_SLACK) SCL_SDC=constraints/jericho_scl_func.sdc SCL_REPORTS=$(CHECK_DIR)/bank_slack \
+	  $(OPENROAD_EXE) -no_init -exit scripts/bank_slack.tcl; echo $$? > $(CHECK_DIR)/bank_slack.status; } \
+	  | tee $(CHECK_DIR)/bank_slack.log
+	@test "$$(cat $(CHECK_DIR)/bank_slack.status)" = 0
+
+# Short excerpts of the last whole run's reports, committed under runs/final
+excerpts:
+	python3 scripts/excerpts.py --signoff $(BUILD)/signoff/jericho_scl --check $(CHECK_DIR) \
+	  --logs $(FLOW_WORK)/logs/asap7/jericho_scl/base --out runs/final
+bank-slack-selftest: $(SYNTH_LIBS) $(VIEWS_DIR)/jericho_scl.lef
 	@if $(BANK_SLACK) SCL_SDC=tests/cases/bank_slack/tight_clock.sdc $(OPENROAD_EXE) -no_init -exit scripts/bank_slack.tcl \
 	    > $(BUILD)/bank_slack_selftest.log 2>&1; then \
 	  echo "bank-slack-selftest: FAIL the check passed a 300 ps clock"; exit 1; \
 	else grep -m2 "FAIL" $(BUILD)/bank_slack_selftest.log; echo "bank-slack-selftest: PASS the check rejected a 300 ps clock"; fi
 
-selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest bank-slack-selftest scan-shift-selftest
+selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest bank-slack-selftest scan-shift-selftest \
+  views-check-selftest
 
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
 # Full sign-off: every stage from the RTL to the GDS and its ECO, the command, then the own checks
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) -k own-checks
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record
+	$(MAKE) -k own-checks clock-report views-check
+	$(MAKE) excerpts
 
 # Continuous integration: the README's test command
 ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest ci-flow check-floorplan-selftest \

@@ -25,13 +25,36 @@ def subtract(rect, hole):
 
 lef_in, def_in, lef_out = sys.argv[1:4]
 lines = open(lef_in).read().split("\n")
+
+# Read the outline, the routing layers, and the layers that wires and vias use
+routing_layers = set()
+used = set()
+vias = set()
+wire = re.compile(r"(?:ROUTED|FIXED|COVER|SHIELD|NEW)\s+(\S+)")
+via = re.compile(r"\)\s+(\w+)")
+in_nets = False
 with open(def_in) as handle:
     for line in handle:
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
-        if line.startswith("DIEAREA"):
+        elif line.startswith("DIEAREA"):
             values = [float(v) / units for v in re.findall(r"-?\d+", line)]
-            break
+        elif line.startswith("TRACKS"):
+            routing_layers.add(line.split()[-2])
+        elif line.startswith(("SPECIALNETS", "NETS")):
+            in_nets = True
+        elif line.startswith(("END SPECIALNETS", "END NETS")):
+            in_nets = False
+        elif in_nets:
+            used.update(wire.findall(line))
+            vias.update(via.findall(line))
+
+# The abstract lists its obstruction layers bottom up
+stack = [line.split()[1] for line in lines[[l.strip() for l in lines].index("OBS"):]
+         if line.split()[:1] == ["LAYER"] and line.split()[1] in routing_layers]
+top = max(index for index, layer in enumerate(stack)
+          if layer in used or any(name.endswith(layer) for name in vias))
+free_layers = set(stack[top + 1:])
 points = list(zip(values[0::2], values[1::2]))
 width = max(x for x, _ in points)
 height = max(y for _, y in points)
@@ -59,7 +82,8 @@ for line in lines:
         if notch_x - 0.5 < x2 <= notch_x and y1 >= notch_y:
             openings.setdefault(pin_layer, []).append((x2, y1 - 0.05, notch_x, y2 + 0.05))
 
-# Cut the obstructions
+# Cut the obstructions, and drop those above the block's top routing layer, so that the top can
+# reach the supply straps from the layer above them
 result = []
 in_obs = False
 layer = None
@@ -72,6 +96,10 @@ for line in lines:
         in_obs = False
     if in_obs and words[:1] == ["LAYER"]:
         layer = words[1]
+        if layer in free_layers:
+            continue
+    if in_obs and layer in free_layers:
+        continue
     if in_obs and words[:1] == ["RECT"]:
         rects = [tuple(float(v) for v in words[1:5])]
         for hole in [notch] + openings.get(layer, []):
@@ -82,5 +110,5 @@ for line in lines:
         continue
     result.append(line)
 open(lef_out, "w").write("\n".join(result))
-print("abstract: %d obstructions cut, %d pins opened to the notch"
-      % (cut, sum(len(v) for v in openings.values())))
+print("abstract: %d obstructions cut, %d pins opened to the notch, no obstruction on %s"
+      % (cut, sum(len(v) for v in openings.values()), " ".join(sorted(free_layers)) or "no layer"))
