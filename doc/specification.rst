@@ -612,7 +612,10 @@ post-processing sits. The die is a six-point polygon, so no row, cell, supply
 strap or wire enters the notch. The core lies 1.08 um inside the die edge. The
 outline script takes the width from the bank row and the height from the
 netlist's cell area, as the sections "Bank row" and "Core area" derive them. At
-seven banks the box is 264.00 x 237.60 um, and the notch runs from
+seven banks the outline is frozen with the RTL at 264.00 x 237.60 um, so the
+script only prints the size that it derives for a later netlist (264.00 x
+239.76 um for the bounded-read RTL of commit 0b24bbf, whose cells grew by 1%).
+The notch runs from
 (132.00, 118.80) to the north-east corner, 25.0% of the box. Coordinates are in
 um from the south-west corner.
 

@@ -50,11 +50,18 @@ set tap_share 0.005
 set need [expr {(($cell_area + $scan_area) * $growth + $macro_area) / ($target - $tap_share)}]
 set height [expr {($need + 2 * $margin * ($width - 2 * $margin)) / (0.75 * $width - 2 * $margin)}]
 set height [expr {ceil($height / 2.16) * 2.16}]
-set notch_x [expr {$width / 2.0}]
-set notch_y [expr {$height / 2.0}]
-
 puts [format "Outline: cells %.0f um2, scan %.0f um2, macros %.0f um2 (%d banks)" \
   $cell_area $scan_area $macro_area $bank_count]
+puts [format "Outline: derived box %.2f x %.2f um" $width $height]
+
+# Keep the outline frozen with the RTL at seven banks. The derivation above is only reported, so that a
+# netlist that outgrows the box shows in the log instead of moving the pins and the top's floorplan.
+if {$bank_count == 7} {
+  set width 264.0
+  set height 237.6
+}
+set notch_x [expr {$width / 2.0}]
+set notch_y [expr {$height / 2.0}]
 puts [format "Outline: box %.2f x %.2f um, notch from (%.2f, %.2f)" $width $height $notch_x $notch_y]
 
 set x1 [expr {$width - $margin}]
