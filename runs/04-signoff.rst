@@ -62,3 +62,24 @@ DRC markers beyond stock    0                 0
 The macros' clock now arrives one buffer after their registers, which costs setup slack on the paths out of
 the banks: the worst crossbar slack fell from 98.4 ps to 58.4 ps (bank 4, flow's parasitics). Every path
 still meets.
+
+Third run, without the mutation check
+-------------------------------------
+
+The bounded-read RTL (commit 0b24bbf) went through every stage with the RVT clock tree, and the sign-off
+command ran every check but the mutation check (``--only``, build/signoff_r3, 64 minutes at ``-j 6``). It
+failed the goal that the specification's limits gained at the outline freeze:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  goals        1 of 2 items passed
+            fail die_area_um2: 63297 (at most 62730)
+    figures: bench_cycles_per_pixel=4 synth_cells=60432 die_area_um2=63297 ... power_mw=53.304 setup_slack_ns=0.026248 hold_slack_ns=0.017507
+
+The netlist had grown by 284 cells, and the outline script, which derived the height from the cell area,
+added one row pitch (264.00 x 239.76 um). The outline is now frozen at 264.00 x 237.60 um with the RTL
+(commit ab7c9d9), and the script only reports the size that it derives. The mutation check ran on its own
+on the same commit and gave the same draw and verdicts as before (24 of 30, 16 of 20), with line numbers
+moved by the RTL change.
