@@ -1,15 +1,15 @@
 name,figure,value
 jericho_scl,bench_cycles_per_pixel,4
-jericho_scl,cell_area_um2,11578.1
+jericho_scl,cell_area_um2,11351.7
 jericho_scl,core_area_um2,61636.3
 jericho_scl,die_area_um2,62726.4
 jericho_scl,excepted_endpoints,2436
 jericho_scl,exceptions,18
-jericho_scl,hold_slack_ns,0.016422
+jericho_scl,hold_slack_ns,0.017802
 jericho_scl,max_delays_ns,6
 jericho_scl,period_ns,1
-jericho_scl,power_mw,53.3972
-jericho_scl,setup_slack_ns,0.035005
-jericho_scl,synth_cells,60140
+jericho_scl,power_mw,52.6982
+jericho_scl,setup_slack_ns,0.030091
+jericho_scl,synth_cells,60432
 jericho_scl,timed_endpoints,58508
-jericho_scl,wire_length_um,638941
+jericho_scl,wire_length_um,627215
