@@ -219,8 +219,11 @@ A layer makes one line request for every source row that it produces (fills,
 extra rows and live rows, as *Jericho-SCL Specification*, section "Line banks",
 gives them). ``layerN_req_line`` holds the source row, clamped to [0, sh-1].
 Once ``layerN_req_valid`` is high it stays high, with ``layerN_req_line``
-stable, until the request is accepted. The block may have several requests
-outstanding, and the fetch unit limits them with ``layerN_req_ready``.
+stable, until the request is accepted. A layer that the frame's active
+configuration disables produces no rows, so once the frame start has abandoned
+its rows of the frame before, it raises no line request until the next frame
+start. The block may have several requests outstanding, and the fetch unit
+limits them with ``layerN_req_ready``.
 
 The fetch unit answers every request in order with ceil(sw/4) beats of that
 line, leftmost pixels first, and ``layerN_tlast`` on the last beat. Pixels past

@@ -146,13 +146,61 @@ Unchecked behaviour
 
 The survivors point at three stated behaviours: no line request from a disabled layer (mutant 9), the
 arbiter's rotation when two requests meet (22), and a frame start only after every row of its line has
-ended (20). The bench checks none of them directly. In mutant 9 the fill start reaches a layer whose clock
+ended (20). The bench checked none of them directly. In mutant 9 the fill start reaches a layer whose clock
 is stopped, and with ``scan_en`` held at 1 the cleared configuration puts the fill in vertical bypass, which
 makes no request, so a disabled layer never requests a line in either case. The other two need requests
 that meet and a frame start during an output pass, which no input gives. A check of any of them would pass
-on these mutants, so none was added.
+on these mutants.
 
 The check on the final working tree (471 s) gave the same verdicts, so it stays open at 24 of 30, with 16 of
 20 in control logic. Not tried: the scan shift itself (``scan_en`` toggling with ``test_mode`` as a functional
 input), APB resets longer than 8 ``pclk`` edges outside ``apb_reset``, the second proof of mutants 20 and 22
 without a limit, and their analysis beyond 22 s.
+
+The bench now checks the first of these behaviours, in its twelve runs as they were. It follows the layer
+enables and commits through its own APB writes and watches, in every frame, each layer that the loaded
+configuration disables, from eight cycles after ``sync_frame`` until the next ``sync_frame``. If a line was
+still being composed at ``sync_frame``, the window opens eight cycles after the last pixel of the frame
+before. The delay from ``sync_frame`` to the load cycle is not specified, and the eight cycles leave three for
+it ahead of the fifth frame-start cycle. A request still held when the window opens may be accepted, and any
+other request fails the run. A layer that was disabled in the frame before as well, or since a core reset, is
+also watched through the frame start. A frame with two expectations counts a layer as disabled only when both
+configurations disable it. The windows, as the runs of ``--only design,bench,coverage`` print them:
+
+==============  =============  ===================
+Run             Frame windows  Through frame start
+==============  =============  ===================
+``core_reset``  9              9
+``apb_reset``   11             8
+``coef``        6              5
+``banks``       1              0
+``drain``       9              3
+``seam``        6              5
+``sync``        8              8
+==============  =============  ===================
+
+``workload``, ``vdown``, ``up8``, ``edges`` and ``stream`` enable every layer in every frame and have no frame
+window. Every run also watches all four layers from its first reset to frame 0, and ``core_reset`` after each
+of its two core resets too. No window opened with a request held, since only ``stream`` lowers
+``layerN_req_ready``, so that allowance is unexercised. A layer that is enabled in one frame and disabled in
+the next is not watched in the first eight cycles after that ``sync_frame``.
+
+The check was seen to fail on a copy of the RTL outside the repository, in which ``layer_pipe`` passed
+``frame_start_held & ~cfg.enable`` to its input stage as a further line request, so that every disabled layer
+requests one line at each frame start. ``--only design,bench`` from a copy of the configuration that names
+that RTL failed six runs at frame 0, for example ``drain``::
+
+    ERROR layer 2 requests line 0 at cycle 4568, disabled since the core reset and in frame 0
+    BENCH FAIL frame 0 (1 errors)
+
+In ``drain`` and ``apb_reset`` no other check failed. In ``core_reset``, ``coef``, ``seam`` and ``sync`` the
+fetch model also reported a line past the source of a layer with no image. ``banks`` passed, because its one
+window belongs to layer 0, which frame 1 enables, and the request falls in the first eight cycles. A second
+copy, in which frame control ignored the enable when it starts fills, failed ``coef``, ``banks``, ``drain``
+and ``seam`` with this check's message first and pixel errors after it (the bench built and run by the
+commands of the bench check, not through ``signoff run``).
+
+With the check, ``--only design,bench,coverage`` passed (99.8% of lines, 99.6% of branches), and the twelve
+runs took 3.0 s together. ``--only mutants -j 4`` (476 s) drew the same 30 and 20 mutants and gave the same
+verdicts, 24 of 30 and 16 of 20, so no row was added to the table. Mutant 9 still survives, because no run
+has the one-cycle core reset on a fill request that it needs.

@@ -3,6 +3,9 @@ module jericho_scl_tb;
   import jericho_scl_tb_pkg::*;
 
   localparam int WATCHDOG_MARGIN = 40000;
+  localparam int REQUEST_WINDOW_DELAY = 8;
+  // A core reset this soon after a shadow load can lose the acknowledge, and the commit then loads again
+  localparam int RELOAD_GUARD = 256;
 
   // Clocks and resets
   real         period_ns = 1.0;
@@ -56,6 +59,30 @@ module jericho_scl_tb;
   int          irq_enable_age = 0;
   longint      apb_release_edge = 0;
   bit          case_loaded = 0;
+
+  // Layer enables as the APB writes leave them
+  logic [3:0]  working_enable = '0;
+  logic [3:0]  committed_enable = '0;
+  logic [3:0]  active_may_enable = '0;
+  bit          commit_pending = 0;
+  bit          reload_possible = 0;
+  longint      commit_load_cycle = -1;
+
+  // Windows in which a disabled layer must not request a line
+  logic [3:0]  request_watch = '0;
+  logic [3:0]  request_carried = '0;
+  logic [3:0]  request_bridged = '0;
+  logic [3:0]  bridge_request = '0;
+  int          bridge_line[4];
+  longint      bridge_cycle[4];
+  int          request_window_frame[4];
+  int          sync_frame_pulses = 0;
+  int          frame_windows = 0;
+  int          reset_windows = 0;
+  int          held_windows = 0;
+  int          bridged_windows = 0;
+  longint      watched_cycles = 0;
+  bit          core_was_closed = 0;
 
   // Core clock from the period argument
   initial begin
@@ -219,6 +246,52 @@ module jericho_scl_tb;
     apb_history <= {apb_history[2:0], presetn};
   end
 
+  // Line requests of disabled layers
+  always @(posedge clk) begin
+    for (int layer = 0; layer < 4; layer++) begin
+      if (!(request_watch[layer] || request_bridged[layer]) || !core_open)
+        continue;
+      watched_cycles++;
+      if (layer_req_valid[layer] && request_carried[layer]) begin
+        if (layer_req_ready[layer])
+          request_carried[layer] = 1'b0;
+      end else if (layer_req_valid[layer] && request_bridged[layer]) begin
+        if (!bridge_request[layer]) begin
+          bridge_request[layer] = 1'b1;
+          bridge_line[layer] = int'(layer_req_line[layer]);
+          bridge_cycle[layer] = cycle;
+        end
+      end else if (layer_req_valid[layer]) begin
+        report_error($sformatf("layer %0d requests line %0d at cycle %0d, disabled %s", layer,
+                               layer_req_line[layer], cycle, window_name(layer)));
+        request_watch[layer] = 1'b0;
+      end
+    end
+
+    // A core reset clears the active configuration, and a commit loaded just before it may load again
+    if (core_judged && !core_open && !core_was_closed) begin
+      reload_possible = commit_load_cycle >= 0 && cycle - commit_load_cycle < RELOAD_GUARD;
+      active_may_enable = '0;
+      reset_windows += 4;
+      for (int layer = 0; layer < 4; layer++)
+        request_window_frame[layer] = -1;
+    end
+    if (core_judged && !core_open) begin
+      request_watch = '1;
+      request_carried = '0;
+      request_bridged = '0;
+      bridge_request = '0;
+    end
+    core_was_closed = core_judged && !core_open;
+
+    // Requests between sync_frame and the next window are judged when that window opens
+    if (sync_frame) begin
+      sync_frame_pulses++;
+      request_bridged |= request_watch;
+      request_watch = '0;
+    end
+  end
+
   // Wait until the core clock edge numbered target is next
   task automatic wait_cycle(longint target);
     while (cycle < target)
@@ -264,6 +337,8 @@ module jericho_scl_tb;
   task automatic pulse_apb_reset(int length);
     presetn = 1'b0;
     apb_release_edge = -1;
+    working_enable = '0;
+    commit_pending = 0;
     $display("presetn asserted at cycle %0d", cycle);
     repeat (length)
       @(posedge pclk);
@@ -273,12 +348,102 @@ module jericho_scl_tb;
     $display("presetn released at cycle %0d", cycle);
   endtask
 
+  // Follow the layer enables and commits of an accepted write
+  function automatic void note_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                     logic error);
+    if (error || !strobe[0])
+      return;
+    if (address[11:7] == 5'b00010 && address[4:0] == 5'h00)
+      working_enable[address[6:5]] = data[0];
+    if (address == 12'h000 && data[0] && !commit_pending) begin
+      commit_pending = 1;
+      committed_enable = working_enable;
+    end
+  endfunction
+
+  function automatic string layer_list(logic [3:0] layers);
+    string text = "";
+    for (int layer = 0; layer < 4; layer++)
+      if (layers[layer])
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d", layer)};
+    return text;
+  endfunction
+
+  function automatic string window_name(int layer);
+    if (request_window_frame[layer] < 0)
+      return "since the core reset";
+    return $sformatf("in frame %0d", request_window_frame[layer]);
+  endfunction
+
+  // Watch the disabled layers of one frame until the next sync_frame. The delay from sync_frame to the
+  // load cycle is not specified, so the window opens eight cycles after sync_frame, or after the last
+  // output pixel of the previous frame if a line was still being composed. That is no earlier than the
+  // fifth frame-start cycle for a delay of up to three cycles. A layer that was disabled in the frame
+  // before as well is watched through the frame start, since it has no fill to abandon.
+  task automatic watch_requests(int frame);
+    int         pulses = sync_frame_pulses;
+    logic [3:0] disabled;
+    int         held = 0;
+    int         bridged = 0;
+
+    while (frames_done < frame)
+      @(negedge clk);
+    wait_cycle(cycle + REQUEST_WINDOW_DELAY);
+
+    // A frame with two expectations may or may not have taken the commit, so count both enables
+    if (frames[frame].alt != 0) begin
+      active_may_enable |= committed_enable;
+      commit_load_cycle = cycle;
+    end else if (commit_pending) begin
+      active_may_enable = working_enable;
+      commit_pending = 0;
+      commit_load_cycle = cycle;
+    end
+    if (reload_possible) begin
+      active_may_enable |= committed_enable;
+      reload_possible = 0;
+    end
+    disabled = ~active_may_enable;
+
+    if (sync_frame_pulses != pulses) begin
+      $display("frame %0d: next sync_frame came first, no request window", frame);
+      return;
+    end
+
+    // Open or extend the windows
+    for (int layer = 0; layer < 4; layer++) begin
+      request_watch[layer] = disabled[layer];
+      if (disabled[layer] && request_bridged[layer]) begin
+        bridged++;
+        if (bridge_request[layer]) begin
+          report_error($sformatf("layer %0d requests line %0d at cycle %0d, disabled %s and in frame %0d",
+                                 layer, bridge_line[layer], bridge_cycle[layer], window_name(layer),
+                                 frame));
+          request_watch[layer] = 1'b0;
+        end
+      end else if (disabled[layer]) begin
+        request_carried[layer] = layer_req_valid[layer];
+      end
+      held += request_carried[layer] && disabled[layer];
+      request_window_frame[layer] = frame;
+    end
+    request_bridged = '0;
+    bridge_request = '0;
+    frame_windows += $countones(disabled);
+    held_windows += held;
+    bridged_windows += bridged;
+    if (disabled != '0)
+      $display("frame %0d: disabled layers %s watched from cycle %0d, %0d from the frame before, %0d held",
+               frame, layer_list(disabled), cycle, bridged, held);
+  endtask
+
   // Register accesses of the bench's own
   task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, bit expect_error);
     logic [31:0] unused;
     logic        error;
 
     apb.transfer(1'b1, address, data, strobe, unused, error);
+    note_write(address, data, strobe, error);
     if (error != expect_error)
       report_error($sformatf("write of %03h got pslverr %0b, expected %0b", address, error, expect_error));
     if (!error && address == 12'h008)
@@ -405,6 +570,8 @@ module jericho_scl_tb;
       report_error("banks: irq low before the STATUS write of frame 1");
 
     apb.transfer(!read, action.address[11:0], action.data, strobe, data, error);
+    if (!read)
+      note_write(action.address[11:0], action.data, strobe, error);
     if (error != expect_error)
       report_error($sformatf("frame %0d: %s of %03h got pslverr %0b, expected %0b", frame,
                              read ? "read" : "write", action.address, error, expect_error));
@@ -590,6 +757,9 @@ module jericho_scl_tb;
       end
     end
     start = frame_start_cycle;
+    fork
+      watch_requests(frame);
+    join_none
 
     action_processes++;
     fork
@@ -693,6 +863,10 @@ module jericho_scl_tb;
     $display("%0d frames checked, %0d APB transfers, %0d line requests", frames_done, apb.transfer_count,
              fetch[0].unit.request_count + fetch[1].unit.request_count + fetch[2].unit.request_count +
              fetch[3].unit.request_count);
+    $display("line request check: %0d frame windows, %0d from the frame before, %0d held",
+             frame_windows, bridged_windows, held_windows);
+    $display("line request check: %0d windows after a reset, %0d layer cycles watched", reset_windows,
+             watched_cycles);
     $display("BENCH PASS");
     $finish;
   end
