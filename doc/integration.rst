@@ -38,33 +38,33 @@ corner against the minimum. The Liberty views give the range as the
      - Register spread
    * - ``clk``
      - SS
-     - 390.7 to 535.3
-     - 390.9 to 443.5
-     - 52.6
+     - 272.7 to 405.5
+     - 272.7 to 314.1
+     - 41.5
    * - ``clk``
      - FF
-     - 207.4 to 290.7
-     - 207.3 to 242.3
-     - 35.0
+     - 162.2 to 237.1
+     - 162.1 to 193.8
+     - 31.7
    * - ``pclk``
      - SS
-     - 217.0 to 233.3
-     - 217.0 to 233.3
-     - 16.3
+     - 137.5 to 147.3
+     - 137.6 to 147.4
+     - 9.8
    * - ``pclk``
      - FF
-     - 119.8 to 130.3
-     - 119.8 to 130.3
-     - 10.5
+     - 83.0 to 91.4
+     - 83.0 to 91.4
+     - 8.4
 
-The figures come from the view read-back (``make views-check``) on the
-database signed off at commit 1594703 (run record *Hand-off views*). The
-latest ``clk`` pins are the line banks' clock pins, one buffer below the
-register tree, so the Liberty maximum lies above the registers'. The Liberty
-maximum of ``pclk`` leaves out the coefficient macro's write clock pin (311 ps
-at SS, 166 ps at FF), which no port reaches. On-chip variation is not in these
-figures. The timing model's delay arcs leave it out and its check arcs hold it,
-so your top derates the model's delays as it derates its own cells.
+The figures come from the view read-back (``make views-check``) on the database
+of the final whole run (commit 16b5352), as given in the run record *Hand-off
+views*. The latest ``clk`` pins are the line banks' clock pins, one buffer
+below the register tree, so the Liberty maximum lies above the registers'. The
+Liberty maximum of ``pclk`` leaves out the coefficient macro's write clock pin
+(229 ps at SS, 128 ps at FF), which no port reaches. On-chip variation is not
+in these figures. The timing model's delay arcs leave it out and its check arcs
+hold it, so your top derates the model's delays as it derates its own cells.
 
 
 Resets
@@ -155,14 +155,14 @@ The budgets count from the mean clock arrival at the block's registers, not
 from the edge at the ``clk`` or ``pclk`` pin. The constraints in the
 ``constraints`` folder take that arrival from the layout through
 ``at_mean_arrival``, and the SDC views carry it as ``-reference_pin`` on the
-register clock pin nearest the mean at the slow corner. In the sign-off run of
-commit 1594703 the mean arrival at SS was 424 ps for ``clk`` and 237 ps for
-``pclk``. An input of ``layer0`` must therefore reach the pin within 400 ps of
-the edge at the block's registers, about 824 ps after the edge at ``clk`` at
-SS. The Liberty arcs hold the insertion delay already, so a top timed with the
-views needs no budget of its own. The SDC views hold the constraints'
-exceptions, and the timing models do not (see "What the timing model leaves
-out").
+register clock pin nearest the mean at the slow corner. On the database of the
+final whole run (commit 16b5352) sign-off found a mean arrival at SS of 300 ps
+for ``clk`` and 151 ps for ``pclk``. An input of ``layer0`` must therefore
+reach the pin within 400 ps of the edge at the block's registers, about 700 ps
+after the edge at ``clk`` at SS. The Liberty arcs hold the insertion delay
+already, so a top timed with the views needs no budget of its own. The SDC
+views hold the constraints' exceptions, and the timing models do not (see "What
+the timing model leaves out").
 
 
 Outline and pins
@@ -570,8 +570,8 @@ This block takes 3%, and the top's grid must bring the supply to the straps
 within the rest of the chip's budget. The drop uses 1.2 mW for each line bank
 and 0.5 mW for the coefficient macro. The flow's own estimate of the drop is
 given in *Jericho-SCL Specification*, section "Drop on the supply". At the
-workload the block draws 53.4 mW and its worst rail drops 0.54% (3.8 mV) in
-the sign-off run of commit 1594703.
+workload the block draws 52.7 mW and its worst rail drops 0.58% (4.06 mV) in
+sign-off on the database of the final whole run (commit 16b5352).
 
 
 Scan
@@ -674,9 +674,9 @@ The Liberty views are written from the layout view of the constraints without
 its driving cells. You must add what they leave out at the top:
 
 - Path exceptions that end inside the block. ``rst_n`` and ``presetn`` get
-  ordinary setup and hold arcs (a hold of 372 ps for ``rst_n`` at SS) in place
-  of their 1 ns bound and their false hold path. Bound them and waive their
-  hold at the top, as the constraints do.
+  ordinary setup and hold arcs (a hold of 268 ps for a rising ``rst_n`` at SS
+  with ideal slews) in place of their 1 ns bound and their false hold path.
+  Bound them and waive their hold at the top, as the constraints do.
 - Modes. The model has no case analysis, so ``scan_en`` and ``test_mode`` have
   arcs of their own, and ``test_mode`` has 20 combinational arcs to the
   handshake outputs through the port gates. Hold ``test_mode`` and

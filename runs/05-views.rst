@@ -1,16 +1,17 @@
 Hand-off views
 ==============
 
-The views were written from the ECO database of commit 1594703, which the second whole run of
-*Sign-off runs* judged, and each view was read back by ``make views-check``. The final database of the
-clock tree change has not been through these steps yet.
+The views were written from the database of the final whole run (commit 16b5352), and each view was read
+back by ``make views-check``. The figures were first taken on the database of commit 1594703 and were
+renewed on the final database, where the LVT clock tree lowered the insertion delay of ``clk`` at the
+registers at SS from a range of 390.9 to 443.5 ps to one of 272.7 to 314.1 ps.
 
 Commands
 --------
 
-The views were built from a copy of the ECO database and its DEF, ``$COPY/eco``, so that a running build
-kept its own folders. ``views-check`` builds the views first when their inputs have changed, and ``-o``
-keeps make from rebuilding the database itself:
+The views were built from the ECO database and its DEF in a folder of their own, ``$COPY/eco``, so that
+a running build kept its own folders. ``views-check`` builds the views first when their inputs have
+changed, and ``-o`` keeps make from rebuilding the database itself:
 
 ::
 
@@ -19,15 +20,16 @@ keeps make from rebuilding the database itself:
 
 In the build itself these are ``make views views-check`` and ``make views-check-selftest``.
 
-``make views`` runs the router four times on the database, each with 4 threads: one session for each
-corner writes that corner's SPEF and Liberty (and, at the slow corner, the abstract, the netlist and the
-layout view of the constraints), and one session for each mode resolves that mode's constraints at the
-slow corner and writes them as plain SDC. The four sessions took 1 min 17 s in all.
+``make views`` runs the router four times on the database, each with 4 threads: one session for each corner
+writes that corner's SPEF and Liberty (and, at the slow corner, the abstract, the netlist and the layout view
+of the constraints), and one session for each mode resolves that mode's constraints at the slow corner and
+writes them as plain SDC. On the database of commit 1594703 the four sessions took 1 min 17 s in all.
 
 ``make views-check`` reads the LEF with the router's ``read_lef``, the GDS with KLayout, and the Liberty,
 netlist, SPEF and SDC with OpenSTA, and writes one ``.txt`` file for each step to ``build/views/readback/``.
-Each OpenSTA session on the flat netlist with its SPEF took about 2 minutes and 1.2 GB, and the whole
-read-back took 4 min 36 s under ``make -j3``. The self-test took 3 minutes.
+On the database of commit 1594703 each OpenSTA session on the flat netlist with its SPEF took about
+2 minutes and 1.2 GB, the whole read-back took 4 min 36 s under ``make -j3``, and the self-test took
+3 minutes. These times were not taken again on the final database.
 
 Changes to the views
 --------------------
@@ -62,36 +64,39 @@ loads and on-chip variation of the constraints it was written from. The routed b
 netlist and SPEF with those constraints. Both sides then give the probe ports a delay of 0 against their
 clock, so each slack is the model's arc against the block's path.
 
-A first comparison left the variation out on the model side, and every clock-to-output slack was 20 to
-35 ps larger than the block's, while the input setup and hold slacks agreed within 0.2 ps. The model's
-delay arcs leave the 5% variation out and its check arcs hold it, so the top must derate the model's delays
-as it derates its own cells. With the same derates on both sides:
+The model's delay arcs leave the 5% variation out and its check arcs hold it, so the top must derate the
+model's delays as it derates its own cells. A first comparison, on the database of commit 1594703, left the
+variation out on the model side, and every clock-to-output slack came out 20 to 35 ps larger than the
+block's. With the same derates on both sides:
 
 =================================  ==========  ==========  ==========  ==========
 Figure (ps)                        SS model    SS block    FF model    FF block
 =================================  ==========  ==========  ==========  ==========
-``layer0_tdata[0]`` setup slack    1081.04     1081.12     1052.99     1052.96
-``layer0_tdata[0]`` hold slack     -248.73     -248.86     -157.82     -157.71
-``sync_frame`` hold slack          -304.21     -304.28     -177.61     -177.61
-``out_tready`` hold slack          -306.52     -306.63     -171.92     -171.94
-``psel`` hold slack                -128.93     -113.90     -81.89      -74.32
-``out_tvalid`` output setup        248.68      248.28      597.23      597.29
-``layer0_tready`` output hold      568.92      569.47      293.85      294.02
-``prdata[0]`` output hold          390.16      390.70      202.88      203.16
-``clk`` insertion, min             390.68      390.88      207.39      207.29
-``clk`` insertion, max             535.26      535.30      290.66      290.59
-``pclk`` insertion, min            216.97      217.01      119.80      119.82
-``pclk`` insertion, max            233.31      311.22      130.30      166.20
+``layer0_tdata[0]`` setup slack    1003.46     1003.47     1025.70     1025.69
+``layer0_tdata[0]`` hold slack     -153.97     -153.71     -125.27     -125.22
+``sync_frame`` hold slack          -161.24     -161.24     -124.71     -124.68
+``out_tready`` hold slack          -177.17     -174.66     -127.64     -127.63
+``psel`` setup slack               4294.57     4300.81     4587.02     4589.95
+``psel`` hold slack                -26.03      -26.10      -36.15      -36.17
+``out_tvalid`` output setup        345.76      345.84      612.02      612.23
+``layer0_tready`` output hold      471.53      471.81      255.83      256.01
+``prdata[0]`` output hold          375.50      375.91      190.81      190.97
+``clk`` insertion, min             272.65      272.66      162.21      162.14
+``clk`` insertion, max             405.52      405.50      237.12      237.03
+``pclk`` insertion, min            137.54      137.60      82.97       83.00
+``pclk`` insertion, max            147.33      228.52      91.39       128.17
 =================================  ==========  ==========  ==========  ==========
 
-The table shows 12 of the 18 figures at each corner. The other six (setup of ``sync_frame``,
-``out_tready`` and ``psel``, and the other output checks) agree within 1 ps at both corners.
+The table shows 13 of the 18 figures at each corner. The other five (setup of ``sync_frame`` and
+``out_tready``, and the other output checks) agree within 1 ps at both corners.
 The negative hold slacks are expected with a delay of 0 at the pin: the block's registers see the clock
-about 400 ps after its pin, which the top's tree must balance. The model's ``psel`` hold is 15 ps (SS) and
-7.6 ps (FF) more pessimistic than the block's path, the only slack beyond 1 ps. The check allows a model up to twice the
-10 ps tolerance on the pessimistic side. The model's ``pclk`` maximum leaves out the coefficient macro's
-write clock pin (311 ps at SS, 166 ps at FF), and its ``clk`` maximum is a line bank's clock pin. The check requires the model's
-maximum to cover every register (233.34 ps for ``pclk``) and to stay within every clock pin's.
+about 300 ps after its pin at SS, which the top's tree must balance. Three slacks differ by more than 1 ps,
+and in each the model is the more pessimistic: ``psel`` setup by 6.24 ps (SS) and 2.93 ps (FF), and
+``out_tready`` hold by 2.51 ps (SS). The check allows a model up to twice the 10 ps tolerance on the
+pessimistic side. The model's ``pclk`` maximum leaves out the coefficient macro's write clock pin
+(228.52 ps at SS, 128.17 ps at FF), and its ``clk`` maximum is a line bank's clock pin. The check requires
+the model's maximum to cover every register (147.37 ps for ``pclk`` at SS) and to stay within every clock
+pin's.
 
 Netlist, SPEF and SDC against the sign-off record
 -------------------------------------------------
@@ -99,25 +104,30 @@ Netlist, SPEF and SDC against the sign-off record
 ==========  ============  ===========  ================  ==========
 Mode        Check         Read-back    Sign-off          Difference
 ==========  ============  ===========  ================  ==========
-func        setup, SS     +29.98 ps    +35.01 ps         -5.03 ps
-func        hold, FF      +16.77 ps    +16.42 ps         +0.35 ps
-shift       setup, SS     +851.81 ps   +853.86 ps        -2.05 ps
-shift       hold, FF      +16.77 ps    +16.42 ps         +0.35 ps
+func        setup, SS     +23.78 ps    +30.09 ps         -6.31 ps
+func        hold, FF      +17.89 ps    +17.80 ps         +0.08 ps
+shift       setup, SS     +826.33 ps   +828.50 ps        -2.17 ps
+shift       hold, FF      +18.49 ps    +17.80 ps         +0.69 ps
 ==========  ============  ===========  ================  ==========
 
 The record in ``signoff.csv`` holds the worst setup over both modes, which is the functional mode's, so the
-shift mode's setup only has to stay above it. Its own figure (853.86 ps) comes from that run's report. The
-hold paths are those of the sign-off run, ``u_apb_regs.coef_staged[14]`` to ``u_apb_regs.coef_wdata[16]``
-through the scan input. The functional setup path differs: the read-back finds
-``g_layer[3].layer.horizontal.position[0]`` to ``position[31]`` at +29.98 ps, and sign-off found
-``g_layer[2].layer.horizontal.sum[2][0]`` to ``sum[2][18]`` at +35.0 ps. The sign-off command extracts its own
-parasitics and reads its own copies of the sequential libraries, where the read-back takes the views'
-SPEF and the kit's libraries as an integrator would. The tolerance is 10 ps.
+shift mode's setup only has to stay above it. Its own figure (828.50 ps) comes from that run's report.
+The read-back and sign-off find the same paths in three of the four checks: ``u_blender.blend[4]`` to
+``u_blender.dest_product[14]`` for functional setup, ``u_apb_regs.commit_req`` to
+``u_shadow_regs.u_request_sync.meta`` for shift setup, and
+``g_layer[1].layer.input_stage.storage[24]`` to ``storage[44]`` through the scan input for functional hold.
+In shift, sign-off found that same hold path, and the read-back finds ``u_bank_alloc.bank_map[28]`` to
+``g_layer[2].layer.bank_map_held[4]`` at +18.49 ps. The read-back leaves the registers behind clock gates
+untimed in that mode (see "What was not checked"), which may hide the sign-off path, but this was not
+traced. The sign-off command extracts its own parasitics and reads its own copies of the sequential
+libraries, where the read-back takes the views' SPEF and the kit's libraries as an integrator would. The
+tolerance is 10 ps.
 
 Self-tests
 ----------
 
-``make views-check-selftest`` feeds each read-back a bad input, which it must reject:
+``make views-check-selftest`` feeds each read-back a bad input, which it must reject. The lines below are
+from the self-test on the views of commit 1594703:
 
 ::
 
@@ -138,7 +148,7 @@ table was added to the integration notes.
 What was not checked
 --------------------
 
-- The views of the final database. The figures above are from the database of commit 1594703.
+- The self-test on the views of the final database, which is not recorded here.
 - DRC and LVS of the views' GDS, which cannot pass before the macro layouts are merged.
 - The GDS shape by shape against the DEF. The read-back checks the top cell, the box, the macro references
   and the cells without geometry.
