@@ -83,3 +83,66 @@ added one row pitch (264.00 x 239.76 um). The outline is now frozen at 264.00 x 
 (commit ab7c9d9), and the script only reports the size that it derives. The mutation check ran on its own
 on the same commit and gave the same draw and verdicts as before (24 of 30, 16 of 20), with line numbers
 moved by the RTL change.
+
+Final whole run
+---------------
+
+``make signoff`` on a clean checkout of commit 16b5352 (build/ empty) rebuilt every stage from the RTL in
+6 minutes, then ran the sign-off command with ``--record``, the own checks, the clock report, the views'
+read-back and ``make excerpts``, 62.5 minutes in all on 8 cores while the release run shared the machine.
+Before it, a run of every check but the mutation check on the LVT tree and the frozen outline (commit
+cd20b41's flow inputs, which commit 16b5352 keeps) passed all 27 and renewed ``signoff.csv``. The final
+run's DEF equals that run's byte for byte, so the recorded figures did not move:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed, 3261 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    figures: bench_cycles_per_pixel=4 synth_cells=60432 die_area_um2=62726 core_area_um2=61636 cell_area_um2=11352 wire_length_um=6.2721e+05 power_mw=52.698 period_ns=1 setup_slack_ns=0.030091 hold_slack_ns=0.017802 ...
+    SIGNOFF OPEN jericho_scl (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clean checkout lay outside the folder that holds the specification's lock, so its ``lock`` check had
+nothing to compare. The same check in the working repository at commit e270e96 passed (2 of 2 items). The
+own checks, the clock report and the read-back all passed; excerpts of the reports are in ``final/``.
+
+==========================  ================  ================
+Figure                      Second run        Final run
+==========================  ================  ================
+setup slack, worst          +35.0 ps          +30.1 ps
+hold slack, worst           +16.4 ps          +17.8 ps
+register clock pin slew     35.4 ps (TT)      32.2 ps (TT)
+clock skew                  38.4 ps           27.3 ps
+mean clock arrival, SS      424 ps            300 ps
+power at the workload       53.4 mW           52.7 mW
+static drop, worst rail     0.54% (3.8 mV)    0.58% (4.06 mV)
+crossbar slack, worst bank  58.4 ps (flow)    39.4 ps (extracted, bank 4)
+die area                    62,726 um2        62,726 um2
+==========================  ================  ================
+
+The crossbar figures are not alike: the second run's came from the flow's parasitics, the final one's from
+the SPEF that ``make views`` extracts, at SS with the 5% derates of the func mode. Global routing ended with
+3,144 overflowed edges against its adjusted capacity (2,015 of them on M6), and detailed routing then left
+no violation.
+
+Release run
+-----------
+
+``signoff run signoff/jericho_scl.toml --release`` ran on the same clean build (commit 16b5352), beside the
+final run, on 6 cores for 70 minutes. The release bars admit no open item, so the mutation check that the
+final run leaves open fails it:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4066 s
+    FAIL  mutants      1 of 2 items passed, 4158 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL jericho_scl (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, the record check among them, which found the run's figures within 2% of
+``signoff.csv``. Release 1.0 is therefore the best routed build, not a signed-off one.

@@ -14,6 +14,8 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 07      0b24bbf  60,432  synthesis    n/a       n/a       n/a        n/a                    n/a  equivalence
 06      3db218c  60,432  ECO, routed  0         0         +17.6      n/a                    0    LVT tree
 04      0b24bbf  60,432  sign-off     +26.2     0         +17.5      n/a                    0    die area goal
+04      16b5352  60,432  sign-off     +30.1     0         +17.8      3,144 tracks, 0 short  0    45.3% placed
+04      16b5352  60,432  release      +30.1     0         +17.8      3,144 tracks, 0 short  0    FAIL, mutants
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in row 04, which gives the sign-off
