@@ -127,17 +127,17 @@ Self-tests
 ----------
 
 ``make views-check-selftest`` feeds each read-back a bad input, which it must reject. The lines below are
-from the self-test on the views of commit 1594703:
+from the self-test on the views of the final database (commit 16b5352's build), run with ``make selftests``:
 
 ::
 
-    FAIL  pin_count        723 pins (721 signal), layout 724; missing: layer0_tvalid
+    readback_lef: FAIL 1 checks
     views-check-selftest: PASS the lef read-back rejected a LEF without layer0_tvalid
-    fakeram_256x128       0 references in the stream,  7 in the layout, no cell
+    readback_gds: FAIL 1 checks
     views-check-selftest: PASS the gds read-back rejected a GDS without its line banks
-    layer0_tdata[0] setup_slack           1052.99    1081.12   -28.13  FAIL over 20 ps
+    sync_frame hold_slack                 -124.71    -161.24    36.53  FAIL over 10 ps
     views-check-selftest: PASS the lib read-back rejected the fast model against the slow block
-    func slow max: worst setup slack -70.02 ps, ...position[0]$_DFFE_PP_/QN to ...position[31]$_DFFE_PP_/D
+    readback_sta: FAIL negative slack
     views-check-selftest: PASS the sta read-back rejected a 900 ps clock
 
 A first version of the read-back targets listed its pattern targets as phony, so make skipped the Liberty
@@ -148,7 +148,6 @@ table was added to the integration notes.
 What was not checked
 --------------------
 
-- The self-test on the views of the final database, which is not recorded here.
 - DRC and LVS of the views' GDS, which cannot pass before the macro layouts are merged.
 - The GDS shape by shape against the DEF. The read-back checks the top cell, the box, the macro references
   and the cells without geometry.
