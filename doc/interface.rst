@@ -4,10 +4,10 @@ Jericho-SCL Interface
 Jericho-SCL has four layer streams with their line requests, one output stream,
 two sync inputs from the timing generator and an APB4 completer with an
 interrupt. The streams and sync inputs run on ``clk`` (1.0 GHz), the APB port
-on ``pclk`` (200 MHz), and the two clocks are asynchronous. The pixel
+on ``pclk`` (200 MHz), and the two clocks are asynchronous. The filter
 arithmetic behind the ports is given in *Jericho-SCL Specification*, section
-"Filter arithmetic". Every transfer below happens at a rising edge of the port's
-clock.
+"Filter arithmetic", and the blend of each layer in the section "Blend modes"
+below. Every transfer below happens at a rising edge of the port's clock.
 
 
 Ports
@@ -337,7 +337,7 @@ output for it is not specified.
      - ``LAYER_CTRL(n)``
      - RW*
      - 0
-     - enable and filter modes of layer n
+     - enable, filter modes and blend mode of layer n
    * - 0x104 + 0x20*n
      - ``WIN_POS(n)``
      - RW*
@@ -460,6 +460,11 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
      - 3:2
      - ``VMODE``
      - 0 bypass, 1 bilinear, 2 or 3 four-tap.
+   * - ``LAYER_CTRL(n)``
+     - 5:4
+     - ``BLEND_MODE``
+     - 0 coverage, 1 premultiplied, 2 opaque. Code 3 is reserved. It is
+       composed as opaque and reads back as 3, and you should not write it.
    * - ``WIN_POS(n)``
      - 10:0
      - ``X0``
@@ -521,6 +526,60 @@ acknowledge passes a synchroniser back to ``pclk``, which clears the request,
 and the core then clears the acknowledge. ``CTRL.COMMIT`` reads 0 again once
 both are low. The working registers are held while a commit is pending, so the
 copy never sees them change.
+
+Blend modes
+~~~~~~~~~~~
+
+The blender starts each output pixel from ``BACKGROUND`` and lays the layers
+over it in the order of ``BLEND_ORDER``, bottom first (*Jericho-SCL
+Specification*, section "Blend"). At each step Cd is the colour composed so
+far, and Cs and As are the layer's filtered colour and alpha. Each of R, G and
+B then becomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Mode
+     - Code
+     - New Cd
+   * - coverage
+     - 0
+     - floor((Cs*As + Cd*(255 - As) + 127) / 255)
+   * - premultiplied
+     - 1
+     - min(255, floor((Cs*255 + Cd*(255 - As) + 127) / 255))
+   * - opaque
+     - 2, 3
+     - Cs
+
+Coverage treats the colour as straight, not yet weighted by alpha. It is the
+reset value and the blend of release 1.0. Premultiplied takes the colour as
+already weighted by its alpha. Opaque takes As as 255, and nothing beneath the
+layer shows through its window. The added 127 rounds to nearest, and ties
+cannot occur because 255 is odd.
+
+The clamp to 255 acts only in premultiplied mode. A coverage sum is at most
+255*255 + 127 = 65,152, below the first sum whose quotient exceeds 255
+(255*256 = 65,280). A premultiplied pixel with Cs <= As stays within the same
+bound, but a filtered premultiplied pixel can have Cs > As, and its sum can
+then reach 65,280 or more.
+
+Where a layer has no pixel (outside its window, in a line in which it has no
+row, or while it is disabled or dropped), it is transparent in every mode and
+leaves Cd unchanged.
+
+A commit that changes a mode acts like a commit of any other layer field. The
+mode that the frame start loads applies from the first pixel of the new frame.
+Every pixel of the frame before keeps the old mode, including the pixels still
+in the blender when you write the commit, because the frame start waits until
+the last line of that frame has left the blender.
+
+An APB reset alone clears every working ``BLEND_MODE`` to 0 together with the
+other working registers, and the active modes are kept. A core reset alone
+clears every active mode to coverage and keeps the working modes. These reach
+the core again only with a commit, either one written after the reset or one
+that was pending during it.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -673,7 +732,9 @@ Where requests meet
    * - A ``STATUS`` clear and an event of the same bit in one cycle
      - The bit stays set.
    * - A working register write while a commit is pending
-     - ``pslverr`` = 1, and the write is dropped.
+     - ``pslverr`` = 1, and the write is dropped. A write to ``LAYER_CTRL(n)``
+       is refused in the same way, so a blend mode cannot change between a
+       commit and its load.
    * - A read of ``ACTIVE`` near a frame start
      - Each bit is synchronised on its own, so a read within a few ``pclk``
        cycles of a shadow load can show some bits old and some new.

@@ -4,11 +4,11 @@ Jericho-SCL Specification
 Jericho-SCL is one of the two scaler and compositor banks of a phone display
 processor. It takes four image layers from the fetch units, scales each one
 horizontally and then vertically with a 4-tap, 16-phase polyphase filter,
-blends them in z-order over a background colour and sends RGB888 lines to
-post-processing. Each of the chip's two Jericho-SCL blocks composes one half of
-a 1,440 x 3,200 panel (720 columns) at up to 90 Hz, which is 207 Mpixel/s. The
-block composes one pixel every four cycles of its 1.0 GHz clock, or 250
-Mpixel/s.
+blends them in z-order over a background colour, each in the blend mode set for
+the layer, and sends RGB888 lines to post-processing. Each of the chip's two
+Jericho-SCL blocks composes one half of a 1,440 x 3,200 panel (720 columns) at
+up to 90 Hz, which is 207 Mpixel/s. The block composes one pixel every four
+cycles of its 1.0 GHz clock, or 250 Mpixel/s.
 
 The block is implemented and signed off flat in ASAP7 as the module
 ``jericho_scl``. It has about 60,000 standard cells, ``NUM_BANKS`` line-bank
@@ -75,7 +75,8 @@ two lines before a window opens. Software writes the configuration over APB into
      - per line
    * - ``blender``
      - 1
-     - z-order and four blend steps over the background
+     - z-order and four blend steps over the background, in each layer's
+       blend mode
      - 1 pixel per 4 cycles
    * - ``out_stream``
      - 1
@@ -224,13 +225,46 @@ starts with Cd = ``BACKGROUND`` and takes the four entries of ``BLEND_ORDER``
 from the bottom (k = 0) to the top (k = 3). For entry k it takes layer
 m = ``BLEND_ORDER``\[2k+1:2k]. If layer m has a row in line y and
 x0 <= X < x0 + weff, the blender takes that layer's next pixel (Cs, As) and
-sets, for each of R, G and B::
-
-    Cd = floor((Cs*As + Cd*(255 - As) + 127) / 255)
-
-This rounds to nearest, and ties cannot occur because 255 is odd. Cd is sent as
-RGB888. Each shown layer's pixel at (X, y) is consumed exactly once, whatever
+blends it over Cd in the layer's active blend mode. The modes are coverage
+(straight alpha, the reset value), premultiplied and opaque. Their equations,
+with the rounding and the clamp, are given in *Jericho-SCL Interface*, section
+"Blend modes". Cd is sent as RGB888.
+Each shown layer's pixel at (X, y) is consumed exactly once, whatever
 ``BLEND_ORDER`` holds (*Jericho-SCL Interface*, section "Where requests meet").
+
+The clamp of the premultiplied mode is reached in normal operation, not only
+with bad source data. Both passes filter each channel, alpha included, on its
+own, and the negative lobes of a four-tap filter can make Cs greater than As
+after either pass. For example, a horizontal pass with the coefficients
+(-8, 72, 72, -8) over four pixels of alpha 128 and colours 0, 128, 128 and 0
+gives As = 128 and Cs = 144. Over Cd = 255 the premultiplied sum is 69,232, and
+the result is clamped to 255 instead of 271. Verification of release 1.1 must
+therefore reach the clamp through overshoot from each pass.
+
+Blend datapath
+~~~~~~~~~~~~~~
+
+The blender issues a pixel every four cycles and runs the four steps of
+successive pixels through one set of multipliers, a step every three cycles.
+Each step selects its operand, multiplies, adds the products with the rounding
+term and divides by 255. The blend modes change the datapath in three places,
+and none of them lengthens the multiply stage:
+
+* An opaque layer's pixel takes alpha 255 at the issue stage, only where the
+  layer covers the output pixel. The later stages then blend it as a coverage
+  pixel.
+* A registered flag for each step marks a premultiplied layer. It is loaded
+  from the active modes and ``BLEND_ORDER``, which hold for the whole frame, and
+  in the operand stage it selects the source factor (255, or As in the other
+  modes). The factor is registered with the operand, a stage ahead of the
+  multiply.
+* The sum is 17 bits wide, because a premultiplied sum can reach
+  2*255*255 + 127 = 130,177. The quotient is forced to 255 when the 17th bit
+  is set or the sum is at least 0xFF00 (65,280).
+
+The schedule of the steps is unchanged. The blender still composes one pixel
+every four cycles in every mode, within the latency of the section "Latency
+budget".
 
 
 Line banks
@@ -889,3 +923,32 @@ section "Targets".
    * - four-state check after reset (``make xcheck``)
      - no unknown control output
      - pass
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds a blend mode to each layer, in bits 5:4 of ``LAYER_CTRL(n)``.
+The working field is held in ``apb_regs`` and the active one in
+``shadow_regs``, in registers separate from those of release 1.0, and the
+active modes drive the blender. The changes to the blender are those of the
+section "Blend datapath". The ports, the throughput, the latency, the floorplan
+and every other register are unchanged.
+
+Coverage is the reset value and blends exactly as in release 1.0. Every release
+1.0 configuration that writes 0 to bits 5:4 of ``LAYER_CTRL(n)`` therefore
+composes the same output. Note that these bits read 0 in release 1.0 and now
+read back as written.
+
+Release 1.1 is made as an ECO on the routed release 1.0 database. The release
+1.0 RTL, testbench and scripts stay as they are, and the build still makes the
+release 1.0 database from them. The change is a patch in ``eco/`` that the
+build applies to a copy of the sources under ``build/``. The patched RTL is
+synthesized, and the fan-in cones of the changed registers are brought from
+that netlist into the routed database by instance name. The new cells are
+placed with every unchanged cell locked, and the changed nets are routed
+incrementally. Release 1.1 is signed off with a separate configuration under
+the same limits.
+
+The figures in the sections "Size and NUM_BANKS", "Targets" and
+"Verification" are those of release 1.0.
