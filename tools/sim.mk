@@ -72,10 +72,12 @@ scan-shift-selftest: $(SIM_CELL_DIR)/.done
 	fi
 
 # Requirement 2's workload on the final netlist
+WORKLOAD_TEST ?= workload
+WORKLOAD_DIR = $(SIM_DIR)/$(WORKLOAD_TEST)
 netlist-workload: $(SIM_CELL_DIR)/.done
-	@mkdir -p $(SIM_DIR)/workload
+	@mkdir -p $(WORKLOAD_DIR)
 	@test -s $(FINAL_NETLIST)
 	$(SIM) $(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) --top jericho_scl_tb -nospecify \
-	  --seed 1 --threads 4 +test=workload +period_ns=1.0 > $(SIM_DIR)/workload/run.log 2>&1 || { tail -20 $(SIM_DIR)/workload/run.log; exit 1; }
-	@grep "FIGURE\|worst line\|BENCH" $(SIM_DIR)/workload/run.log
-	@tail -1 $(SIM_DIR)/workload/run.log | grep -q "BENCH PASS"
+	  --seed 1 --threads 4 +test=$(WORKLOAD_TEST) +period_ns=1.0 > $(WORKLOAD_DIR)/run.log 2>&1 || { tail -20 $(WORKLOAD_DIR)/run.log; exit 1; }
+	@grep "FIGURE\|worst line\|BENCH" $(WORKLOAD_DIR)/run.log
+	@tail -1 $(WORKLOAD_DIR)/run.log | grep -q "BENCH PASS"
