@@ -11,6 +11,11 @@ RESULTS = $(FLOW_WORK)/results/asap7/jericho_scl/base
 FINAL_DIR = $(BUILD)/final
 ECO_DIR = $(BUILD)/eco
 VIEWS_DIR = $(BUILD)/views
+# Database and constraints that the views, their read-back and the own checks take; a release's ECO sets its own
+VIEWS_SOURCE = $(ECO_DIR)
+VIEWS_CONSTRAINTS = constraints
+VIEWS_VARIANT = eco
+RECORD_NAME = jericho_scl
 PLACE_DIR = $(BUILD)/place
 
 .DEFAULT_GOAL := all
@@ -29,7 +34,7 @@ DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
   check-floorplan check-floorplan-selftest clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: final eco views picture
+all: final eco views picture blend blend-views blend-picture
 
 synth: $(NETLIST) $(NETLIST_SDC)
 $(NETLIST_SDC): $(NETLIST)
@@ -43,7 +48,7 @@ CTS_INPUTS = $(COMMON_INPUTS) $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_p
 ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb
 FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb flow/layer_rc.tcl
 ECO_INPUTS = $(COMMON_INPUTS) $(RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl
-VIEWS_INPUTS = $(COMMON_INPUTS) $(ECO_DIR)/jericho_scl.odb flow/views.tcl flow/layer_rc.tcl constraints/*.sdc \
+VIEWS_INPUTS = $(COMMON_INPUTS) $(VIEWS_SOURCE)/jericho_scl.odb flow/views.tcl flow/layer_rc.tcl $(VIEWS_CONSTRAINTS)/*.sdc \
   flow/abstract_notch.py
 
 # A stamp is rewritten only when the digest of its inputs changes
@@ -65,7 +70,8 @@ $(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 $(STAMPS)/eco.sum: $(RESULTS)/6_final.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
-$(STAMPS)/views.sum: $(ECO_DIR)/jericho_scl.odb FORCE
+VIEWS_STAMP = $(STAMPS)/views.sum
+$(VIEWS_STAMP): $(VIEWS_SOURCE)/jericho_scl.odb FORCE
 	$(call stamp,$(VIEWS_INPUTS))
 
 # Write the DEF beside each stage's database
@@ -119,30 +125,30 @@ $(ECO_DIR)/jericho_scl.odb $(ECO_DIR)/jericho_scl.gds: $(STAMPS)/eco.sum
 	for kind in odb def v sdc spef gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/jericho_scl.$$kind; done
 
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, and SDC for each mode
-VIEWS_RUN = VIEWS_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-  $(ORFS) FLOW_VARIANT=eco NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+VIEWS_RUN = VIEWS_INPUT=$(abspath $(VIEWS_SOURCE)/jericho_scl.odb) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 views: $(VIEWS_DIR)/jericho_scl.lef
-$(VIEWS_DIR)/jericho_scl.lef: $(STAMPS)/views.sum
+$(VIEWS_DIR)/jericho_scl.lef: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(ECO_DIR)/jericho_scl.sdc > $(VIEWS_DIR)/views.sdc
+	grep -v set_driving_cell $(VIEWS_SOURCE)/jericho_scl.sdc > $(VIEWS_DIR)/views.sdc
 	for corner in slow fast; do \
 	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/views.sdc) $(VIEWS_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	for mode in func shift; do \
-	  VIEWS_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/constraints/jericho_scl_$$mode.sdc \
+	  VIEWS_MODE=$$mode VIEWS_MODE_SDC=$(abspath $(VIEWS_CONSTRAINTS))/jericho_scl_$$mode.sdc \
 	    $(VIEWS_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_$$mode run || exit 1; \
 	done
-	python3 flow/abstract_notch.py $(VIEWS_DIR)/jericho_scl.box.lef $(ECO_DIR)/jericho_scl.def $(VIEWS_DIR)/jericho_scl.lef
-	cp $(ECO_DIR)/jericho_scl.gds $(VIEWS_DIR)/jericho_scl.gds
+	python3 flow/abstract_notch.py $(VIEWS_DIR)/jericho_scl.box.lef $(VIEWS_SOURCE)/jericho_scl.def $(VIEWS_DIR)/jericho_scl.lef
+	cp $(VIEWS_SOURCE)/jericho_scl.gds $(VIEWS_DIR)/jericho_scl.gds
 
 # Clock tree figures of the routed block at each corner, one corner a session
 CHECK_DIR = $(BUILD)/check
 clock-report: $(CHECK_DIR)/clock_slow.txt $(CHECK_DIR)/clock_fast.txt
 $(CHECK_DIR)/clock_%.txt: $(VIEWS_DIR)/jericho_scl.lef scripts/clock_report.tcl
 	@mkdir -p $(@D)
-	CLOCK_REPORT_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) CLOCK_REPORT_SPEF=$(abspath $(VIEWS_DIR)/jericho_scl.$*.spef) \
-	  CLOCK_REPORT_SDC=$(abspath constraints/jericho_scl_func.sdc) \
-	  $(ORFS) FLOW_VARIANT=eco CORNERS=$* RUN_LOG_NAME_STEM=clock_$* RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl run \
+	CLOCK_REPORT_INPUT=$(abspath $(VIEWS_SOURCE)/jericho_scl.odb) CLOCK_REPORT_SPEF=$(abspath $(VIEWS_DIR)/jericho_scl.$*.spef) \
+	  CLOCK_REPORT_SDC=$(abspath $(VIEWS_CONSTRAINTS)/jericho_scl_func.sdc) \
+	  $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) CORNERS=$* RUN_LOG_NAME_STEM=clock_$* RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl run \
 	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	sed -n '/^Clock report/,$$p' $@.log | grep -v "^\[" > $@
 	@grep -q "^Clock tree clk:.*buffers" $@ || { echo "clock-report: no tree figures in $@.log"; exit 1; }
@@ -169,12 +175,12 @@ define readback
 	  cat $(READBACK_DIR)/$(1).txt; exit $$status
 endef
 
-LEF_READBACK = READBACK_TECH_LEF=$(TECH_LEF) READBACK_DEF=$(ECO_DIR)/jericho_scl.def \
+LEF_READBACK = READBACK_TECH_LEF=$(TECH_LEF) READBACK_DEF=$(VIEWS_SOURCE)/jericho_scl.def \
   $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/readback_lef.tcl
 GDS_READBACK = $(READBACK_PYTHON) scripts/readback_gds.py
 LIB_READBACK = READBACK_SDC=$(VIEWS_DIR)/views.sdc READBACK_OUT=$(READBACK_DIR) READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) \
   READBACK_NETLIST=$(VIEWS_DIR)/jericho_scl.v
-STA_READBACK = READBACK_NETLIST=$(VIEWS_DIR)/jericho_scl.v READBACK_RECORD=runs/signoff.csv \
+STA_READBACK = READBACK_NETLIST=$(VIEWS_DIR)/jericho_scl.v READBACK_RECORD=runs/signoff.csv READBACK_NAME=$(RECORD_NAME) \
   READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS)
 STA_RUN = $(STA_EXE) -no_init -no_splash -threads 4 -exit
 
@@ -193,7 +199,7 @@ views-check-lef: $(VIEWS_DIR)/jericho_scl.lef
 
 # Layout: top cell, box, macro references and the cells without geometry
 views-check-gds: $(VIEWS_DIR)/jericho_scl.lef
-	$(call readback,gds,$(GDS_READBACK) $(VIEWS_DIR)/jericho_scl.gds $(ECO_DIR)/jericho_scl.def)
+	$(call readback,gds,$(GDS_READBACK) $(VIEWS_DIR)/jericho_scl.gds $(VIEWS_SOURCE)/jericho_scl.def)
 
 # Timing models against the routed block at the same corner
 views-check-lib: $(LIB_CHECKS)
@@ -226,7 +232,7 @@ views-check-selftest: views-check-lib-slow
 	  top = layout.cell('jericho_scl'); bank = layout.cell('fakeram_256x128').cell_index(); \
 	  [instance.delete() for instance in list(top.each_inst()) if instance.cell_index == bank]; \
 	  layout.write(sys.argv[2])" $(VIEWS_DIR)/jericho_scl.gds $(SELFTEST_DIR)/no_bank.gds
-	@$(call expect_failure,$(GDS_READBACK) $(SELFTEST_DIR)/no_bank.gds $(ECO_DIR)/jericho_scl.def,gds,a GDS without its line banks)
+	@$(call expect_failure,$(GDS_READBACK) $(SELFTEST_DIR)/no_bank.gds $(VIEWS_SOURCE)/jericho_scl.def,gds,a GDS without its line banks)
 	@cp $(READBACK_DIR)/lib_slow_block.tsv $(SELFTEST_DIR)/
 	@$(call expect_failure,READBACK_SIDE=model READBACK_CORNER=slow READBACK_LIB=$(VIEWS_DIR)/jericho_scl.fast.lib \
 	  $(LIB_READBACK) READBACK_OUT=$(SELFTEST_DIR) $(STA_RUN) scripts/readback_lib.tcl,lib,the fast model against the slow block)
@@ -267,8 +273,8 @@ clean-flow:
 
 # Own checks of the targets that the sign-off command does not measure
 SIGNOFF_CONFIG = signoff/jericho_scl.toml
-CHECK_NETLIST ?= $(ECO_DIR)/jericho_scl.v
-CHECK_SPEF ?= $(ECO_DIR)/jericho_scl.spef
+CHECK_NETLIST ?= $(VIEWS_SOURCE)/jericho_scl.v
+CHECK_SPEF ?= $(VIEWS_SOURCE)/jericho_scl.spef
 
 .PHONY: model-test cases-check slvt slvt-selftest bank-slack bank-slack-selftest own-checks selftests \
   signoff ci ci-signoff ci-early
@@ -299,7 +305,7 @@ BANK_SLACK_SPEF ?= $(VIEWS_DIR)/jericho_scl.slow.spef
 BANK_SLACK = SCL_LIBS="$(SYNTH_LIBS)" SCL_NETLIST=$(CHECK_NETLIST) SCL_SPEF=$(BANK_SLACK_SPEF)
 bank-slack: $(SYNTH_LIBS) $(VIEWS_DIR)/jericho_scl.lef
 	@mkdir -p $(CHECK_DIR)
-	@{ $(BANK_SLACK) SCL_SDC=constraints/jericho_scl_func.sdc SCL_REPORTS=$(CHECK_DIR)/bank_slack \
+	@{ $(BANK_SLACK) SCL_SDC=$(VIEWS_CONSTRAINTS)/jericho_scl_func.sdc SCL_REPORTS=$(CHECK_DIR)/bank_slack \
 	  $(OPENROAD_EXE) -no_init -exit scripts/bank_slack.tcl; echo $$? > $(CHECK_DIR)/bank_slack.status; } \
 	  | tee $(CHECK_DIR)/bank_slack.log
 	@test "$$(cat $(CHECK_DIR)/bank_slack.status)" = 0
@@ -319,15 +325,28 @@ selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest ban
 
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
-# Full sign-off: every stage from the RTL to the GDS and its ECO, the command, then the own checks
-signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record
+# Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO and release 1.1's blend-mode
+# ECO, both configurations side by side, then the own checks of each. Release 1.0's figures are compared with
+# its committed record, and only release 1.1's are recorded, so that two runs never write the record at once.
+signoff: all blend-frozen-check
+	$(MAKE) -j 2 signoff-release signoff-blend
 	$(MAKE) -k own-checks clock-report views-check
-	$(MAKE) excerpts
+	$(MAKE) -k blend-own-checks blend-clock-report blend-views-check
+	$(MAKE) excerpts blend-excerpts
+
+.PHONY: signoff-release signoff-blend signoff-blend-release blend-excerpts blend-picture
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -j 6
+signoff-blend:
+	signoff run $(BLEND_CONFIG) -j 6 --record
+
+# The release bars on the ECO's configuration, into a folder of its own
+signoff-blend-release:
+	signoff run $(BLEND_CONFIG) -j 6 --release --out $(BUILD)/signoff/jericho_scl_blend_release
 
 # Continuous integration: the README's test command
 ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest ci-flow check-floorplan-selftest \
-  equiv-placed ci-early
+  equiv-placed ci-early ci-blend
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
@@ -337,3 +356,136 @@ equiv-placed: $(RESULTS)/3_place.odb
 
 ci-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+
+# Release 1.1: the blend-mode ECO on release 1.0's routed database. The patches in eco/ apply to a copy of
+# the RTL, the testbench and the model, which is renewed only when the content of its inputs changes.
+BLEND_DIR = $(BUILD)/blend
+BLEND_SRC = $(BLEND_DIR)/src
+BLEND_PATCHES = eco/rtl.patch eco/constraints.patch eco/bench.patch
+BLEND_SOURCES = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py constraints/*.sdc)) $(BLEND_PATCHES)
+BLEND_LAYOUT = $(BLEND_DIR)/layout
+
+include tools/blend.mk
+
+.PHONY: blend-src
+blend-src: $(BLEND_SRC)/inputs.sha256
+$(BLEND_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(BLEND_DIR)
+	@sha256sum $(BLEND_SOURCES) > $(BLEND_DIR)/src.sha256.new
+	@if cmp -s $(BLEND_DIR)/src.sha256.new $@; then rm $(BLEND_DIR)/src.sha256.new; else \
+	  echo "blend-src: applying $(BLEND_PATCHES) to a copy of rtl, constraints, tb and model"; \
+	  rm -rf $(BLEND_SRC) && mkdir -p $(BLEND_SRC) && cp -r rtl constraints tb model $(BLEND_SRC)/ && \
+	  for patch in $(BLEND_PATCHES); do patch -s -p1 -d $(BLEND_SRC) < $$patch || exit 1; done && \
+	  mv $(BLEND_DIR)/src.sha256.new $@; fi
+
+# Patch of the routed netlist: the changed registers' cones from the new netlist, by name and signature
+BLEND_PATCH = $(BLEND_DIR)/patch.tcl
+BLEND_PATCH_LIBS = $(filter-out %fakeram_256x128.lib %fakeregfile_128x64.lib,$(SYNTH_LIBS)) $(SYNTH_MACRO_LIBS)
+BLEND_PATCH_INPUTS = $(BLEND_SYNTH_DIR)/jericho_scl.v $(ECO_DIR)/jericho_scl.v scripts/eco_patch.py
+$(BLEND_DIR)/patch.sum: $(BLEND_SYNTH_DIR)/jericho_scl.v $(ECO_DIR)/jericho_scl.v FORCE
+	$(call stamp,$(BLEND_PATCH_INPUTS))
+$(BLEND_PATCH): $(BLEND_DIR)/patch.sum $(BLEND_SYNTH_LIBS)
+	python3 scripts/eco_patch.py --old $(ECO_DIR)/jericho_scl.v --new $(BLEND_SYNTH_DIR)/jericho_scl.v \
+	  --lib $(BLEND_PATCH_LIBS) --tcl $@.part --report $(BLEND_DIR)/patch.txt
+	mv $@.part $@
+
+# Placement of the change, with every unchanged cell locked, then routing, repair and fill
+BLEND_RESULTS = $(FLOW_WORK)/results/asap7/jericho_scl/blend
+BLEND_SDC = $(BLEND_SRC)/constraints/jericho_scl.sdc
+BLEND_RUN = ECO_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) ECO_SPEF=$(abspath $(ECO_DIR)/jericho_scl.spef) ECO_SDC=$(abspath $(BLEND_SDC)) \
+  ECO_PATCH=$(abspath $(BLEND_PATCH)) $(ORFS) FLOW_VARIANT=blend
+BLEND_PLACE_INPUTS = $(COMMON_INPUTS) $(ECO_DIR)/jericho_scl.odb $(ECO_DIR)/jericho_scl.spef $(BLEND_PATCH) $(BLEND_SDC) flow/eco_blend_place.tcl \
+  flow/layer_rc.tcl
+BLEND_ROUTE_INPUTS = $(COMMON_INPUTS) $(BLEND_RESULTS)/eco_place.odb flow/eco_blend_route.tcl tools/blend.mk tools/eco_blend_repair.tcl
+
+$(STAMPS)/blend_place.sum: $(BLEND_PATCH) $(BLEND_SRC)/inputs.sha256 FORCE
+	$(call stamp,$(BLEND_PLACE_INPUTS))
+$(STAMPS)/blend_route.sum: $(BLEND_RESULTS)/eco_place.odb FORCE
+	$(call stamp,$(BLEND_ROUTE_INPUTS))
+
+.PHONY: blend blend-patch blend-place blend-route
+blend-patch: $(BLEND_PATCH)
+blend-place: $(BLEND_RESULTS)/eco_place.odb
+$(BLEND_RESULTS)/eco_place.odb: $(STAMPS)/blend_place.sum
+	@mkdir -p $(BLEND_RESULTS)
+	$(BLEND_RUN) RUN_LOG_NAME_STEM=eco_blend_place RUN_SCRIPT=$(CURDIR)/flow/eco_blend_place.tcl run
+
+blend-route: $(BLEND_RESULTS)/6_final.odb
+$(BLEND_RESULTS)/6_final.odb: $(STAMPS)/blend_route.sum
+	$(BLEND_RUN) RUN_LOG_NAME_STEM=eco_blend_route RUN_SCRIPT=$(CURDIR)/flow/eco_blend_route.tcl run
+
+# The ECO's database, DEF, netlist, constraints, parasitics and GDS, where its sign-off reads them
+blend: $(BLEND_LAYOUT)/jericho_scl.gds
+$(BLEND_LAYOUT)/jericho_scl.gds: $(BLEND_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=blend do-gds
+	@mkdir -p $(BLEND_LAYOUT)
+	for kind in odb def v sdc spef gds; do cp $(BLEND_RESULTS)/6_final.$$kind $(BLEND_LAYOUT)/jericho_scl.$$kind; done
+
+# Views, read-back, clock report and own checks of the ECO's database, by the release's rules on the ECO's
+# files, constraints, testbench and record
+BLEND_CHECK_DIR = $(BLEND_DIR)/check
+BLEND_SETTINGS = VIEWS_SOURCE=$(BLEND_LAYOUT) VIEWS_DIR=$(BLEND_DIR)/views VIEWS_STAMP=$(BLEND_DIR)/views.sum \
+  VIEWS_CONSTRAINTS=$(BLEND_SRC)/constraints VIEWS_VARIANT=blend RECORD_NAME=jericho_scl_blend \
+  CHECK_DIR=$(BLEND_CHECK_DIR) SIM_DIR=$(BLEND_DIR)/sim RTL_FILES="$(addprefix $(BLEND_SRC)/,$(RTL_FILES))" \
+  BENCH_FILES="$(addprefix $(BLEND_SRC)/,$(BENCH_FILES))" FINAL_NETLIST=$(BLEND_LAYOUT)/jericho_scl.v \
+  SCAN_LOG=$(FLOW_WORK)/logs/asap7/jericho_scl/blend/eco_blend_route.log
+BLEND_MAKE = $(MAKE) --no-print-directory $(BLEND_SETTINGS)
+
+.PHONY: blend-views blend-views-check blend-clock-report blend-own-checks blend-selftests check-floorplan-blend
+blend-views: blend blend-src
+	$(BLEND_MAKE) views
+blend-views-check: blend-views
+	$(BLEND_MAKE) views-check
+blend-clock-report: blend-views
+	$(BLEND_MAKE) clock-report
+
+# Floorplan and scan targets on the ECO's layout, SLVT share, crossbar slack per bank, the workload runs on
+# the ECO's netlist (release 1.0's and the one with blend modes), scan shift and the four-state reset check
+blend-own-checks: blend-views
+	$(BLEND_MAKE) -k check-floorplan-blend slvt bank-slack scan-shift xcheck
+	$(BLEND_MAKE) netlist-workload WORKLOAD_TEST=workload
+	$(BLEND_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
+
+check-floorplan-blend:
+	CHECK_DEF=$(BLEND_LAYOUT)/jericho_scl.def CHECK_CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(DB_TOOL) scripts/check_floorplan.tcl
+
+# The release's self-tests of the own checks, on the ECO's files where a check reads them
+blend-selftests: blend-views
+	$(BLEND_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest
+
+# The ECO's model self-test with its planted faults, and every committed case, release 1.0's and the blend
+# runs, against a fresh generation by the patched model
+.PHONY: blend-model-test blend-cases-check blend-frozen-check ci-blend
+blend-model-test: blend-src
+	python3 $(BLEND_SRC)/model/test_model.py
+
+blend-cases-check: blend-src
+	@rm -rf $(BLEND_DIR)/cases && mkdir -p $(BLEND_DIR)/cases
+	python3 $(BLEND_SRC)/model/gen_cases.py --out $(BLEND_DIR)/cases > /dev/null
+	@for run in $$(ls $(BLEND_DIR)/cases); do diff -r -q $(BLEND_DIR)/cases/$$run tests/cases/$$run || exit 1; done
+	@echo "blend-cases-check: the committed cases equal a fresh generation by the patched model"
+
+# The committed [frozen] exceptions must be those of the patch that the ECO applies
+blend-frozen-check: $(BLEND_PATCH)
+	python3 scripts/blend_frozen.py --check $(BLEND_DIR)/patch.txt signoff/jericho_scl_blend.frozen.toml
+
+# Continuous integration of the ECO: its configuration's lock, design and bench checks on the patched copy
+BLEND_CONFIG = signoff/jericho_scl_blend.toml
+ci-blend: blend-model-test blend-cases-check
+	signoff run $(BLEND_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-blend -j 4
+
+# Short excerpts of the ECO's last whole run into runs/final-blend. The ECO ran no full global route, so it
+# has no congestion excerpt.
+blend-excerpts:
+	python3 scripts/excerpts.py --signoff $(BUILD)/signoff/jericho_scl_blend --check $(BLEND_CHECK_DIR) \
+	  --logs $(FLOW_WORK)/logs/asap7/jericho_scl/blend --scan-log eco_blend_route.log --grt-log none --out runs/final-blend
+
+# Placement picture of the ECO's database with its added cells marked
+blend-picture: doc/layout_blend.png
+doc/layout_blend.png: $(BLEND_DIR)/layout_blend.png
+	cp $< $@
+$(BLEND_DIR)/layout_blend.png: $(BLEND_LAYOUT)/jericho_scl.gds scripts/picture_eco.py
+	$(READBACK_PYTHON) scripts/picture_eco.py $(ECO_DIR)/jericho_scl.def $(BLEND_LAYOUT)/jericho_scl.def $@ \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef

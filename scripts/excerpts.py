@@ -102,13 +102,20 @@ def main():
     parser.add_argument("--check", type=pathlib.Path, required=True)
     parser.add_argument("--logs", type=pathlib.Path, required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--scan-log", default="3_1_place_gp_skip_io.log",
+                        help="log under --logs that names the scan chains")
+    parser.add_argument("--grt-log", default="5_1_grt.log",
+                        help="global routing log under --logs, or 'none' where no full global route ran")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
     timing(args.signoff, args.out)
     clock(args.check, args.out)
-    scan(args.logs / "3_1_place_gp_skip_io.log", args.out)
-    congestion(args.logs / "5_1_grt.log", args.out)
+    scan(args.logs / args.scan_log, args.out)
+    if args.grt_log == "none":
+        print("excerpts: no congestion excerpt, because no full global route ran")
+    else:
+        congestion(args.logs / args.grt_log, args.out)
     banks(args.check, args.out)
 
 

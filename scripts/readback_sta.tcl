@@ -1,7 +1,7 @@
 # Netlist, parasitics and constraints read-back against the sign-off record
 
 foreach name {READBACK_LIBS READBACK_NETLIST READBACK_SPEF READBACK_SDC READBACK_MODE READBACK_CORNER
-    READBACK_RECORD READBACK_TOLERANCE_PS} {
+    READBACK_RECORD READBACK_NAME READBACK_TOLERANCE_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "readback_sta: FAIL $name is not set"
     exit 2
@@ -10,6 +10,7 @@ foreach name {READBACK_LIBS READBACK_NETLIST READBACK_SPEF READBACK_SDC READBACK
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set tolerance $::env(READBACK_TOLERANCE_PS)
+set record_name $::env(READBACK_NAME)
 
 # Setup is judged at the slow corner and hold at the fast one
 if {$corner eq "slow"} {
@@ -25,7 +26,7 @@ set handle [open $::env(READBACK_RECORD)]
 set recorded ""
 foreach line [split [read $handle] \n] {
   set fields [split $line ,]
-  if {[lindex $fields 0] eq "jericho_scl" && [lindex $fields 1] eq $figure} {
+  if {[lindex $fields 0] eq $record_name && [lindex $fields 1] eq $figure} {
     set recorded [expr {1000.0 * [lindex $fields 2]}]
   }
 }

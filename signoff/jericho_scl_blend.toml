@@ -1,0 +1,124 @@
+# Jericho-SCL release 1.1 sign-off: the blend-mode ECO on release 1.0's routed database
+include = ["signoff/jericho_scl.limits.toml", "signoff/jericho_scl_blend.frozen.toml"]
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/blend/synth/jericho_scl.v"
+def = "build/blend/layout/jericho_scl.def"
+gds = "build/blend/layout/jericho_scl.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/blend/src/constraints/jericho_scl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/blend/src/constraints/jericho_scl_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the eight chains stitched after global placement"
+
+[power]
+workload = "test=workload"
+
+# shift mode keeps the functional ports' budgets; scan ports get 40% of the shift period
+[[timing.port]]
+name = ["layer*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["sync_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr", "pwdata", "pstrb", "prdata", "pready", "pslverr", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 2.500]
+output_ns = [0.0, 2.500]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "raw resets, each into its own domain's three-stage reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req"]
+to = ["u_shadow_regs.u_request_sync.meta"]
+reason = "commit request, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.frame_width", "u_apb_regs.frame_height", "u_apb_regs.background", "u_apb_regs.blend_order", "u_apb_regs.enable", "u_apb_regs.hmode", "u_apb_regs.vmode", "u_apb_regs.x0", "u_apb_regs.y0", "u_apb_regs.width", "u_apb_regs.height", "u_apb_regs.src_width", "u_apb_regs.src_height", "u_apb_regs.hstep", "u_apb_regs.vstep", "u_apb_regs.hoffset", "u_apb_regs.srcx0", "u_apb_regs.blend_mode"]
+to = ["u_shadow_regs.staged_eff_width", "u_shadow_regs.layer_cfg", "u_shadow_regs.frame_cfg", "u_shadow_regs.layer_blend_mode"]
+gated_by = ["u_shadow_regs.u_request_sync.sync"]
+reason = "working registers, held while a commit is pending, copied behind the synchronised request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_shadow_regs.commit_ack"]
+to = ["u_apb_regs.u_ack_sync.meta"]
+reason = "commit acknowledge, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_shadow_regs.event_level", "u_shadow_regs.core_running"]
+to = ["u_apb_regs.u_status_sync.meta"]
+reason = "status events as levels held 16 core cycles, and the end of the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_shadow_regs.layer_cfg"]
+to = ["u_apb_regs.u_active_sync.meta"]
+reason = "active layer enables, which change only at a shadow load"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no APB register has a field in bits 31 to 29, so the completer never reads them"
+
+# The change's own targets, from the ECO plan's estimate of the patch before layout: 1,093 cells added
+# (1,062 gates and 31 flip-flops), 639 removed, none moved and about 2,600 nets rerouted. Repair may add
+# about 15% to the cells and nets.
+[[goal]]
+figure = "cells_added"
+max = 1250
+
+[[goal]]
+figure = "cells_removed"
+max = 700
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
