@@ -131,9 +131,9 @@ foreach name $eco_new_insts {
 }
 puts "ECO: $moved_out new cells moved out of the congested area"
 
-# Clock, scan enable and scan chain of each new flip-flop come from the nearest flip-flop of its unit, and
-# the new one joins that neighbour's chain right after it.
-proc nearest_flop {inst} {
+# The clock domain of each new flip-flop is that of the nearest flip-flop of its unit. With a chain given, the
+# nearest flip-flop of that chain whose output feeds the next scan input directly.
+proc nearest_flop {inst {chain ""}} {
   set unit [lindex [split [$inst getName] .] 0]
   lassign [$inst getLocation] x y
   set best ""
@@ -142,7 +142,14 @@ proc nearest_flop {inst} {
     if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
       continue
     }
-    if {[lindex [split [$other getName] .] 0] ne $unit || [dict exists $::new_names [$other getName]]} {
+    if {[dict exists $::new_names [$other getName]]} {
+      continue
+    }
+    if {$chain eq ""} {
+      if {[lindex [split [$other getName] .] 0] ne $unit} {
+        continue
+      }
+    } elseif {![dict exists $::chain_of [$other getName]] || [dict get $::chain_of [$other getName]] != $chain} {
       continue
     }
     set successor [chain_successor $other]
@@ -224,28 +231,63 @@ proc nearby_leaves {flop clock} {
   return [lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}]
 }
 
+# Each new flip-flop joins the shortest chain of its clock, after that chain's nearest flip-flop, so that the
+# chains stay within one flip-flop of each other as the scan plan has them. Chains 0 to 6 shift on clk and
+# chain 7 on pclk.
+source [file join [file dirname [info script]] scan_walk.tcl]
+lassign [scan_chains $block] chain_of chain_lengths
+set length_of {}
+dict for {chain entry} $chain_lengths {
+  dict set length_of $chain [lindex $entry 0]
+}
+
 set new_flops {}
 foreach name $eco_new_flops {
   set flop [$block findInst $name]
-  set neighbour [nearest_flop $flop]
-  if {$neighbour eq ""} {
+  set domain_flop [nearest_flop $flop]
+  if {$domain_flop eq ""} {
     error "ECO: no flip-flop of the same unit for $name"
   }
-  set neighbour_leaf [[[$neighbour findITerm CLK] getNet] getName]
+  set neighbour_leaf [[[$domain_flop findITerm CLK] getNet] getName]
   set clock [lindex [split $neighbour_leaf _] end]
+  set chains [expr {$clock eq "pclk" ? {7} : {0 1 2 3 4 5 6}}]
+  set least [tcl::mathfunc::min {*}[lmap chain $chains {dict get $length_of $chain}]]
+  set neighbour ""
+  lassign [$flop getLocation] x y
+  foreach chain $chains {
+    if {[dict get $length_of $chain] != $least} {
+      continue
+    }
+    set candidate [nearest_flop $flop $chain]
+    if {$candidate eq ""} {
+      continue
+    }
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$neighbour eq "" || $distance < $best_distance} {
+      set neighbour $candidate
+      set best_distance $distance
+      set shortest $chain
+    }
+  }
+  if {$neighbour eq ""} {
+    error "ECO: no chain of clock $clock takes $name"
+  }
+  dict incr length_of $shortest
   set leaf [free_leaf [early_leaves [nearby_leaves $flop $clock]]]
   if {$leaf eq ""} {
     error "ECO: no clock leaf with room for $name"
   }
   [$flop findITerm CLK] connect [$block findNet $leaf]
-  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  [$flop findITerm SE] connect [[$domain_flop findITerm SE] getNet]
   set successor [chain_successor $neighbour]
   set chain_net [$successor getNet]
   $successor disconnect
   [$flop findITerm SI] connect $chain_net
   $successor connect [[$flop findITerm QN] getNet]
   lappend new_flops $name
-  puts [format "ECO: flop %s after %s on clock %s (%.1f ps)" $name [$neighbour getName] $leaf [dict get $leaf_arrival $leaf]]
+  puts [format "ECO: flop %s on chain %d after %s, clock %s (%.1f ps)" $name $shortest [$neighbour getName] $leaf \
+    [dict get $leaf_arrival $leaf]]
 }
 
 # Legalise the new cells with every other cell locked

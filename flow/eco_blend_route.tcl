@@ -150,58 +150,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Scan chains after the change, walked from each scan input. From a flip-flop's output the chain goes on at
-# the one scan input pin that is reached through buffers and inverters alone (repair shares them with the
-# functional loads), since every other load is functional.
-proc next_scan_pin {net} {
-  set found {}
-  set frontier [list $net]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  if {[llength $found] > 1} {
-    error "ECO: [$net getName] reaches [llength $found] scan inputs"
-  }
-  return [lindex $found 0]
-}
-
-foreach port [$block getBTerms] {
-  if {![regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> chain]} {
-    continue
-  }
-  set length 0
-  set flop [next_scan_pin [$port getNet]]
-  set last ""
-  while {$flop ne ""} {
-    incr length
-    if {$length > 20000} {
-      error "ECO: scan chain $chain does not end"
-    }
-    set last [$flop getName]
-    set flop [next_scan_pin [[$flop findITerm QN] getNet]]
-  }
-  set lengths($chain) "Scan: chain $chain, $length flops, last $last"
-}
-foreach chain [lsort -integer [array names lengths]] {
-  puts $lengths($chain)
+# Scan chains after the change
+source [file join [file dirname [info script]] scan_walk.tcl]
+lassign [scan_chains $block] member lengths
+foreach chain [lsort -integer [dict keys $lengths]] {
+  lassign [dict get $lengths $chain] length last
+  puts "Scan: chain $chain, $length flops, last $last"
 }
 
 # Final timing and the database
