@@ -291,12 +291,14 @@ foreach name $eco_new_flops {
 }
 
 # Legalise the new cells with every other cell locked
+set statuses {}
 foreach inst $fixed_cells {
+  lappend statuses [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $fixed_cells {
-  $inst setPlacementStatus PLACED
+foreach inst $fixed_cells status $statuses {
+  $inst setPlacementStatus $status
 }
 check_placement
 

@@ -95,12 +95,28 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $clock_nets]
 set_dont_touch [get_cells $clock_cells]
 puts "ECO: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells kept from repair"
+
+# Release 1.0's cells keep their size and place too, since a cell that grows pushes its neighbours aside in
+# legalisation. Repair buffers their nets and sizes only the new cells.
+set new_cells {}
+foreach name [read_list $::env(RESULTS_DIR)/eco_cells.txt] {
+  dict set new_cells $name 1
+}
+set old_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $new_cells $name] && ![[$inst getMaster] isFiller] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    lappend old_cells $inst
+  }
+}
+set_dont_touch [get_cells [lmap inst $old_cells {$inst getName}]]
+puts "ECO: [llength $old_cells] cells of release 1.0 kept from repair"
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
   source $::env(ECO_REPAIR_HOOK)
 }
 # Repair in rounds on the extracted wires. A round routes again the nets of every cell that it changed, so
 # the next round times real wires; most of the last picoseconds come from threshold swaps, which keep the
-# routing.
+# routing. Setup is repaired to 10 ps, because fill and the final extraction took up to 1 ps back.
 set repaired {}
 for {set round 1} {$round <= 3} {incr round} {
   set before [cell_state]
@@ -108,9 +124,17 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$round == 1} {
     repair_design
   }
-  repair_timing -setup -verbose
+  repair_timing -setup -setup_margin 10 -verbose
   repair_timing -hold -hold_margin 5
+  set statuses {}
+  foreach inst $old_cells {
+    lappend statuses [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  foreach inst $old_cells status $statuses {
+    $inst setPlacementStatus $status
+  }
   check_placement
   set after [cell_state]
   set changed {}
