@@ -721,3 +721,61 @@ figure is missing or out of line. It writes its results to
 
 ``make views-check-selftest`` shows each read-back failing on a bad input.
 The figures and what is not checked are in the run record *Hand-off views*.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds a blend mode to each layer in bits 5:4 of ``LAYER_CTRL(n)``
+(*Jericho-SCL Interface*, section "Blend modes"). Its reset value, coverage,
+composes as release 1.0 did, so software that writes 0 to those bits sees the
+same output. A register test that writes ones to every bit of ``LAYER_CTRL(n)``
+now reads 0x3F back instead of 0xF, and the layer is then opaque.
+
+The change was made as an ECO on release 1.0's routed database, so the outline,
+the pins, the macros, the power grid and the clock tree's buffers are those of
+release 1.0. ``make blend-views`` writes the views of release 1.1 into
+``build/blend/views/``, with the same files as the table in "Hand-off views",
+and ``make blend-views-check`` reads them back. The pin table that the read-back
+writes from the release 1.1 abstract equals the table above. For the
+integrator, release 1.1 differs in these points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``clk`` insertion at SS, Liberty (registers)
+     - 272.7 to 405.5 ps (272.7 to 314.1)
+     - 272.8 to 405.5 ps (272.8 to 314.1)
+   * - ``clk`` insertion at FF, Liberty (registers)
+     - 162.2 to 237.1 ps (162.1 to 193.8)
+     - 162.2 to 237.1 ps (162.2 to 193.9)
+   * - ``pclk`` insertion at SS, Liberty (registers)
+     - 137.5 to 147.3 ps (137.6 to 147.4)
+     - 137.8 to 148.4 ps (137.8 to 148.5)
+   * - ``pclk`` insertion at FF, Liberty (registers)
+     - 83.0 to 91.4 ps (83.0 to 91.4)
+     - 83.1 to 92.1 ps (83.1 to 92.1)
+   * - scan chain 0
+     - 1,899 flops, delivered inverted
+     - 1,903 flops, delivered inverted
+   * - scan chains 1 to 6
+     - 1,900 flops each
+     - 1,903 flops each, chain 3 1,904; all but chain 3 deliver inverted
+   * - scan chain 7 (``pclk``)
+     - 734 flops
+     - 742 flops
+   * - reference model
+     - ``model/``
+     - the patched copy in ``build/blend/src/model/`` that ``make blend-src``
+       writes from ``eco/bench.patch``
+
+The insertion figures come from the read-back of the release 1.1 views on the
+ECO's database, as for release 1.0 without on-chip variation. The 31 new
+registers hang on existing clock leaves, at most two on a leaf, so the
+registers' insertion range moves by 1.1 ps at most (``pclk`` at SS). The port budgets, the supply straps
+and the rules for resets, the timing generator and the fetch units are
+unchanged.

@@ -122,3 +122,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 3000
+
+# Faults of the blend change, planted in the patched copy, that the testbench must catch
+[[fault]]
+patch = "tests/cases/faults/blend_no_clamp.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/blend_no_opaque.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/blend_no_premultiplied.patch"
+fails = "bench"
