@@ -111,6 +111,7 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells [lmap inst $old_cells {$inst getName}]]
 puts "ECO: [llength $old_cells] cells of release 1.0 kept from repair"
+set old_places [lmap inst $old_cells {$inst getLocation}]
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
   source $::env(ECO_REPAIR_HOOK)
 }
@@ -120,17 +121,19 @@ if {[info exists ::env(ECO_REPAIR_HOOK)]} {
 set repaired {}
 for {set round 1} {$round <= 3} {incr round} {
   set before [cell_state]
+
+  # Lock the old cells for the whole round, since repair legalises its own changes as it goes
+  set statuses {}
+  foreach inst $old_cells {
+    lappend statuses [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
   global_route -start_incremental
   if {$round == 1} {
     repair_design
   }
   repair_timing -setup -setup_margin 10 -verbose
   repair_timing -hold -hold_margin 5
-  set statuses {}
-  foreach inst $old_cells {
-    lappend statuses [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
   detailed_placement
   foreach inst $old_cells status $statuses {
     $inst setPlacementStatus $status
@@ -168,6 +171,18 @@ for {set round 1} {$round <= 3} {incr round} {
 set handle [open $::env(RESULTS_DIR)/eco_repaired_nets.txt w]
 puts $handle [join [lsort -unique $repaired] \n]
 close $handle
+
+# Stop if any cell of release 1.0 moved, which the frozen placement does not allow
+set moved {}
+foreach inst $old_cells place $old_places {
+  if {[$inst getLocation] ne $place} {
+    lappend moved [$inst getName]
+  }
+}
+if {[llength $moved] > 0} {
+  error "ECO: [llength $moved] cells of release 1.0 moved, first [lrange $moved 0 4]"
+}
+puts "ECO: no cell of release 1.0 moved"
 
 # Fill and reconnect the supplies
 filler_placement $::env(FILL_CELLS)
