@@ -189,3 +189,95 @@ result is written as passed only where the check was run and passed.
        which decides which commit the frame takes.
      - runs ``apb_reset`` and ``sync``
      - passed
+
+Release 1.1
+-----------
+
+The plan of the blend-mode ECO (the change of *Jericho-SCL Specification*,
+section "Release 1.1", its RTL and constraint patches and its cell and
+placement estimate) was checked in the same way, from the requirements and the
+specification alone. The rows E1 to E4 are its findings. E5 and E6 were found
+while the documents were written and while the ECO was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - Every release 1.0 case writes 0 to ``LAYER_CTRL`` bits 5:4, so the
+       premultiplied flag, the opaque alpha and the clamp are never 1 in them.
+       Without new cases, a blender that drops the clamp gives 14 instead of
+       255 for Cs = 144, As = 128, Cd = 255 in premultiplied mode, and no run
+       fails.
+     - high
+     - Seven blend cases join the twelve runs: each mode on two layers with
+       overlapping windows, the clamp from the overshoot of each pass, opaque
+       layers under and over others, a mode change by commit, each reset alone
+       with modes set, and the workload with two premultiplied layers and one
+       opaque. The model's self-test has the clamp, opaque and reserved-code
+       faults planted.
+     - runs ``blend_*`` (*Testbench cases*); ``make blend-model-test``;
+       sign-off ``faults`` with a blender that never clamps, keeps an
+       opaque layer's alpha or takes no step as premultiplied
+     - passed; each planted fault fails the bench (3 of 3)
+   * - E2
+     - The source multipliers are rebuilt from new flip-flops and placed among
+       locked cells. Their depth matches the old ones, but their wires and
+       drive do not, and the worst path of release 1.0 has only +30.1 ps. The
+       clamp also adds a gate after the divider on 48 inputs.
+     - medium
+     - The ECO repairs in rounds on extracted wires, each round routed again,
+       and spreads the new flip-flops over the nearest clock leaves, two at
+       most on a leaf. The slack of the changed endpoints is an acceptance
+       step of the run record.
+     - sign-off ``slack`` of the ECO configuration; run record *Blend-mode ECO*
+     - passed at +19.8 ps worst setup (SS), on a source product path; the
+       first routed runs missed by up to 11.7 ps
+   * - E3
+     - The plan quotes +30.1 ps as release 1.0's worst setup slack, while the
+       section "Targets" of the specification gave +35.0 ps, the figure of an
+       earlier commit.
+     - low
+     - The comparison takes release 1.0's sign-off record (``runs/signoff.csv``,
+       +30.1 ps), and the section "Targets" now gives the figures of both
+       releases.
+     - ``runs/signoff.csv``
+     - corrected
+   * - E4
+     - A register test that writes 0xFFFF_FFFF to ``LAYER_CTRL(0)`` reads back
+       0x0000_000F in release 1.0 and 0x0000_003F in release 1.1, and the
+       layer is then composed as opaque. Release 1.0's own run ``apb_reset``
+       does exactly this.
+     - low
+     - Release 1.1 keeps release 1.0's output only for configurations that
+       write 0 to bits 5:4, as the specification states. The release 1.1
+       testbench expects 0x3F from that sweep.
+     - run ``apb_reset,blend_apb_reset``
+     - passed
+   * - E5
+     - A first draft of the interface said that after a core reset the working
+       modes reach the core only with a new commit. Release 1.0 loads a commit
+       that was pending during the core reset at the first frame start after
+       it.
+     - medium
+     - The interface follows release 1.0: a commit written after the reset, or
+       one pending during it, loads the modes.
+     - run ``core_reset,blend_core_reset`` (new modes in the commit pending
+       during the second core reset)
+     - passed
+   * - E6
+     - The first ECO netlist took an existing net for the new registers' write
+       enable because both agreed on 4,096 random patterns. The existing net
+       was the APB reset alone, and the write decode was lost. Sign-off's
+       equivalence check failed on ``u_apb_regs.blend_mode[0]`` to ``[7]``.
+     - high
+     - The patch reuses a net only when its support, the sources in its fan-in,
+       is also the same.
+     - sign-off ``equiv`` and ``rtl``; ``make blend-equiv``
+     - failed before the fix (both); passed after it
