@@ -16,10 +16,23 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 04      0b24bbf  60,432  sign-off     +26.2     0         +17.5      n/a                    0    die area goal
 04      16b5352  60,432  sign-off     +30.1     0         +17.8      3,144 tracks, 0 short  0    45.3% placed
 04      16b5352  60,432  release      +30.1     0         +17.8      3,144 tracks, 0 short  0    FAIL, mutants
+08      994bb74  60,792  ECO, routed  -121.2    -9.02     -212.5     n/a                    0    ideal clocks
+08      994bb74  60,792  ECO, routed  -11.7     n/a       +15.4      n/a                    0    leaf crowded
+08      994bb74  60,746  sign-off     n/a       n/a       n/a        n/a                    n/a  FAIL, equiv
+08      4492dab  60,746  sign-off     +19.9     0         n/a        n/a                    n/a  equiv passes
+08      4492dab  60,746  ECO, routed  +0.1      0         +15.6      n/a                    0    chains even
+08      7448a58  60,746  sign-off     n/a       n/a       n/a        n/a                    n/a  FAIL, frozen
+08      40da618  60,746  ECO, routed  +5.0      0         +15.6      n/a                    0    47.2% placed
+08      ef2cbd7  60,746  sign-off     +19.8     0         +15.2      n/a                    0    OPEN, 47.2%
+08      ef2cbd7  60,746  release      +19.8     0         +15.2      n/a                    0    FAIL, 2 open
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
-WNS, TNS and hold are the flow's own figures at the slow corner, except in row 04, which gives the sign-off
-command's worst setup slack (a positive WNS) and its worst hold slack at the fast corner. Overflow is global routing's count over the adjusted capacity, where
+WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
+which give the sign-off command's worst setup slack (a positive WNS) and its worst hold slack at the fast
+corner. The cell count of the 08 rows is that of the patched RTL's synthesis. The ECO rows' flow figures
+are those at the end of the routing stage, the first one before repair; rows 08 with a commit were run on
+the scripts of the commit that followed them, which holds their fix, where the run found a fault. Sign-off
+rows that show n/a ran only some checks (``--only``). Overflow is global routing's count over the adjusted capacity, where
 no edge was short of real tracks. ``signoff.csv`` holds the main figures of the last recorded sign-off run.
 
 - 01-first-synthesis.rst: the first synthesis's cell count and the choice of seven banks
@@ -29,4 +42,6 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - 05-views.rst: the hand-off views and their read-back
 - 06-clock-tree.rst: the clock tree's insertion delay, RVT against LVT buffers
 - 07-bounded-reads.rst: the three reads past the end of an array, and equivalence without a don't-care
-- final/: excerpts of the last whole run's reports, written by ``make excerpts``
+- 08-blend-eco.rst: release 1.1's blend-mode ECO on release 1.0's routed database
+- final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
+- final-blend/: excerpts of release 1.1's last whole run's reports, written by ``make blend-excerpts``
