@@ -779,3 +779,8 @@ registers hang on existing clock leaves, at most two on a leaf, so the
 registers' insertion range moves by 1.1 ps at most (``pclk`` at SS). The port budgets, the supply straps
 and the rules for resets, the timing generator and the fetch units are
 unchanged.
+
+Note that release 1.1's parasitics view is more pessimistic than the sign-off
+extraction on the new source-product paths of the blender: with it, the
+functional mode at SS gives +5.0 ps worst setup inside the block, where
+sign-off gives +19.8 ps.

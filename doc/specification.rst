@@ -839,60 +839,70 @@ Targets
 The targets of the block's requirements, items 4 and 8, are timed at SS,
 0.63 V and 100 C, with hold also at FF. The input and output delays at the
 ports are listed in *Jericho-SCL Integration Notes*, section "Port budgets".
-The results below come from the routed block after its ECO repair, at commit
-1594703, and from the whole sign-off run on it, which passed every check but
-the mutation check.
+The results of release 1.0 come from its final whole sign-off run on the
+database of commit 16b5352, and those of release 1.1 from the whole run of its
+own configuration on the ECO's database of commit ef2cbd7. Both passed every
+check but the mutation check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 32 24
+   :widths: 18 20 22 20 20
 
    * - Target
      - Value
      - Where measured
-     - Result
+     - Release 1.0
+     - Release 1.1
    * - core clock ``clk``
      - 1.0 GHz, uncertainty 30 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc`` and ``corners``
-     - +35.0 ps worst setup (SS), +16.4 ps worst hold (FF)
+     - +30.1 ps worst setup (SS), +17.8 ps worst hold (FF)
+     - +19.8 ps worst setup (SS), +15.2 ps worst hold (FF)
    * - APB clock ``pclk``
      - 200 MHz, asynchronous, uncertainty 150 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc``, ``crossings`` and ``constrained``
+     - pass
      - pass
    * - modes
      - functional, and scan shift at 100 MHz
      - sign-off check ``slack`` in both modes, and the project's scan shift
        simulation through every chain of the final netlist
      - both modes pass ``slack``; scan shift passes through all 8 chains
+     - both modes pass ``slack``; scan shift passes through all 8 chains
    * - port budgets
      - the specification's limits
      - sign-off check ``sdc``
+     - pass
      - pass
    * - utilisation
      - 46%
      - the project's floorplan check on the placed design (cells, taps and
        macros over the L-shaped core)
-     - 45.2% placed, 47.6% after the ECO
+     - 45.3% placed
+     - 47.2% placed
    * - SLVT share
      - at most 32% of cells
      - the project's SLVT script on the final netlist
-     - 3.36%
+     - 2.77%
+     - 2.80%
    * - static drop on each rail
      - 3%, with 1.2 mW for each bank and 0.5 mW for the coefficient macro
      - sign-off check ``ir``
-     - 0.54% (3.8 mV) on the worst rail at 53.4 mW
+     - 0.58% (4.06 mV) on the worst rail at 52.7 mW
+     - 0.58% (4.07 mV) on the worst rail at 52.8 mW
    * - setup slack on each bank's crossbar paths after routing
      - none negative
-     - the project's crossbar slack script on the ECO database, with the
-       flow's parasitics at the slow corner
-     - at least 58.4 ps on every bank (bank 4 worst)
+     - the project's crossbar slack script on the final database, with the
+       views' parasitics at the slow corner
+     - at least 39.4 ps on every bank (bank 4 worst)
+     - at least 39.2 ps on every bank (bank 4 worst)
    * - throughput run of requirement 2
      - at most 4.0 cycles per pixel, every line within 4*W + 64 cycles
      - sign-off goal ``bench_cycles_per_pixel`` from the run
        ``test=workload`` on the RTL, and the same run on the final netlist
        (sign-off check ``gatesim`` and the project's netlist workload script)
      - 4.0 on the RTL and on the final netlist, goal passed
-
+     - 4.0 on the RTL (also with two layers premultiplied and one opaque) and on the final netlist, goal passed
 
 Verification
 ------------
@@ -950,5 +960,5 @@ placed with every unchanged cell locked, and the changed nets are routed
 incrementally. Release 1.1 is signed off with a separate configuration under
 the same limits.
 
-The figures in the sections "Size and NUM_BANKS", "Targets" and
-"Verification" are those of release 1.0.
+The figures in the sections "Size and NUM_BANKS" and "Verification" are
+those of release 1.0, and the section "Targets" gives both releases.

@@ -7,53 +7,64 @@ ARGB8888 layers on 128-bit AXI4-Stream, scales each one horizontally and then ve
 RGB888 on a 24-bit AXI4-Stream, one pixel every four cycles. Configuration is APB4 on its own clock,
 shadowed at frame start. The block is a flat ASAP7 layout at 1.0 GHz with an L-shaped outline, about
 60,000 standard cells and eight SRAM macros (seven line banks and the coefficient register file).
+Release 1.1 adds a blend mode to each layer (coverage, premultiplied or opaque), made as a functional ECO on
+release 1.0's routed database.
 
 <img src="doc/layout.png" alt="Layout of the routed block" width="420">
 
 ## Targets and results
 
-Figures come from the final whole run: `make signoff` on a clean checkout of commit 16b5352, recorded in
-`runs/signoff.csv`, with the project's own checks on the same database. Each row names the run or check
-that measured it. The run records in [runs/](runs/README.rst) give the history.
+Release 1.0's figures come from its final whole run, `make signoff` on a clean checkout of commit 16b5352,
+recorded in `runs/signoff.csv`. Release 1.1's come from `make signoff` on a clean clone of commit ef2cbd7
+placed beside the project's checkout, recorded in the same file under `jericho_scl_blend`. Each row names
+the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, hold also at FF | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty, 5% OCV | +30.1 ps worst setup (func, SS), +17.8 ps worst hold (FF); clock skew 27.3 ps, clock pin slew 32.2 ps at TT | sign-off `slack`, `clocks` |
-| Clock insertion delay | recorded for the top's tree | registers 272.7 to 314.1 ps at SS and 162.1 to 193.8 ps at FF, without derates; 7 or 8 levels of LVT buffers and gates | `make views-check` (Liberty against the routed block); `make clock-report`; run record *Clock tree insertion delay* |
-| APB clock `pclk` | 200 MHz, asynchronous, 150 ps setup uncertainty | included above; six crossings listed and their structure found | sign-off `slack`, `crossings` |
-| Modes | functional, and scan shift at 100 MHz | both timed; a pattern passes all 8 chains of the final netlist | sign-off `slack`; `make scan-shift` |
-| Port budgets | layer streams 400 ps, output 350 ps, sync 550 ps, APB 2.5 ns | SDC meets the specification's limits; port registers within 12.2 ps of the mean clock arrival | sign-off `sdc`, `clocks` |
-| Outline | L shape, notch at the north-east, a quarter of the box; die at most 62,730 um² | 264.0 x 237.6 um box (62,726 um²), 132.0 x 118.8 um notch, nothing in it | sign-off `goals`; `make check-floorplan` |
-| Utilization | 46% | 45.3% placed (20,839 of 45,966 um² of the L-shaped core); 11,352 um² of cells after the ECO | `make check-floorplan`; sign-off `placement` |
-| SLVT share | at most 32% of cells | 2.77% | `make slvt` |
-| Static IR drop, each rail | 3% (1.2 mW a bank, 0.5 mW the coefficient file) | 0.58% (4.06 mV) worst rail at the workload's 52.7 mW | sign-off `ir` |
-| Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
-| Throughput, requirement 2 | at most 4.0 cycles per pixel | 4.0 on the RTL; 4.0 on the final netlist; every line within 4·W + 64 cycles (worst 2,922 of 2,944) | sign-off `bench` goal; `make netlist-workload` |
-| Vertical downscale | may halve the rate | at most 8 cycles per pixel, 4.0 within each line | bench run `vdown` |
-| Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | sign-off `size`; run record *First synthesis and the bank count* |
-| DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
-| Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | sign-off `power` |
-| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | sign-off `mutants`; run record *Mutation runs* |
+| Target | Specification | Release 1.0 | Release 1.1 | Where |
+|---|---|---|---|---|
+| Core clock `clk`, SS 0.63 V 100 C, hold also at FF | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty, 5% OCV | +30.1 ps worst setup (func, SS), +17.8 ps worst hold (FF); clock skew 27.3 ps, clock pin slew 32.2 ps at TT | +19.8 ps worst setup (func, SS), +15.2 ps worst hold (FF); clock skew 27.4 ps, clock pin slew 32.2 ps at TT | sign-off `slack`, `clocks` |
+| Clock insertion delay | recorded for the top's tree | registers 272.7 to 314.1 ps at SS and 162.1 to 193.8 ps at FF, without derates; 7 or 8 levels of LVT buffers and gates | registers 272.8 to 314.1 ps at SS and 162.2 to 193.9 ps at FF; the same 608 `clk` buffers and gates | `make views-check`, `make blend-views-check`; `make clock-report`, `make blend-clock-report` |
+| APB clock `pclk` | 200 MHz, asynchronous, 150 ps setup uncertainty | included above; six crossings listed and their structure found | included above; the same six crossings, with the new working and active blend-mode registers | sign-off `slack`, `crossings` |
+| Modes | functional, and scan shift at 100 MHz | both timed; a pattern passes all 8 chains of the final netlist | both timed (shift: +827.8 ps setup, +15.2 ps hold); a pattern passes all 8 chains of the ECO netlist | sign-off `slack`; `make scan-shift` |
+| Port budgets | layer streams 400 ps, output 350 ps, sync 550 ps, APB 2.5 ns | SDC meets the specification's limits; port registers within 12.2 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 11.8 ps of the mean clock arrival | sign-off `sdc`, `clocks` |
+| Outline | L shape, notch at the north-east, a quarter of the box; die at most 62,730 um² | 264.0 x 237.6 um box (62,726 um²), 132.0 x 118.8 um notch, nothing in it | unchanged (frozen) | sign-off `goals`, `frozen`; `make check-floorplan` |
+| Utilization | 46% | 45.3% placed (20,839 of 45,966 um² of the L-shaped core); 11,352 um² of cells after the ECO | 47.2% placed (21,708 of 45,966 um²); 11,408 um² of cells | `make check-floorplan`; sign-off `placement` |
+| SLVT share | at most 32% of cells | 2.77% | 2.80% | `make slvt` |
+| Static IR drop, each rail | 3% (1.2 mW a bank, 0.5 mW the coefficient file) | 0.58% (4.06 mV) worst rail at the workload's 52.7 mW | 0.58% (4.07 mV) worst rail at the workload's 52.8 mW | sign-off `ir` |
+| Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | 39.2 ps worst (bank 4); banks 0 to 6: 105.9, 141.3, 107.1, 169.0, 39.2, 41.5, 125.1 ps | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
+| Throughput, requirement 2 | at most 4.0 cycles per pixel | 4.0 on the RTL; 4.0 on the final netlist; every line within 4·W + 64 cycles (worst 2,922 of 2,944) | 4.0 on the RTL, also with two layers premultiplied and one opaque; 4.0 on the ECO netlist in both runs, worst line 2,922 cycles | sign-off `bench` goal; `make netlist-workload` |
+| Vertical downscale | may halve the rate | at most 8 cycles per pixel, 4.0 within each line | the same run, unchanged | bench run `vdown` |
+| Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | sign-off `size` |
+| DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
+| Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | sign-off `power` |
+| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 25 of 30 (83%, open), 16 of 20 (80%); 3 of 3 planted blend faults caught | sign-off `mutants`; run records *Mutation runs*, *Blend-mode ECO* |
 
 ## What is closed and what is open
 
-The block is **not signed off**: the final whole run ended `SIGNOFF OPEN`, and only `SIGNOFF PASS` is
-signed off. Every check that applied passed but one: the function against the reference model (12 bench runs on the RTL
-and on the final netlist, from random and all-ones starts), coverage, equivalence and the RTL proof,
-crossings, every timing check in both modes at all three corners, the clock tree, electrical limits,
-placement, grid, routing, IR drop, power, DRC, LVS and the goals, and the lock check passed in the working
-repository. The project's own checks pass too: the
-floorplan, SLVT share, crossbar slack, throughput on the final netlist, scan shift, the four-state reset check
-and the read-back of every hand-off view.
+Neither release is **signed off**: only `SIGNOFF PASS` is signed off, and both whole runs end open on the
+mutation check. In each, every other check that applied passed: the function against the reference model
+(12 bench runs on the RTL and on both netlists, from random and all-ones starts), coverage, equivalence and
+the RTL proof, crossings, every timing check in both modes at all three corners, the clock tree,
+electrical limits, placement, grid, routing, IR drop, power, DRC, LVS, the lock check and the record, and
+for release 1.1 the frozen comparison with release 1.0 and the three planted faults. The project's own
+checks pass for both (the floorplan, SLVT share, crossbar slack, throughput on the final netlist, scan
+shift, the four-state reset check and the read-back of every hand-off view), but for one read-back of
+release 1.1's views.
 
 Open, with reasons in `signoff/pending` and the run records:
 
-- The mutation check catches 24 of 30 mutants over all modules against a bar of 26. Three survivors change
-  only clock-gate enables, and three need an arbitration loss, a one-cycle core reset on the cycle of a fill
-  request, or a row end in the cycle of a frame start. Comparison runs against the design over every top
-  input, resets and test inputs included, found no output that any survivor changes, and the sign-off
-  command's proof does not set them aside, at a patience of 3 or 30 (run record *Mutation runs*). The design is not changed
-  to remove a mutant.
+- The mutation check catches 24 of 30 mutants over all modules in release 1.0 and 25 of 30 in release 1.1,
+  against a bar of 26. The patched RTL draws the same mutants, none in the changed lines; one of release
+  1.0's six survivors is now proved equivalent. Three survivors change only clock-gate enables, and two
+  need an arbitration loss or a one-cycle core reset on the cycle of a fill request. Comparison runs
+  against the design over every top input found no output that any survivor changes, and the sign-off
+  command's proof does not set them aside (run records *Mutation runs* and *Blend-mode ECO*). The design is
+  not changed to remove a mutant.
+- Release 1.1's goal on rerouted nets, 3,000 from the plan's estimate, is missed at 3,076: keeping the scan
+  chains balanced touched about 350 more nets than the estimate counted.
+- Release 1.1's views' timing read-back in func mode at SS gives +5.0 ps against the recorded +19.8 ps, more
+  than its 10 ps tolerance: the views' parasitics are the more pessimistic on the new source-product paths.
+- Release 1.1's worst setup slack is +19.8 ps, against release 1.0's +30.1 ps: the new source multipliers,
+  synthesized from ideal wires and placed among locked cells, are slower than the ones they replace.
 - The block is about 20% over the planned 50,000 cells at the fewest banks that requirement 2 allows; the two
   filters are larger than planned (run record *First synthesis and the bank count*).
 - The M8 and M9 mesh stands only over the macros; over the core, the M1 and M2 rails stack straight to the M9
@@ -67,7 +78,7 @@ about (run record *Bounded reads and equivalence without a don't-care*). The out
 
 ## Release 1.0
 
-Release 1.0 is commit 16b5352, tagged `v1.0`. It is the best routed build, not a signed-off one. From a
+Release 1.0 is commit 16b5352. It is the best routed build, not a signed-off one. From a
 clean checkout of that commit, `make signoff` rebuilt every stage and ran the sign-off command with
 `--record`, and `signoff run signoff/jericho_scl.toml --release` ran on the same build (run record *Sign-off runs*).
 
@@ -87,7 +98,76 @@ holds the specification's lock; in the working repository it passed. The open it
 | Macro layouts | empty cells in the GDS | the kit has no layout of either macro; the integrator merges them by name |
 | Power grid | M8 and M9 mesh only over the macros | core M8 straps cost the rails their stacks to M9; IR drop is 0.58% |
 
-The design builds from that commit with `make`, and `make views` writes the hand-off views from it.
+The design builds from that commit with `make`, and `make views` writes the hand-off views from it. Release
+1.0's RTL, testbench, constraints and flow scripts are unchanged since, so `make` still builds release 1.0's
+database as released: a clone of commit 38df3d3 built it from an empty build folder with `make` in 7 min
+11 s, and its DEF, netlist and SPEF were byte for byte those of the release build.
+
+## Release 1.1
+
+Release 1.1 is commit ef2cbd7. It adds a two-bit blend mode to each layer in bits 5:4 of `LAYER_CTRL(n)`:
+coverage (the reset value, release 1.0's blend), premultiplied, with the result clamped to 255, and opaque
+(*Jericho-SCL Interface*, section "Blend modes"). The change was made as a functional ECO on release 1.0's
+final routed database, in the way the block's requirements describe a change asked for as an ECO:
+
+- The RTL, constraint, model and testbench changes are patches in `eco/`, which `make blend-src` applies to
+  a copy under `build/blend/src/`. `rtl/`, `tb/`, `model/`, `constraints/` and release 1.0's flow scripts
+  are unchanged, so `make` still builds release 1.0's database as released.
+- `make blend` synthesizes the patched RTL, computes the netlist patch against the routed netlist
+  (`scripts/eco_patch.py`), applies it to the routed database with every release cell locked, routes the
+  touched nets incrementally, repairs only new cells and nets, fills, and writes the database, DEF, netlist,
+  parasitics and GDS into `build/blend/layout/`. The 31 new flip-flops are scan flops on the existing chains.
+- The ECO has its own sign-off configuration, `signoff/jericho_scl_blend.toml`, with the same limits, a
+  `[frozen]` table whose start is release 1.0's final DEF (ports, pins, pin order, outline, placement and
+  clock tree kept, with the 653 removed gates and 31 added flip-flops excepted), goals on the change's size,
+  and three planted blend faults.
+
+<img src="doc/layout_blend.png" alt="Placement of release 1.1 with the cells that the ECO added in red" width="420">
+
+The picture, generated by `make blend-picture`, shows the placement of release 1.1 with the 1,220 cells
+that the ECO added in red: the blender's new source multipliers, alpha logic and clamp at the top of the
+west arm, the blend-mode registers and their logic beside the APB and shadow registers further south, and a
+few repair and hold buffers on scan and clock-leaf nets elsewhere. Global routing's tightest area, south of
+the notch corner at (140.2, 95.8) um, took none of the patch's cells.
+
+| ECO figure | Estimate of the plan (goal) | Result |
+|---|---|---|
+| cells added | 1,093 (at most 1,250) | 1,220 |
+| cells removed | 639 (at most 700) | 653 |
+| cells resized | not estimated | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted | about 2,600 (at most 3,000) | 3,076 (goal missed, open) |
+
+The whole run took place in a clone placed beside the project's checkout. The clone, made at commit 944c22a,
+built release 1.0 and the ECO from an empty build folder with `make` in 14 min 48 s. Updated to commit
+40da618, whose routing script had changed, `make signoff` rebuilt only the ECO's routing and later stages,
+by their inputs' content, and ran both configurations side by side. The ECO's first whole run ended
+`SIGNOFF FAIL` on one goal, 3,076 rerouted nets against 3,000. That miss was then listed in
+`signoff/pending` (commit ef2cbd7, which changes nothing else), and on the same build `make signoff-blend`
+ran the ECO's configuration again, followed by the own checks, and `make signoff-blend-release` ran its
+release bars.
+
+| Run | Verdict | Checks |
+|---|---|---|
+| release 1.0, `signoff/jericho_scl.toml` | `SIGNOFF OPEN` | 28 passed, the lock check (3 of 3 items) and the record check among them; mutation check open |
+| release 1.1, first whole run, recorded | `SIGNOFF FAIL` | 28 passed; goal `nets_rerouted` failed (not yet listed); mutation check open |
+| release 1.1, whole run again, recorded | `SIGNOFF OPEN` | 28 passed, the lock, frozen and faults (3 of 3) checks among them; mutation check and goal `nets_rerouted` open |
+| release 1.1, `--release` | `SIGNOFF FAIL` | 29 passed, the record check among them; the mutation check and the goal fail, because a release admits no open item |
+| own checks, both releases | all passed for release 1.0; for release 1.1 all but the views' timing read-back in func mode at SS | floorplan and scan targets, SLVT share, crossbar slack, workload on the final netlist (release 1.1: also the blend workload), scan shift, four-state reset check, clock report and views' read-back |
+
+
+Open items of release 1.1, with reasons in `signoff/pending` and the run record *Blend-mode ECO*:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutation check, all modules | 25 of 30 caught (83%), bar 85% | the draw is release 1.0's, and five of its survivors remain; none lies in the changed logic, which the three planted blend faults cover |
+| Goal `nets_rerouted` | 3,076, goal 3,000 | the plan's estimate counted the patch's nets; balancing the scan chains touched about 350 more |
+| Views' read-back, func mode at SS (`make blend-views-check`) | +5.0 ps from the views against +19.8 ps recorded, 14.8 ps apart (tolerance 10 ps) | the views' parasitics, extracted by the router, are more pessimistic than sign-off's on the new source-product paths; with sign-off's parasitics the views' netlist and constraints give +19.8 ps exactly. The other read-backs pass |
+| Items of release 1.0 | size, macro timing, macro layouts, power grid | as listed above; the ECO changes none of them |
+
+Timing closes with less margin than in release 1.0: +19.8 ps worst setup against +30.1 ps, now on a path
+into the new source product, because the new multipliers were synthesized from ideal wires and placed
+among locked cells. The destination product path, release 1.0's worst, is unchanged.
 
 ## Using the repository
 
@@ -98,15 +178,21 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run on the placed DEF. |
-| `make` | Every stage from the RTL to the GDS, the scripted ECO, the hand-off views and the layout picture. A stage runs again only when its inputs' content changes. |
-| `make signoff` | `make`, then the whole `signoff run signoff/jericho_scl.toml --record`, the project's own checks, the clock report and the views' read-back, then `make excerpts`. |
+| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, and for release 1.1 the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy. |
+| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, then release 1.1's blend-mode ECO with its views and picture. A stage runs again only when its inputs' content changes. |
+| `make signoff` | `make`, then both configurations side by side (`signoff/jericho_scl.toml` against its committed record, `signoff/jericho_scl_blend.toml` with `--record`), each release's own checks, clock report and views' read-back, and the excerpts of both runs. |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist, and SDC for each mode in `build/views/`. |
 | `make views-check` | Reads each view back (LEF, GDS, Liberty against the routed block, netlist with SPEF and SDC against `runs/signoff.csv`) into `build/views/readback/`. |
 | `make clock-report` | Clock insertion delay, skew, levels and buffer counts of the routed block at each corner. |
 | `make excerpts` | Short excerpts of the last whole run's reports into `runs/final/`. |
 | `make own-checks` | Floorplan and scan targets, SLVT share, crossbar slack per bank, requirement 2's workload and the scan shift on the final netlist, and the four-state reset check. |
 | `make selftests` | Each own check on a bad input, where it must fail. |
+| `make signoff-blend-release` | The release bars on release 1.1's configuration, into `build/signoff/jericho_scl_blend_release/`. |
+| `make blend` | Release 1.1's ECO: the patched copy, its synthesis, the netlist patch, placement, routing, repair and fill, into `build/blend/layout/`. |
+| `make blend-views`, `make blend-views-check` | Release 1.1's hand-off views in `build/blend/views/`, and their read-back against its record. |
+| `make blend-own-checks`, `make blend-clock-report` | The own checks and the clock report on release 1.1's database, with the workload and the blend workload on its netlist. |
+| `make blend-equiv` | Equivalence of release 1.1's routed netlist, scan held off, with the patched RTL. |
+| `make blend-excerpts` | Short excerpts of release 1.1's last whole run into `runs/final-blend/`. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
 the run records in [runs/](runs/README.rst), and the open items in `signoff/pending`.
@@ -116,9 +202,10 @@ the run records in [runs/](runs/README.rst), and the open items in `signoff/pend
 | `rtl/` | SystemVerilog of every unit, one module a file; `rtl/models/` has the macros' simulation models |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the generator of the bench cases |
-| `tests/` | bench cases (generated), the X-check and scan shift benches, negative cases of the own checks |
+| `tests/` | bench cases (generated; the `blend_` runs are release 1.1's), the X-check and scan shift benches, negative cases of the own checks, and the planted blend faults |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout view |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, ECO and views |
-| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack), the views' read-back, the clock report and the excerpts |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, release 1.1's blend-mode ECO (placement and routing stages) and views |
+| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack), the views' read-back, the clock report, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture |
+| `signoff/` | the sign-off configurations of both releases, the specification's limits and the open items |
 | `tools/` | everything that names the four tools of the flow, with their versions |
+| `eco/` | release 1.1's patches to the RTL, the constraints, the model and the testbench, and the design file of the patched copy |
