@@ -13,6 +13,7 @@ import collections
 import gzip
 import random
 import re
+import subprocess
 import sys
 
 import numpy as np
@@ -463,6 +464,82 @@ def same_function(old_eval, old_net, new_eval, new_net, support, keys_by_bit):
     return bool(np.all((old_value ^ new_value) & mask == 0))
 
 
+# Proof by a SAT solver that two nets are equal over the union of their supports, for supports too large to
+# enumerate. Each cone is written as SMT-LIB definitions over one Boolean for each source.
+def smt_term(tree, inputs):
+    kind = tree[0]
+    if kind == "pin":
+        return inputs[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {smt_term(tree[1], inputs)})"
+    return f"({kind} {smt_term(tree[1], inputs)} {smt_term(tree[2], inputs)})"
+
+
+class SmtCone:
+    def __init__(self, netlist, library, prefix, source_name):
+        self.netlist = netlist
+        self.library = library
+        self.prefix = prefix
+        self.source_name = source_name
+        self.names = {}
+        self.lines = []
+        self.functions = {}
+
+    def term(self, net):
+        if net == "1'b0" or net == "1'b1":
+            return "true" if net == "1'b1" else "false"
+        if net in self.names:
+            return self.names[net]
+        driver = self.netlist.driver[net]
+        if driver[0] == "<port>":
+            value = self.source_name(("port", driver[1]))
+        else:
+            inst, pin = driver
+            master, pins = self.netlist.insts[inst]
+            kind = master_kind(master)
+            if kind == "flop":
+                value = f"(not {self.source_name(('reg', inst))})"
+            elif kind in ("source", "macro"):
+                base = pin.split("[")[0]
+                bit = int(pin.split("[")[1].rstrip("]")) if "[" in pin else 0
+                value = self.source_name(("pin", inst, base, bit))
+            else:
+                cell = self.library[master]
+                inputs = {name: self.term(nets[0]) for name, nets in pins.items()
+                          if cell[name][0] != "output" and nets[0] is not None}
+                key = (master, pin)
+                if key not in self.functions:
+                    self.functions[key] = compile_function(cell[pin][1])
+                value = smt_term(self.functions[key], inputs)
+        name = f"{self.prefix}{len(self.names)}"
+        self.lines.append(f"(define-fun {name} () Bool {value})")
+        self.names[net] = name
+        return name
+
+
+SAT_SECONDS = 120
+
+
+def proved_equal_by_sat(old, old_net, new, new_net, library, support, keys_by_bit):
+    sources = {keys_by_bit[bit]: f"s{bit}" for bit in range(support.bit_length()) if support >> bit & 1}
+    old_cone = SmtCone(old, library, "o", lambda key: sources[key])
+    new_cone = SmtCone(new, library, "n", lambda key: sources[key])
+    old_root = old_cone.term(old_net)
+    new_root = new_cone.term(new_net)
+    text = [f"(declare-const {name} Bool)" for name in sources.values()]
+    text += old_cone.lines + new_cone.lines
+    text += [f"(assert (xor {old_root} {new_root}))", "(check-sat)"]
+    result = subprocess.run(["z3", "-in", f"-T:{SAT_SECONDS}"], input="\n".join(text) + "\n",
+                            capture_output=True, text=True)
+    answer = result.stdout.strip()
+    if answer not in ("sat", "unsat"):
+        print(f"eco_patch: no SAT answer for {new_net} ({answer or result.stderr.strip()}), taken as changed",
+              flush=True)
+    return answer == "unsat"
+
+
 def key_of(signature):
     return signature.tobytes()
 
@@ -550,6 +627,7 @@ def main():
     # taken as unchanged, which the equivalence check of the final netlist then proves.
     changed = []
     added = []
+    proved_over_union = []
     left_to_equivalence = 0
     for point, net in new_points.items():
         if point not in old_points:
@@ -563,14 +641,25 @@ def main():
         if net in tainted or not np.array_equal(old_values[old_net], new_values[net]):
             changed.append(point)
         elif old_support.get(old_net) != new_support.get(net):
-            changed.append(point)
+            # Supports that differ may still give one function, where one synthesis reads a register that
+            # the other found redundant: prove the two equal over every assignment of both supports.
+            union = old_support.get(old_net, 0) | new_support.get(net, 0)
+            if union.bit_count() <= EXACT_LIMIT:
+                equal = same_function(old_eval, old_net, new_eval, net, union, keys_by_bit)
+            else:
+                equal = proved_equal_by_sat(old, old_net, new, net, library, union, keys_by_bit)
+            if equal:
+                proved_over_union.append(point)
+            else:
+                changed.append(point)
         elif new_support[net].bit_count() <= EXACT_LIMIT:
             if not same_function(old_eval, old_net, new_eval, net, new_support[net], keys_by_bit):
                 changed.append(point)
         else:
             left_to_equivalence += 1
     print(f"eco_patch: {len(new_points)} endpoints, {len(changed)} changed, {len(added)} added, "
-          f"{len(removed_registers)} registers removed, {left_to_equivalence} unchanged by simulation alone",
+          f"{len(removed_registers)} registers removed, {left_to_equivalence} unchanged by simulation alone, "
+          f"{len(proved_over_union)} proved equal over differing supports",
           flush=True)
 
     # Existing nets by signature, first in topological order; near-constant signatures are not used. A net is
@@ -826,6 +915,9 @@ def main():
         handle.write(f"nets_reused {reused}\n")
         handle.write(f"signature_matches_refused {support_mismatches}\n")
         handle.write(f"endpoints_unchanged_by_simulation_alone {left_to_equivalence}\n")
+        handle.write(f"endpoints_proved_over_differing_supports {len(proved_over_union)}\n")
+        for point in sorted(proved_over_union):
+            handle.write(f"proved_over_differing_supports {point[1] if point[0] == 'reg' else point}\n")
         handle.write("gates_added_by_type " + " ".join(f"{k}={v}" for k, v in sorted(by_master.items())) + "\n")
         handle.write("gates_removed_by_type " + " ".join(f"{k}={v}" for k, v in sorted(removed_by_master.items())) + "\n")
         for point in sorted(changed, key=str):
