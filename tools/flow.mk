@@ -9,3 +9,6 @@ export CTS_TOOL_ARGS = -max_skew 30 -max_sink_slew 60
 
 # Pictures
 PICTURE_EXE = $(shell command -v openroad)
+
+# Extraction of the hand-off parasitics from release 1.2 on, the same extractor as sign-off's
+EXTRACT_EXE = $(shell command -v openroad)
