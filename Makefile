@@ -49,7 +49,7 @@ ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb
 FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb flow/layer_rc.tcl
 ECO_INPUTS = $(COMMON_INPUTS) $(RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl
 VIEWS_INPUTS = $(COMMON_INPUTS) $(VIEWS_SOURCE)/jericho_scl.odb flow/views.tcl flow/layer_rc.tcl $(VIEWS_CONSTRAINTS)/*.sdc \
-  flow/abstract_notch.py
+  flow/abstract_notch.py $(if $(VIEWS_EXTRACTION),flow/extract.tcl $(VIEWS_SOURCE)/jericho_scl.def)
 
 # A stamp is rewritten only when the digest of its inputs changes
 define stamp
@@ -127,12 +127,25 @@ $(ECO_DIR)/jericho_scl.odb $(ECO_DIR)/jericho_scl.gds: $(STAMPS)/eco.sum
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, and SDC for each mode
 VIEWS_RUN = VIEWS_INPUT=$(abspath $(VIEWS_SOURCE)/jericho_scl.odb) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
   $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+# Release 1.0's views take the router's own extraction. From release 1.2 on, the views' parasitics are
+# extracted from the final DEF as sign-off extracts them, because the router's extractor lumps the via
+# resistances into the wire segments and gave the new source-product paths 15 ps less slack.
+VIEWS_EXTRACTION ?=
+LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef \
+  fakeram_256x128.lef fakeregfile_128x64.lef)
+VIEWS_PARASITICS = $(VIEWS_DIR)/jericho_scl.extracted.spef
+VIEWS_EXTRACT = EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(VIEWS_SOURCE)/jericho_scl.def EXTRACT_SPEF=$(VIEWS_PARASITICS) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  $(EXTRACT_EXE) -no_init -threads 4 -exit flow/extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 || { tail $(VIEWS_DIR)/extract.log; exit 1; }
 views: $(VIEWS_DIR)/jericho_scl.lef
 $(VIEWS_DIR)/jericho_scl.lef: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
+	$(if $(VIEWS_EXTRACTION),$(VIEWS_EXTRACT))
 	grep -v set_driving_cell $(VIEWS_SOURCE)/jericho_scl.sdc > $(VIEWS_DIR)/views.sdc
 	for corner in slow fast; do \
-	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/views.sdc) $(VIEWS_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/views.sdc) $(if $(VIEWS_EXTRACTION),VIEWS_PARASITICS=$(abspath $(VIEWS_PARASITICS))) \
+	    $(VIEWS_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	for mode in func shift; do \
 	  VIEWS_MODE=$$mode VIEWS_MODE_SDC=$(abspath $(VIEWS_CONSTRAINTS))/jericho_scl_$$mode.sdc \
@@ -396,7 +409,8 @@ BLEND_RUN = ECO_INPUT=$(abspath $(ECO_DIR)/jericho_scl.odb) ECO_SPEF=$(abspath $
   ECO_PATCH=$(abspath $(BLEND_PATCH)) $(ORFS) FLOW_VARIANT=blend
 BLEND_PLACE_INPUTS = $(COMMON_INPUTS) $(ECO_DIR)/jericho_scl.odb $(ECO_DIR)/jericho_scl.spef $(BLEND_PATCH) $(BLEND_SDC) flow/eco_blend_place.tcl \
   flow/layer_rc.tcl
-BLEND_ROUTE_INPUTS = $(COMMON_INPUTS) $(BLEND_RESULTS)/eco_place.odb flow/eco_blend_route.tcl tools/blend.mk tools/eco_blend_repair.tcl
+BLEND_ROUTE_INPUTS = $(COMMON_INPUTS) $(BLEND_RESULTS)/eco_place.odb flow/eco_blend_route.tcl flow/eco_guard.tcl tools/blend.mk \
+  tools/eco_blend_repair.tcl
 
 $(STAMPS)/blend_place.sum: $(BLEND_PATCH) $(BLEND_SRC)/inputs.sha256 FORCE
 	$(call stamp,$(BLEND_PLACE_INPUTS))
@@ -424,7 +438,7 @@ $(BLEND_LAYOUT)/jericho_scl.gds: $(BLEND_RESULTS)/6_final.odb
 # Views, read-back, clock report and own checks of the ECO's database, by the release's rules on the ECO's
 # files, constraints, testbench and record
 BLEND_CHECK_DIR = $(BLEND_DIR)/check
-BLEND_SETTINGS = VIEWS_SOURCE=$(BLEND_LAYOUT) VIEWS_DIR=$(BLEND_DIR)/views VIEWS_STAMP=$(BLEND_DIR)/views.sum \
+BLEND_SETTINGS = VIEWS_SOURCE=$(BLEND_LAYOUT) VIEWS_DIR=$(BLEND_DIR)/views VIEWS_STAMP=$(BLEND_DIR)/views.sum VIEWS_EXTRACTION=1 \
   VIEWS_CONSTRAINTS=$(BLEND_SRC)/constraints VIEWS_VARIANT=blend RECORD_NAME=jericho_scl_blend \
   CHECK_DIR=$(BLEND_CHECK_DIR) SIM_DIR=$(BLEND_DIR)/sim RTL_FILES="$(addprefix $(BLEND_SRC)/,$(RTL_FILES))" \
   BENCH_FILES="$(addprefix $(BLEND_SRC)/,$(BENCH_FILES))" FINAL_NETLIST=$(BLEND_LAYOUT)/jericho_scl.v \
@@ -450,9 +464,16 @@ check-floorplan-blend:
 	CHECK_DEF=$(BLEND_LAYOUT)/jericho_scl.def CHECK_CONFIG=flow/config.mk \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(DB_TOOL) scripts/check_floorplan.tcl
 
-# The release's self-tests of the own checks, on the ECO's files where a check reads them
+# The release's self-tests of the own checks, on the ECO's files where a check reads them, and the routing
+# stage's guard against moved release cells on the ECO's database with one cell moved
 blend-selftests: blend-views
 	$(BLEND_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest
+	$(MAKE) --no-print-directory blend-guard-selftest
+
+.PHONY: blend-guard-selftest
+blend-guard-selftest: $(BLEND_LAYOUT)/jericho_scl.gds
+	GUARD_DB=$(BLEND_LAYOUT)/jericho_scl.odb GUARD_PLACES=$(BLEND_RESULTS)/eco_release_places.txt \
+	  $(DB_TOOL) scripts/eco_guard_selftest.tcl
 
 # The ECO's model self-test with its planted faults, and every committed case, release 1.0's and the blend
 # runs, against a fresh generation by the patched model
@@ -489,3 +510,10 @@ $(BLEND_DIR)/layout_blend.png: $(BLEND_LAYOUT)/jericho_scl.gds scripts/picture_e
 	$(READBACK_PYTHON) scripts/picture_eco.py $(ECO_DIR)/jericho_scl.def $(BLEND_LAYOUT)/jericho_scl.def $@ \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+# Rerouted nets of the ECO by class, from release 1.0's and the ECO's final DEF
+.PHONY: blend-rerouted-nets
+blend-rerouted-nets: $(BLEND_LAYOUT)/jericho_scl.gds
+	python3 scripts/rerouted_nets.py $(ECO_DIR)/jericho_scl.def $(BLEND_LAYOUT)/jericho_scl.def \
+	  --list $(BLEND_DIR)/rerouted_nets.tsv > $(BLEND_DIR)/rerouted_nets.txt
+	@cat $(BLEND_DIR)/rerouted_nets.txt

@@ -30,6 +30,40 @@ foreach net [$block getNets] {
 }
 puts "ECO: clock arrival read at [dict size $leaf_arrival] leaves"
 
+# Worst setup slack of the paths that each leaf's flip-flops launch, and worst hold slack of the paths that they
+# capture. A new sink delays its whole leaf by a few picoseconds, which release 1.0's worst path (launched on
+# clknet_leaf_69_clk) lost at sign-off, so a leaf takes new flip-flops only where both slacks leave room.
+set leaf_launch_slack {}
+set leaf_capture_hold {}
+foreach leaf [dict keys $leaf_arrival] {
+  set launch 1e30
+  set capture 1e30
+  foreach clock_pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set launch [expr {min($launch, [get_property $pin slack_max])}]
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        continue
+      }
+      set capture [expr {min($capture, [get_property $pin slack_min])}]
+    }
+  }
+  dict set leaf_launch_slack $leaf $launch
+  dict set leaf_capture_hold $leaf $capture
+}
+set leaf_setup_room 40.0
+set leaf_hold_room 12.0
+set roomy 0
+foreach leaf [dict keys $leaf_arrival] {
+  if {[dict get $leaf_launch_slack $leaf] >= $leaf_setup_room && [dict get $leaf_capture_hold $leaf] >= $leaf_hold_room} {
+    incr roomy
+  }
+}
+puts "ECO: $roomy of [dict size $leaf_arrival] leaves launch with at least $leaf_setup_room ps of setup slack and capture with\
+  at least $leaf_hold_room ps of hold slack"
+
 # Take the fillers out, so that the new cells find room
 remove_fillers
 set before [llength [$block getInsts]]
@@ -197,6 +231,10 @@ proc early_leaves {leaves} {
 set leaf_added {}
 proc free_leaf {candidates} {
   foreach leaf $candidates {
+    if {![dict exists $::leaf_launch_slack $leaf] || [dict get $::leaf_launch_slack $leaf] < $::leaf_setup_room || \
+        [dict get $::leaf_capture_hold $leaf] < $::leaf_hold_room} {
+      continue
+    }
     if {![dict exists $::leaf_added $leaf] || [dict get $::leaf_added $leaf] < 2} {
       dict incr ::leaf_added $leaf
       return $leaf
@@ -286,8 +324,9 @@ foreach name $eco_new_flops {
   [$flop findITerm SI] connect $chain_net
   $successor connect [[$flop findITerm QN] getNet]
   lappend new_flops $name
-  puts [format "ECO: flop %s on chain %d after %s, clock %s (%.1f ps)" $name $shortest [$neighbour getName] $leaf \
-    [dict get $leaf_arrival $leaf]]
+  puts [format "ECO: flop %s on chain %d after %s, clock %s (%.1f ps, launch slack %.1f ps, hold %.1f ps)" $name \
+    $shortest [$neighbour getName] $leaf [dict get $leaf_arrival $leaf] [dict get $leaf_launch_slack $leaf] \
+    [dict get $leaf_capture_hold $leaf]]
 }
 
 # Legalise the new cells with every other cell locked

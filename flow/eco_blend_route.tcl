@@ -111,13 +111,31 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells [lmap inst $old_cells {$inst getName}]]
 puts "ECO: [llength $old_cells] cells of release 1.0 kept from repair"
-set old_places [lmap inst $old_cells {$inst getLocation}]
+
+# Keep the release's untouched nets from repair too, so that no repair or hold buffer lands on a net that the
+# change does not need to reroute
+set touched_names {}
+foreach name $touched {
+  dict set touched_names $name 1
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $touched_names [$net getName]]} {
+    continue
+  }
+  lappend kept_nets [$net getName]
+}
+set_dont_touch [get_nets $kept_nets]
+puts "ECO: [llength $kept_nets] untouched nets of release 1.0 kept from repair"
+source [file join [file dirname [info script]] eco_guard.tcl]
+write_release_places $old_cells $::env(RESULTS_DIR)/eco_release_places.txt
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
   source $::env(ECO_REPAIR_HOOK)
 }
 # Repair in rounds on the extracted wires. A round routes again the nets of every cell that it changed, so
 # the next round times real wires; most of the last picoseconds come from threshold swaps, which keep the
-# routing. Setup is repaired to 10 ps, because fill and the final extraction took up to 1 ps back.
+# routing. Setup is repaired to 25 ps, so that the new paths keep release 1.0's worst slack of 30 ps at
+# sign-off, whose extraction read 15 ps more slack than this stage's on the new source products.
 set repaired {}
 for {set round 1} {$round <= 3} {incr round} {
   set before [cell_state]
@@ -132,7 +150,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$round == 1} {
     repair_design
   }
-  repair_timing -setup -setup_margin 10 -verbose
+  repair_timing -setup -setup_margin 25 -verbose
   repair_timing -hold -hold_margin 5
   detailed_placement
   foreach inst $old_cells status $statuses {
@@ -173,16 +191,7 @@ puts $handle [join [lsort -unique $repaired] \n]
 close $handle
 
 # Stop if any cell of release 1.0 moved, which the frozen placement does not allow
-set moved {}
-foreach inst $old_cells place $old_places {
-  if {[$inst getLocation] ne $place} {
-    lappend moved [$inst getName]
-  }
-}
-if {[llength $moved] > 0} {
-  error "ECO: [llength $moved] cells of release 1.0 moved, first [lrange $moved 0 4]"
-}
-puts "ECO: no cell of release 1.0 moved"
+check_release_places $block $::env(RESULTS_DIR)/eco_release_places.txt
 
 # Fill and reconnect the supplies
 filler_placement $::env(FILL_CELLS)

@@ -24,10 +24,14 @@ if {[info exists ::env(VIEWS_MODE)]} {
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/jericho_scl.$corner.spef
+# Extract the routed wires, or take the parasitics that were extracted from the final DEF beforehand
+if {[info exists ::env(VIEWS_PARASITICS)]} {
+  file copy -force $::env(VIEWS_PARASITICS) $out/jericho_scl.$corner.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/jericho_scl.$corner.spef
+}
 read_spef $out/jericho_scl.$corner.spef
 
 # Write the corner's Liberty, with the clock insertion delay as clock tree path arcs
