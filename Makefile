@@ -321,7 +321,7 @@ bank-slack-selftest: $(SYNTH_LIBS) $(VIEWS_DIR)/jericho_scl.lef
 	else grep -m2 "FAIL" $(BUILD)/bank_slack_selftest.log; echo "bank-slack-selftest: PASS the check rejected a 300 ps clock"; fi
 
 selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest bank-slack-selftest scan-shift-selftest \
-  views-check-selftest
+  views-check-selftest congestion-selftest
 
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
@@ -489,3 +489,57 @@ $(BLEND_DIR)/layout_blend.png: $(BLEND_LAYOUT)/jericho_scl.gds scripts/picture_e
 	$(READBACK_PYTHON) scripts/picture_eco.py $(ECO_DIR)/jericho_scl.def $(BLEND_LAYOUT)/jericho_scl.def $@ \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+# Congestion of each release's final database after a full global route by the routing stage's settings,
+# into build/congestion/. The router reads a copy, and the input's checksum must not change.
+CONGESTION_DIR = $(BUILD)/congestion
+CONGESTION_LOGS = $(FLOW_WORK)/logs/asap7/jericho_scl
+# Window: centre x and y and side in um, around the tightest area of release 1.0's global route
+CONGESTION_WINDOW = 140.2 95.8 10
+CONGESTION_SOURCE_jericho_scl = $(ECO_DIR)
+CONGESTION_SOURCE_jericho_scl_blend = $(BLEND_LAYOUT)
+CONGESTION_VARIANT_jericho_scl = eco
+CONGESTION_VARIANT_jericho_scl_blend = blend
+CONGESTION_LABELS = "release 1.0" "release 1.1"
+
+.PHONY: congestion blend-congestion congestion-compare congestion-selftest
+congestion: $(CONGESTION_DIR)/jericho_scl.txt
+blend-congestion: $(CONGESTION_DIR)/jericho_scl_blend.txt
+
+$(CONGESTION_DIR)/jericho_scl.txt: $(ECO_DIR)/jericho_scl.odb
+$(CONGESTION_DIR)/jericho_scl_blend.txt: $(BLEND_LAYOUT)/jericho_scl.gds
+$(CONGESTION_DIR)/%.txt: scripts/congestion.tcl scripts/congestion_report.py flow/config.mk tools/flow.mk
+	@mkdir -p $(CONGESTION_DIR)/$*
+	@echo "congestion: copying $(CONGESTION_SOURCE_$*)/jericho_scl.odb into $(CONGESTION_DIR)/$*"
+	cd $(CONGESTION_SOURCE_$*) && sha256sum jericho_scl.odb jericho_scl.sdc > $(abspath $(CONGESTION_DIR))/$*/input.sha256
+	rm -f $(CONGESTION_DIR)/$*/jericho_scl.odb $(CONGESTION_DIR)/$*/jericho_scl.sdc
+	cp $(CONGESTION_SOURCE_$*)/jericho_scl.odb $(CONGESTION_SOURCE_$*)/jericho_scl.sdc $(CONGESTION_DIR)/$*/
+	chmod a-w $(CONGESTION_DIR)/$*/jericho_scl.odb $(CONGESTION_DIR)/$*/jericho_scl.sdc
+	CONGESTION_INPUT=$(abspath $(CONGESTION_DIR)/$*/jericho_scl.odb) CONGESTION_SDC=$(abspath $(CONGESTION_DIR)/$*/jericho_scl.sdc) \
+	  CONGESTION_REPORT=$(abspath $(CONGESTION_DIR)/$*/congestion.rpt) CONGESTION_WINDOW="$(CONGESTION_WINDOW)" \
+	  $(ORFS) FLOW_VARIANT=$(CONGESTION_VARIANT_$*) NUM_CORES=4 RUN_LOG_NAME_STEM=congestion \
+	  RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl run > $(CONGESTION_DIR)/$*/run.log 2>&1 || { tail -20 $(CONGESTION_DIR)/$*/run.log; exit 1; }
+	cd $(CONGESTION_SOURCE_$*) && sha256sum --check --quiet $(abspath $(CONGESTION_DIR))/$*/input.sha256
+	cd $(CONGESTION_DIR)/$* && sha256sum --check --quiet input.sha256
+	python3 scripts/congestion_report.py report $(CONGESTION_LOGS)/$(CONGESTION_VARIANT_$*)/congestion.log \
+	  --input $(CONGESTION_SOURCE_$*)/jericho_scl.odb --checksums $(CONGESTION_DIR)/$*/input.sha256 \
+	  --router-report $(CONGESTION_DIR)/$*/congestion.rpt \
+	  --out $@ --json $(CONGESTION_DIR)/$*.json
+
+# Both releases side by side
+congestion-compare: $(CONGESTION_DIR)/jericho_scl.txt $(CONGESTION_DIR)/jericho_scl_blend.txt
+	python3 scripts/congestion_report.py compare $(CONGESTION_DIR)/jericho_scl.json $(CONGESTION_DIR)/jericho_scl_blend.json \
+	  --labels $(CONGESTION_LABELS) --out $(CONGESTION_DIR)/compare.txt
+
+# The report must fail on a log without the M4 row of the router's table, and on one without the window
+CONGESTION_SELFTEST = $(CONGESTION_DIR)/selftest
+congestion-selftest: $(CONGESTION_DIR)/jericho_scl.txt
+	@mkdir -p $(CONGESTION_SELFTEST)
+	@sed '/^M4 /d' $(CONGESTION_LOGS)/eco/congestion.log > $(CONGESTION_SELFTEST)/no_layer.log
+	@sed '/^Congestion window/d' $(CONGESTION_LOGS)/eco/congestion.log > $(CONGESTION_SELFTEST)/no_window.log
+	@for case in no_layer no_window; do \
+	  if python3 scripts/congestion_report.py report $(CONGESTION_SELFTEST)/$$case.log --out $(CONGESTION_SELFTEST)/$$case.txt \
+	      > $(CONGESTION_SELFTEST)/$$case.out 2>&1; then \
+	    echo "congestion-selftest: FAIL the report passed $$case.log"; exit 1; \
+	  else grep "FAIL" $(CONGESTION_SELFTEST)/$$case.out; echo "congestion-selftest: PASS the report rejected $$case.log"; fi; \
+	done

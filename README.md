@@ -184,6 +184,8 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make views` | GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist, and SDC for each mode in `build/views/`. |
 | `make views-check` | Reads each view back (LEF, GDS, Liberty against the routed block, netlist with SPEF and SDC against `runs/signoff.csv`) into `build/views/readback/`. |
 | `make clock-report` | Clock insertion delay, skew, levels and buffer counts of the routed block at each corner. |
+| `make congestion`, `make blend-congestion` | A full global route of release 1.0's or release 1.1's final database, read from a copy, with the routing stage's layers, adjustments and arguments, into `build/congestion/`: overflow by layer, and usage and overflow of a 10 um window around (140.2, 95.8) um. |
+| `make congestion-compare` | Both releases' congestion reports side by side, into `build/congestion/compare.txt`. |
 | `make excerpts` | Short excerpts of the last whole run's reports into `runs/final/`. |
 | `make own-checks` | Floorplan and scan targets, SLVT share, crossbar slack per bank, requirement 2's workload and the scan shift on the final netlist, and the four-state reset check. |
 | `make selftests` | Each own check on a bad input, where it must fail. |
