@@ -131,7 +131,29 @@ DRC markers beyond stock ones      0 (85,606 stock)                 0 (86,117 st
 LVS                                clean                            clean
 cell area                          11,352 um²                       11,408 um²
 wire length                        627,215 um                       638,539 um
+full global route, overflow        3,300 tracks (M6: 2,046)         3,369 tracks (M6: 2,190)
+window at (140.2, 95.8) um         90.5% used, 235 tracks over      90.9% used, 239 tracks over
 =================================  ===============================  ===============================
+
+The last two rows come from ``make congestion-compare`` (commit 7e0dbb8) on the final databases of the same
+runs. It routes a copy of each database globally in full, with its wires removed and the routing stage's
+layers, adjustments and arguments, so both releases start from their final placement. The window is the 18
+by 18 g-cells (columns 237 to 254, rows 159 to 176, 135.09 to 145.35 um by 90.63 to 100.89 um) that a 10 um
+square centred on the tightest area of release 1.0's global route touches.
+
+=====  ==============================  ==============================
+Layer  Overflow, release 1.0 (window)  Overflow, release 1.1 (window)
+=====  ==============================  ==============================
+M2     439 (18)                        431 (26)
+M3     7 (4)                           16 (2)
+M4     754 (59)                        700 (61)
+M5     25 (13)                         13 (8)
+M6     2,046 (125)                     2,190 (127)
+M7     29 (16)                         19 (15)
+=====  ==============================  ==============================
+
+Release 1.0's own routing stage gave 3,144 tracks, on the placement of the tree stage before repair, so it
+is not compared here.
 
 
 Sign-off's ``frozen`` check counts the change: 1,220 cells added, 653 removed, none resized and none moved, 3,076 nets rerouted. The goals on these figures, set from the plan's
@@ -175,9 +197,9 @@ Not checked, or weak:
   most clamped sums pass 16 bits.
 - Back-pressure, slow fetch and a commit racing a frame start are run with opaque layers only, not with
   premultiplied ones.
-- The ECO ran no full global route, so there is no congestion report of the whole block after it. The
-  incremental global routes left overflows of 2 and 5 before their own rerouting passes, and after the
-  last one a single gcell edge exceeded its adjusted capacity by one track, with free tracks left. Both
-  detailed routes ended with 0 violations.
+- The ECO's own flow ran only incremental global routes. They left overflows of 2 and 5 before their own
+  rerouting passes, and after the last one a single gcell edge exceeded its adjusted capacity by one track,
+  with free tracks left. Both detailed routes ended with 0 violations. The full global route of the final
+  database above is a separate run, and its overflow was not carried on to a detailed route.
 - The 6,191 unchanged endpoints with supports of more than 20 sources were taken as unchanged on their
   random signatures; the equivalence checks above prove them.
