@@ -11,11 +11,11 @@ Commit 0b24bbf selects each entry by name, with entry 0 for the value that never
 gives none of the warnings, and the equivalence job keeps the reference's x free (commit 3c97e86).
 
 ==========================  ==========  ======================  =================================
-RTL                         Cells       x in the reference      Equivalence, ``golden_x: free``
+RTL                         Cells       x in the reference      Equivalence, reference's x free
 ==========================  ==========  ======================  =================================
-6b5f7b7 (unbounded reads)   60,148      reads past the end,     INCONCLUSIVE (exit 2) after 900 s:
+6b5f7b7 (unbounded reads)   60,148      reads past the end,     no answer (exit 2) after 900 s:
                                         select defaults         no relation between the registers
-0b24bbf (bounded reads)     60,432      select defaults only    EQUIVALENT in 21 s
+0b24bbf (bounded reads)     60,432      select defaults only    proved equal in 21 s
 ==========================  ==========  ======================  =================================
 
 The remaining x of the reference are the defaults of register input selects, which a register reads

@@ -77,7 +77,7 @@ The first runs showed six faults of the ECO's own scripts, each fixed before the
   -212.5 ps at ``scan_en``) and added 3,732 hold buffers. The stages now set ``::clock_tree_built`` and read
   the constraints on extracted wires, as the release's tree stage does; the run then needed no such repair.
 - **Extraction before rerouting.** Reconnected pins keep their old wires until rerouting, and extraction
-  refused the database (``RCX-0577``, 1,835 faults). The first extraction now follows the first reroute.
+  refused the database (1,835 connection faults). The first extraction now follows the first reroute.
 - **A crowded clock leaf.** Choosing each new flip-flop's leaf by its capture flip-flops put 13 new sinks on
   ``clknet_leaf_75_clk``. Its sinks' clock came later, the new flip-flops launched at 331.8 ps against
   276.6 ps at capture, and setup missed by 11.7 ps. Each leaf now takes two new sinks at most.
@@ -87,9 +87,9 @@ The first runs showed six faults of the ECO's own scripts, each fixed before the
 - **A reused net that was not equal.** The first patch reused existing nets by their random signature
   alone. The new registers' write enable, ``reset | (write & LAYER_CTRL decode)``, took the net of the APB
   reset alone, since the decode is 1 in none of 4,096 random patterns. Sign-off's ``equiv`` check failed on
-  ``u_apb_regs.blend_mode[0]`` to ``[7]``, and ``make blend-equiv`` gave ``NOT-EQUIVALENT`` on the same
-  netlist. Requiring the same support was not enough (the four layers' enables share one), so a reused net
-  must now be proved equal over its whole support.
+  ``u_apb_regs.blend_mode[0]`` to ``[7]``, and ``make blend-equiv`` found the same netlist not equal to
+  the patched RTL. Requiring the same support was not enough (the four layers' enables share one), so a
+  reused net must now be proved equal over its whole support.
 - **Names and ports.** New registers created with plain brackets did not match their nets in the written
   parasitics, so 113 nets were unannotated (sign-off ``parasitics``), and a new gate read ``paddr[8]``
   without the input buffer (sign-off ``electrical``). Registers now get the database's escaped brackets,
@@ -175,7 +175,8 @@ each (sign-off ``faults``, 3 of 3).
 Checks and what was not checked
 -------------------------------
 
-``make blend-equiv`` proves the routed netlist, scan held off, equal to the patched RTL (eqcheck, exit 0).
+``make blend-equiv`` proves the routed netlist, scan held off, equal to the patched RTL (the equivalence
+checker, exit 0).
 Sign-off's ``equiv`` and ``rtl`` checks compare the final netlist with the patched synthesis and the
 patched RTL, and ``gatesim`` runs the twelve bench runs on both netlists. The own checks on the ECO's
 database passed: floorplan and scan targets, SLVT share, crossbar slack per bank, the release 1.0 workload
