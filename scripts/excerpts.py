@@ -74,9 +74,7 @@ def congestion(log, out):
     match = re.search(r"Final congestion report:\n(.*?\nTotal[^\n]*\n)", text, re.S)
     if match is None:
         fail(f"{log} has no final congestion report")
-    tightest = re.search(r"^.*Tightest area.*$", text, re.M)
-    body = match.group(1) + (tightest.group(0) + "\n" if tightest else "")
-    (out / "congestion.txt").write_text(header(log) + body)
+    (out / "congestion.txt").write_text(header(log) + match.group(1))
     print(f"excerpts: {out / 'congestion.txt'}")
 
 
