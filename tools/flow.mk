@@ -9,3 +9,7 @@ export CTS_TOOL_ARGS = -max_skew 30 -max_sink_slew 60
 
 # Pictures
 PICTURE_EXE = $(shell command -v openroad)
+
+# Lines that the router adds to each log, its banner and one for each file read, which the read-back's
+# summaries leave out
+ROUTER_LOG_LINES = ^read \|generated-by
