@@ -171,7 +171,7 @@ define readback
 	@mkdir -p $(READBACK_DIR)
 	@echo "views-check: $(1)"
 	@$(2) > $(READBACK_DIR)/$(1).log 2>&1; status=$$?; \
-	  grep -v "^Warning\|^\[INFO\|^\[WARNING\|^read \|generated-by" $(READBACK_DIR)/$(1).log > $(READBACK_DIR)/$(1).txt; \
+	  grep -v "^Warning\|^\[INFO\|^\[WARNING$(if $(ROUTER_LOG_LINES),\|$(ROUTER_LOG_LINES))" $(READBACK_DIR)/$(1).log > $(READBACK_DIR)/$(1).txt; \
 	  cat $(READBACK_DIR)/$(1).txt; exit $$status
 endef
 
