@@ -9,7 +9,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Resolve a mode's port budgets against this corner's clock arrival and write them as plain SDC.
-# The mode files take the mean arrival from a helper that the integrator does not have.
+# The mode files take the mean arrival from at_mean_arrival in /opt/signoff/sdc.tcl, which the integrator
+# does not have.
 if {[info exists ::env(VIEWS_MODE)]} {
   set mode $::env(VIEWS_MODE)
   read_spef $out/jericho_scl.$corner.spef

@@ -35,8 +35,9 @@ Changes to the views
 --------------------
 
 - The functional and the shift constraints are written as views (``jericho_scl.func.sdc`` and
-  ``jericho_scl.shift.sdc``). The mode files take the port budgets from the sign-off helper's mean clock
-  arrival, which an integrator does not have, so the views carry the resolved ``-reference_pin`` instead.
+  ``jericho_scl.shift.sdc``). The mode files take the port budgets from the mean clock arrival that
+  ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl`` gives. An integrator does not have that file, so the views
+  carry the resolved ``-reference_pin`` instead.
 - The abstract no longer obstructs Pad. The block has no shape above M9, and the obstruction kept the top
   from reaching the M9 supply straps from above.
 - Each corner's run also writes the router's clock latency and skew reports.
