@@ -77,7 +77,7 @@ The first runs showed six faults of the ECO's own scripts, each fixed before the
   -212.5 ps at ``scan_en``) and added 3,732 hold buffers. The stages now set ``::clock_tree_built`` and read
   the constraints on extracted wires, as the release's tree stage does; the run then needed no such repair.
 - **Extraction before rerouting.** Reconnected pins keep their old wires until rerouting, and extraction
-  refused the database (``RCX-0577``, 1,835 faults). The first extraction now follows the first reroute.
+  refused the database (1,835 connection faults). The first extraction now follows the first reroute.
 - **A crowded clock leaf.** Choosing each new flip-flop's leaf by its capture flip-flops put 13 new sinks on
   ``clknet_leaf_75_clk``. Its sinks' clock came later, the new flip-flops launched at 331.8 ps against
   276.6 ps at capture, and setup missed by 11.7 ps. Each leaf now takes two new sinks at most.
@@ -87,9 +87,9 @@ The first runs showed six faults of the ECO's own scripts, each fixed before the
 - **A reused net that was not equal.** The first patch reused existing nets by their random signature
   alone. The new registers' write enable, ``reset | (write & LAYER_CTRL decode)``, took the net of the APB
   reset alone, since the decode is 1 in none of 4,096 random patterns. Sign-off's ``equiv`` check failed on
-  ``u_apb_regs.blend_mode[0]`` to ``[7]``, and ``make blend-equiv`` gave ``NOT-EQUIVALENT`` on the same
-  netlist. Requiring the same support was not enough (the four layers' enables share one), so a reused net
-  must now be proved equal over its whole support.
+  ``u_apb_regs.blend_mode[0]`` to ``[7]``, and ``make blend-equiv`` found the same netlist not equal to
+  the patched RTL. Requiring the same support was not enough (the four layers' enables share one), so a
+  reused net must now be proved equal over its whole support.
 - **Names and ports.** New registers created with plain brackets did not match their nets in the written
   parasitics, so 113 nets were unannotated (sign-off ``parasitics``), and a new gate read ``paddr[8]``
   without the input buffer (sign-off ``electrical``). Registers now get the database's escaped brackets,
@@ -131,7 +131,29 @@ DRC markers beyond stock ones      0 (85,606 stock)                 0 (86,117 st
 LVS                                clean                            clean
 cell area                          11,352 um²                       11,408 um²
 wire length                        627,215 um                       638,539 um
+full global route, overflow        3,300 tracks (M6: 2,046)         3,369 tracks (M6: 2,190)
+window at (140.2, 95.8) um         90.5% used, 235 tracks over      90.9% used, 239 tracks over
 =================================  ===============================  ===============================
+
+The last two rows come from ``make congestion-compare`` (commit 7e0dbb8) on the final databases of the same
+runs. It routes a copy of each database globally in full, with its wires removed and the routing stage's
+layers, adjustments and arguments, so both releases start from their final placement. The window is the 18
+by 18 g-cells (columns 237 to 254, rows 159 to 176, 135.09 to 145.35 um by 90.63 to 100.89 um) that a 10 um
+square centred on the tightest area of release 1.0's global route touches.
+
+=====  ==============================  ==============================
+Layer  Overflow, release 1.0 (window)  Overflow, release 1.1 (window)
+=====  ==============================  ==============================
+M2     439 (18)                        431 (26)
+M3     7 (4)                           16 (2)
+M4     754 (59)                        700 (61)
+M5     25 (13)                         13 (8)
+M6     2,046 (125)                     2,190 (127)
+M7     29 (16)                         19 (15)
+=====  ==============================  ==============================
+
+Release 1.0's own routing stage gave 3,144 tracks, on the placement of the tree stage before repair, so it
+is not compared here.
 
 
 Sign-off's ``frozen`` check counts the change: 1,220 cells added, 653 removed, none resized and none moved, 3,076 nets rerouted. The goals on these figures, set from the plan's
@@ -153,7 +175,8 @@ each (sign-off ``faults``, 3 of 3).
 Checks and what was not checked
 -------------------------------
 
-``make blend-equiv`` proves the routed netlist, scan held off, equal to the patched RTL (eqcheck, exit 0).
+``make blend-equiv`` proves the routed netlist, scan held off, equal to the patched RTL (the equivalence
+checker, exit 0).
 Sign-off's ``equiv`` and ``rtl`` checks compare the final netlist with the patched synthesis and the
 patched RTL, and ``gatesim`` runs the twelve bench runs on both netlists. The own checks on the ECO's
 database passed: floorplan and scan targets, SLVT share, crossbar slack per bank, the release 1.0 workload
@@ -175,9 +198,9 @@ Not checked, or weak:
   most clamped sums pass 16 bits.
 - Back-pressure, slow fetch and a commit racing a frame start are run with opaque layers only, not with
   premultiplied ones.
-- The ECO ran no full global route, so there is no congestion report of the whole block after it. The
-  incremental global routes left overflows of 2 and 5 before their own rerouting passes, and after the
-  last one a single gcell edge exceeded its adjusted capacity by one track, with free tracks left. Both
-  detailed routes ended with 0 violations.
+- The ECO's own flow ran only incremental global routes. They left overflows of 2 and 5 before their own
+  rerouting passes, and after the last one a single gcell edge exceeded its adjusted capacity by one track,
+  with free tracks left. Both detailed routes ended with 0 violations. The full global route of the final
+  database above is a separate run, and its overflow was not carried on to a detailed route.
 - The 6,191 unchanged endpoints with supports of more than 20 sources were taken as unchanged on their
   random signatures; the equivalence checks above prove them.

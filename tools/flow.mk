@@ -12,3 +12,7 @@ PICTURE_EXE = $(shell command -v openroad)
 
 # Extraction of the hand-off parasitics from release 1.2 on, the same extractor as sign-off's
 EXTRACT_EXE = $(shell command -v openroad)
+
+# Lines that the router adds to each log, its banner and one for each file read, which the read-back's
+# summaries leave out
+ROUTER_LOG_LINES = ^read \|generated-by
