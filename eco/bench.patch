@@ -284,8 +284,8 @@ diff -ruN base/tb/output_checker.sv src/tb/output_checker.sv
                                 frame, line, latency, 4 * width + 64));
      end
 diff -ruN base/model/gen_cases.py src/model/gen_cases.py
---- base/model/gen_cases.py	2026-12-21 03:29:10.746503960 +0000
-+++ src/model/gen_cases.py	2026-12-21 03:49:50.263236229 +0000
+--- base/model/gen_cases.py	2026-12-21 09:04:41.805056244 +0000
++++ src/model/gen_cases.py	2026-12-21 09:11:26.132648980 +0000
 @@ -90,9 +90,9 @@
  
  
@@ -353,25 +353,27 @@ diff -ruN base/model/gen_cases.py src/model/gen_cases.py
  # case builder
  
  class Frame:
-@@ -168,6 +209,8 @@
+@@ -168,6 +209,9 @@
          self.width = 0
          self.outputs = []
          self.alt = False
 +        self.clamped = [0] * scl.NUM_LAYERS
 +        self.carried = [0] * scl.NUM_LAYERS
++        self.band = [0] * scl.NUM_LAYERS
  
  
  class Case:
-@@ -197,6 +240,8 @@
+@@ -197,6 +241,9 @@
          """Run one frame in every world and record its actions and expected output."""
          tagged = sorted(tagged, key=lambda action: action.when)
          frame = Frame(list(before) + tagged, blank, period, lines)
 +        clamped = list(self.worlds[0].clamped)
 +        carried = list(self.worlds[0].carried)
++        band = list(self.worlds[0].band)
          pulses = pulses or ["normal"] * lines
          after_pulse = after_pulse or {}
  
-@@ -258,11 +303,18 @@
+@@ -258,11 +305,23 @@
          if alternative and frame.outputs[0] == frame.outputs[1]:
              raise AssertionError(f"{self.name}: frame {len(self.frames)} outcomes do not differ")
          frame.alt = bool(alternative)
@@ -379,6 +381,7 @@ diff -ruN base/model/gen_cases.py src/model/gen_cases.py
 +        # clamped channels of the first outcome
 +        frame.clamped = [now - earlier for now, earlier in zip(worlds[0].clamped, clamped)]
 +        frame.carried = [now - earlier for now, earlier in zip(worlds[0].carried, carried)]
++        frame.band = [now - earlier for now, earlier in zip(worlds[0].band, band)]
          if skip:
              frame.outputs = [[] for _ in frame.outputs]
          self.frames.append(frame)
@@ -387,10 +390,14 @@ diff -ruN base/model/gen_cases.py src/model/gen_cases.py
 +    def clamped(self):
 +        return sum(sum(frame.clamped) for frame in self.frames), sum(sum(frame.carried) for frame in self.frames)
 +
++    def band(self):
++        # band channels by blend step
++        return [sum(frame.band[level] for frame in self.frames) for level in range(scl.NUM_LAYERS)]
++
      def cycles(self):
          total = 0
          for frame in self.frames:
-@@ -315,25 +367,35 @@
+@@ -315,25 +374,35 @@
  
  # runs
  
@@ -432,7 +439,7 @@ diff -ruN base/model/gen_cases.py src/model/gen_cases.py
  def vdown():
      width = 128
      sources = [(256, 12), (200, 10), (175, 9), (256, 6)]
-@@ -767,7 +829,347 @@
+@@ -767,7 +836,347 @@
      return case
  
  
@@ -781,20 +788,23 @@ diff -ruN base/model/gen_cases.py src/model/gen_cases.py
  
  
  def main():
-@@ -786,7 +1188,9 @@
+@@ -786,7 +1195,12 @@
          lines = sum(len(frame.outputs[0]) for frame in case.frames)
          cycles = case.cycles()
          total += cycles
 -        print(f"{case.name:12s} frames {len(case.frames):2d}  output lines {lines:3d}  cycles {cycles:7d}")
 +        clamped, carried = case.clamped()
++        band = case.band()
 +        print(f"{case.name:16s} frames {len(case.frames):2d}  output lines {lines:3d}  cycles {cycles:7d}  "
-+              f"clamped channels {clamped:5d} ({carried} past 16 bits)")
++              f"clamped channels {clamped:5d} ({sum(band)} in the band, {carried} past 16 bits)")
++        if sum(band):
++            print(f"{'':16s} band channels by blend step {' '.join(f'{count:4d}' for count in band)}")
      print(f"total cycles {total}")
  
  
 diff -ruN base/model/scl_model.py src/model/scl_model.py
---- base/model/scl_model.py	2026-12-21 03:29:10.746612429 +0000
-+++ src/model/scl_model.py	2026-12-21 03:43:50.598890329 +0000
+--- base/model/scl_model.py	2026-12-21 09:04:41.805125417 +0000
++++ src/model/scl_model.py	2026-12-21 09:11:26.132264577 +0000
 @@ -6,6 +6,7 @@
  UNITY = 128
  FILTER_ROUND = 64
@@ -861,41 +871,45 @@ diff -ruN base/model/scl_model.py src/model/scl_model.py
          position = registers.get(WIN_POS, 0)
          self.x0 = position & 0x7FF
          self.y0 = position >> 16 & 0xFFF
-@@ -212,6 +234,8 @@
+@@ -212,6 +234,9 @@
              if image is not None and image.size:
                  self.images[layer] = split_argb(image)
          self.coefficients = [None] * 128
 +        self.clamped = [0] * NUM_LAYERS
 +        self.carried = [0] * NUM_LAYERS
++        self.band = [0] * NUM_LAYERS
          self.reset_apb()
          self.reset_core()
  
-@@ -445,6 +469,11 @@
+@@ -445,6 +470,14 @@
  
      # line composition
  
-+    def count_clamps(self, layer, total):
-+        # channels whose sum passes the clamp, and those of them past 16 bits
-+        self.clamped[layer] += int(np.count_nonzero(total >= CLAMP_SUM))
-+        self.carried[layer] += int(np.count_nonzero(total >= 1 << 16))
++    def count_clamps(self, layer, level, total):
++        # channels whose sum passes the clamp, those of them past 16 bits, and the band between by blend step
++        clamped = total >= CLAMP_SUM
++        carried = total >= 1 << 16
++        self.clamped[layer] += int(np.count_nonzero(clamped))
++        self.carried[layer] += int(np.count_nonzero(carried))
++        self.band[level] += int(np.count_nonzero(clamped & ~carried))
 +
      def compose_line(self, line):
          frame = self.active_frame
  
-@@ -467,7 +496,8 @@
+@@ -467,7 +500,8 @@
              if layer in rows:
                  setting = self.active_layers[layer]
                  span = slice(setting.x0, setting.x0 + setting.eff_width)
 -                output[span] = blend(output[span], rows[layer])
-+                self.count_clamps(layer, blend_sum(output[span], rows[layer], setting.blend_mode))
++                self.count_clamps(layer, level, blend_sum(output[span], rows[layer], setting.blend_mode))
 +                output[span] = blend(output[span], rows[layer], setting.blend_mode)
  
          # windows whose last row was this line
          for window in self.windows:
 diff -ruN base/model/test_model.py src/model/test_model.py
---- base/model/test_model.py	2026-12-21 03:29:10.746680347 +0000
-+++ src/model/test_model.py	2026-12-21 03:49:29.408124738 +0000
-@@ -11,7 +11,13 @@
+--- base/model/test_model.py	2026-12-21 09:04:41.805171049 +0000
++++ src/model/test_model.py	2026-12-21 09:12:24.260884340 +0000
+@@ -11,7 +11,14 @@
  import scl_model as scl
  from gen_cases import BICUBIC, coefficient_address
  
@@ -906,11 +920,12 @@ diff -ruN base/model/test_model.py src/model/test_model.py
 +    "clamp": ("BLEND_LIMIT", 511),
 +    "opaque": ("OPAQUE_MODES", ()),
 +    "reserved": ("OPAQUE_MODES", (scl.BLEND_OPAQUE,)),
++    "band": ("CLAMP_SUM", 255 * 255),
 +}
  
  
  def gray(values, alpha=255):
-@@ -97,6 +103,52 @@
+@@ -97,6 +104,52 @@
      return scl.blend(destination, source).tolist() == expected
  
  
@@ -963,7 +978,7 @@ diff -ruN base/model/test_model.py src/model/test_model.py
  # block checks
  
  def unity_block(image):
-@@ -178,6 +230,55 @@
+@@ -178,6 +231,55 @@
      return bool(ok)
  
  
@@ -1019,7 +1034,7 @@ diff -ruN base/model/test_model.py src/model/test_model.py
  def check_length_padding():
      image = (np.arange(40, dtype=np.uint32).reshape(2, 20) + 1) | 0xFF000000
      block = unity_block(image)
-@@ -251,6 +352,48 @@
+@@ -251,6 +353,67 @@
      return lines[3] == expected
  
  
@@ -1065,15 +1080,35 @@ diff -ruN base/model/test_model.py src/model/test_model.py
 +    return lines[2] == expected and clamped > 0 and block.clamped[1] >= clamped
 +
 +
++def check_band_count():
++    # one premultiplied layer on blend step 2, over a background of 255, 22 and 128
++    words = [0xE2E3FEC8, 0x0001FFFF, 0xFEFFFFFF, 0x64FF0A0A]
++    block = unity_block(np.array([words], dtype=np.uint32))
++    block.frame_start()
++    block.apb_write(scl.BACKGROUND, 0xFF1680)
++    block.apb_write(scl.BLEND_ORDER, 0b11_00_10_01)
++    block.apb_write(scl.layer_register(0, scl.LAYER_CTRL), 0x13)
++    block.apb_write(scl.CTRL, 1)
++    block.frame_start()
++    line = block.sync_line()
++
++    # band sums 65407, 65535, 65407, 65407 and 65280; 70762, 97792 and 104677 pass 16 bits
++    ok = block.band == [0, 0, 5, 0]
++    ok &= block.clamped[0] == 8 and block.carried[0] == 3
++    ok &= line == [0xFFFFD7, 0xFFFFFF, 0xFFFFFF, 0xFF1758]
++    return bool(ok)
++
++
  CHECKS = [
      ("unity step at phase 0 copies pixels", check_unity),
      ("bilinear at phase 8 rounds half up", check_bilinear_half),
-@@ -260,11 +403,17 @@
+@@ -260,11 +423,18 @@
      ("first position for steps 0.5 and 2.0", check_first_position),
      ("hoffset and srcx0 shift the position", check_offsets),
      ("blend rounding at alpha 0, 255 and between", check_blend),
 +    ("premultiplied blend rounding", check_premultiplied),
 +    ("premultiplied clamp at a sum of 65280", check_premultiplied_clamp),
++    ("clamp band counted by blend step", check_band_count),
 +    ("opaque and reserved codes ignore alpha", check_opaque),
      ("unity frame copies the source", check_frame_copy),
      ("registers, commit, coefficient protection", check_registers),
@@ -1086,7 +1121,7 @@ diff -ruN base/model/test_model.py src/model/test_model.py
  ]
  
  
-@@ -311,7 +460,7 @@
+@@ -311,7 +481,7 @@
      print("fault injection")
      for fault in sorted(FAULTS):
          caught = with_fault(fault, False)
