@@ -69,7 +69,7 @@
       "+test=vdown,blend_workload",
       "+test=up8,blend_modes",
       "+test=edges",
-      "+test=stream,blend_clamp",
+      "+test=stream,blend_clamp,blend_stream",
       "+test=core_reset,blend_core_reset",
       "+test=apb_reset,blend_apb_reset",
       "+test=coef",
