@@ -76,7 +76,7 @@
       "+test=banks,blend_opaque",
       "+test=drain",
       "+test=seam",
-      "+test=sync,blend_commit"
+      "+test=sync,blend_commit,blend_sync"
     ]
   },
   "spec": "doc/specification.rst",
