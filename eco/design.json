@@ -72,7 +72,7 @@
       "+test=stream,blend_clamp,blend_stream",
       "+test=core_reset,blend_core_reset",
       "+test=apb_reset,blend_apb_reset",
-      "+test=coef",
+      "+test=coef,blend_band",
       "+test=banks,blend_opaque",
       "+test=drain",
       "+test=seam",
