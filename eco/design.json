@@ -69,14 +69,14 @@
       "+test=vdown,blend_workload",
       "+test=up8,blend_modes",
       "+test=edges",
-      "+test=stream,blend_clamp",
+      "+test=stream,blend_clamp,blend_stream",
       "+test=core_reset,blend_core_reset",
       "+test=apb_reset,blend_apb_reset",
-      "+test=coef",
+      "+test=coef,blend_band",
       "+test=banks,blend_opaque",
       "+test=drain",
       "+test=seam",
-      "+test=sync,blend_commit"
+      "+test=sync,blend_commit,blend_sync"
     ]
   },
   "spec": "doc/specification.rst",
