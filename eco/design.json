@@ -56,6 +56,7 @@
       "build/blend/src/tb/fetch_unit_model.sv",
       "build/blend/src/tb/apb_master.sv",
       "build/blend/src/tb/output_checker.sv",
+      "build/blend/src/tb/clock_gate_check.sv",
       "build/blend/src/tb/jericho_scl_tb.sv"
     ],
     "inc": [],

@@ -135,3 +135,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/blend_no_premultiplied.patch"
 fails = "bench"
+
+# The clock gate check watches each gate's own pins through a probe bound to the gate cell, which the main
+# bench may not do, so it runs in a bench of its own with the probe file added
+[[extra_bench]]
+top = "jericho_scl_tb"
+files = ["build/blend/src/tb/jericho_scl_tb_pkg.sv", "build/blend/src/tb/fetch_unit_model.sv",
+         "build/blend/src/tb/apb_master.sv", "build/blend/src/tb/output_checker.sv",
+         "build/blend/src/tb/clock_gate_check.sv", "build/blend/src/tb/clock_gate_probe.sv",
+         "build/blend/src/tb/jericho_scl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +clock_gates", "+test=drain +clock_gates", "+test=core_reset,blend_core_reset +clock_gates",
+            "+test=sync,blend_commit +clock_gates"]
