@@ -516,12 +516,6 @@ least one pclk cycle before the commit request rises. Every other path between
 the clocks, and each reset pin, ends at the first flop of a synchroniser and
 is bounded to 1 ns.
 
-Clock gates sit in ``clock_gate`` wrappers, one for each layer and one for each
-bank port, with ``scan_en`` on their test enable. A layer's gate is enabled by
-its active enable, its busy state or reset, and a bank port's gate by the bank
-having an owner or reset. The reset term lets a synchronous reset reach the
-gated registers.
-
 The clock trees are built after placement. While the ``clk`` tree is built the
 banks' clock pins are held back, and afterwards each one is joined to the leaf
 net of the nearest register of its old clock net through a buffer of its own at
@@ -531,6 +525,81 @@ In the sign-off run of commit 1594703, ``clk`` reaches its registers 424 ps
 after the pin at the slow corner on average, with 38 ps of skew, ``pclk``
 reaches its registers 237 ps after its pin, and the worst register clock pin
 slew at the typical corner is 35 ps.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates sit in ``clock_gate`` wrappers, one for each layer and one for each
+bank port. Each wrapper holds one ICGx1 cell, whose test enable is ``scan_en``,
+so every gated clock runs while ``scan_en`` is high. With ``scan_en`` low a
+gated clock pulses at a ``clk`` edge exactly when the gate's enable was high in
+the cycle before that edge. The reset term lets a synchronous reset reach the
+gated registers. A gate must not run otherwise, because a gated clock that
+keeps running is a power fault even where no output changes.
+
+.. list-table:: Clock gate enables
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Gate
+     - Enabled in a cycle in which
+   * - layer n
+     - ``rst`` is high, layer n is enabled in the active configuration
+       (``LAYER_CTRL(n).ENABLE``), the frame-start pulse has just reached the
+       layer (one cycle), or the layer is busy
+   * - bank port b
+     - ``rst`` is high, bank b has an owner, a request for bank b is in the
+       bank's arrival register, or a read of bank b is between its bank clock
+       edge and its return
+
+A layer is busy while ``layer_input`` has a line request waiting at its port, a
+requested line whose last beat it has not yet taken, a beat in its register or a
+line to pad or drop, while ``hscale`` does its frame-start work, has a row in
+progress or holds a pixel, or while ``vscale`` is out of its idle state or has a
+row, a bank request or a pixel in flight. A layer is idle when it is not busy.
+The frame-start work is the position of pixel 0, 13 cycles of shift and add,
+followed for four-tap ``HMODE`` by the read of the first coefficient word. Every
+layer does it after every frame start, enabled or not, and it ends within 32
+cycles of the load cycle.
+
+A request keeps its bank's clock running for three edges after it reaches the
+arrival register: the grant with the bank clock edge, the output register, and
+the clearing of the return. The layers abandon their requests in the second
+frame-start cycle, so a bank that is returned to the pool at the frame start
+has its clock stopped from the eighth cycle after the load cycle. A bank that is
+returned when its window closes has nothing in flight, because the window's
+last row completes only after its bank writes are granted.
+
+Each fill takes the lowest-numbered free banks, so in a frame whose enabled
+layers need K bank slots together (three for four-tap ``VMODE``, one for
+bilinear, none for bypass), no bank numbered K or higher gets an owner. From
+these rules, with ``scan_en`` low, a gate must keep the following timing.
+
+.. list-table:: Clock gate timing with ``scan_en`` low
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Gate
+     - Pulses at every edge
+     - Does not pulse
+   * - every gate
+     - from the fifth edge after ``rst_n`` falls to the fourth edge after it
+       rises
+     - no other limit
+   * - layer n
+     - while layer n is enabled in the active configuration, from the load
+       cycle to the next load cycle
+     - while layer n is disabled in the active configuration and idle. After
+       a frame start or a core reset, a disabled layer is idle from 32 cycles
+       after the load cycle or after its ports reopen, and from 8 cycles
+       after the last beat of the last line that it requested, until the next
+       frame start, unless a line request is still waiting at its port
+   * - bank port b
+     - while bank b has an owner
+     - while bank b has no owner and nothing is in flight for it, which
+       includes every bank numbered K or higher from the eighth cycle after the
+       load cycle to the next frame start, and every bank from the end of a core
+       reset to the first frame start after it
 
 
 Resets
