@@ -81,3 +81,23 @@ netlist-workload: $(SIM_CELL_DIR)/.done
 	  --seed 1 --threads 4 +test=$(WORKLOAD_TEST) +period_ns=1.0 > $(WORKLOAD_DIR)/run.log 2>&1 || { tail -20 $(WORKLOAD_DIR)/run.log; exit 1; }
 	@grep "FIGURE\|worst line\|BENCH" $(WORKLOAD_DIR)/run.log
 	@tail -1 $(WORKLOAD_DIR)/run.log | grep -q "BENCH PASS"
+
+# Clock gate check: the gate bench's runs, with the probe bound to every gate cell of the RTL or of a netlist
+GATE_RUNS ?= workload drain core_reset,blend_core_reset sync,blend_commit
+GATE_PROBE ?= tb/clock_gate_probe.sv
+GATE_NETLIST ?=
+GATE_NAME ?= rtl
+GATE_DESIGN = $(if $(GATE_NETLIST),$(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(GATE_NETLIST) -nospecify,$(RTL_FILES) $(MACRO_MODELS) $(ICG_MODELS))
+
+.PHONY: gate-check
+gate-check: $(if $(GATE_NETLIST),$(SIM_CELL_DIR)/.done)
+	@mkdir -p $(SIM_DIR)/gates_$(GATE_NAME)
+	@for run in $(GATE_RUNS); do \
+	  echo "gate-check: $(GATE_NAME) run $$run"; \
+	  log=$(SIM_DIR)/gates_$(GATE_NAME)/$$run.log; \
+	  $(SIM) $(GATE_DESIGN) $(BENCH_FILES) $(GATE_PROBE) --top jericho_scl_tb --seed 1 --threads 1 --build-threads 1 \
+	    +test=$$run +clock_gates +period_ns=1.0 > $$log 2>&1; status=$$?; \
+	  grep "clock gate check\|BENCH" $$log | head -12; \
+	  test $$status = 0 && tail -8 $$log | grep -q "clock gate check: 0 failures" || { echo "gate-check: FAIL $$run, see $$log"; exit 1; }; \
+	done
+	@echo "gate-check: PASS $(GATE_NAME)"
