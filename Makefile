@@ -427,8 +427,8 @@ BLEND_CHECK_DIR = $(BLEND_DIR)/check
 BLEND_SETTINGS = VIEWS_SOURCE=$(BLEND_LAYOUT) VIEWS_DIR=$(BLEND_DIR)/views VIEWS_STAMP=$(BLEND_DIR)/views.sum \
   VIEWS_CONSTRAINTS=$(BLEND_SRC)/constraints VIEWS_VARIANT=blend RECORD_NAME=jericho_scl_blend \
   CHECK_DIR=$(BLEND_CHECK_DIR) SIM_DIR=$(BLEND_DIR)/sim RTL_FILES="$(addprefix $(BLEND_SRC)/,$(RTL_FILES))" \
-  BENCH_FILES="$(addprefix $(BLEND_SRC)/,$(BENCH_FILES))" FINAL_NETLIST=$(BLEND_LAYOUT)/jericho_scl.v \
-  SCAN_LOG=$(FLOW_WORK)/logs/asap7/jericho_scl/blend/eco_blend_route.log
+  BENCH_FILES="$(addprefix $(BLEND_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv)" FINAL_NETLIST=$(BLEND_LAYOUT)/jericho_scl.v \
+  GATE_PROBE=$(BLEND_SRC)/tb/clock_gate_probe.sv SCAN_LOG=$(FLOW_WORK)/logs/asap7/jericho_scl/blend/eco_blend_route.log
 BLEND_MAKE = $(MAKE) --no-print-directory $(BLEND_SETTINGS)
 
 .PHONY: blend-views blend-views-check blend-clock-report blend-own-checks blend-selftests check-floorplan-blend
@@ -445,6 +445,14 @@ blend-own-checks: blend-views
 	$(BLEND_MAKE) -k check-floorplan-blend slvt bank-slack scan-shift xcheck
 	$(BLEND_MAKE) netlist-workload WORKLOAD_TEST=workload
 	$(BLEND_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
+
+# Clock gate check of the gate bench on the patched RTL, and on the patched synthesis and the ECO's netlist
+.PHONY: blend-gate-check blend-gate-check-netlists
+blend-gate-check: blend-src
+	$(BLEND_MAKE) gate-check
+blend-gate-check-netlists: blend-src
+	$(BLEND_MAKE) gate-check GATE_RUNS=workload GATE_NAME=synth GATE_NETLIST=$(BLEND_SYNTH_DIR)/jericho_scl.v
+	$(BLEND_MAKE) gate-check GATE_RUNS=workload GATE_NAME=layout GATE_NETLIST=$(BLEND_LAYOUT)/jericho_scl.v
 
 check-floorplan-blend:
 	CHECK_DEF=$(BLEND_LAYOUT)/jericho_scl.def CHECK_CONFIG=flow/config.mk \
