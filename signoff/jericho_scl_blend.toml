@@ -147,3 +147,10 @@ files = ["build/blend/src/tb/jericho_scl_tb_pkg.sv", "build/blend/src/tb/fetch_u
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +clock_gates", "+test=drain +clock_gates", "+test=core_reset,blend_core_reset +clock_gates",
             "+test=sync,blend_commit +clock_gates"]
+
+# A bank port's clock gate forced on, which only the clock gate check sees. The main bench cannot fail on
+# it, so the fault runs the check's own simulation of the gate bench.
+[[fault]]
+patch = "tests/cases/faults/blend_bank_clock_on.patch"
+command = "make blend-gate-check GATE_RUNS=workload"
+says = "bank 4 clock runs with no owner"
