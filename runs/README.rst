@@ -43,5 +43,6 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - 06-clock-tree.rst: the clock tree's insertion delay, RVT against LVT buffers
 - 07-bounded-reads.rst: the three reads past the end of an array, and equivalence without a don't-care
 - 08-blend-eco.rst: release 1.1's blend-mode ECO on release 1.0's routed database
+- 09-clock-gates.rst: the clock gate check, its bench of its own and the three mutants that it catches
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
 - final-blend/: excerpts of release 1.1's last whole run's reports, written by ``make blend-excerpts``
