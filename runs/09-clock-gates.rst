@@ -29,6 +29,7 @@ mutation check over all modules                25 of 30 (83.3%)                2
 the same, by the main bench alone              25 of 30                        25 of 30
 mutation check in control logic                16 of 20                        16 of 20
 ``faults``                                     3 of 3                          4 of 4, 179 s
+``gatesim`` on release 1.1's netlists          not run here                    24 of 24 items, 96 runs, 653 s
 =============================================  ==============================  ==============================
 
 The mutation check (``--only mutants -j 3``, 525 s, ``build/signoff/h1-mutants``) took mutants 0, 16 and 26
@@ -63,8 +64,9 @@ Not checked
 
 - A bank port's clock is not checked to run while the bank has an owner, nor to stop after a window closes
   in mid-frame. The testbench knows only an upper bound on the owned banks.
-- The check is absent from the sign-off ``bench`` and ``gatesim`` checks, and the planted fault is caught by
-  the check's own simulation, not by ``bench``.
+- The check is absent from the sign-off ``bench`` and ``gatesim`` checks, whose runs print that it was not
+  run (``gatesim`` passed with the checker in the main bench, ``build/signoff/h1-gatesim``), and the planted
+  fault is caught by the check's own simulation, not by ``bench``.
 - Mutant 16 is caught by the test-enable check before the bank clock check sees it.
 - Only ICGx1 cells are probed. A gate that layout resized to another drive would leave its layer or bank
   without a gate, which fails the run.
