@@ -338,13 +338,13 @@ selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest ban
 
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
-# Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO and release 1.1's blend-mode
+# Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO and the blend-mode
 # ECO, both configurations side by side, then the own checks of each. Release 1.0's figures are compared with
-# its committed record, and only release 1.1's are recorded, so that two runs never write the record at once.
+# its committed record, and only the blend-mode ECO's are recorded, so that two runs never write the record at once.
 signoff: all blend-frozen-check
 	$(MAKE) -j 2 signoff-release signoff-blend
 	$(MAKE) -k own-checks clock-report views-check
-	$(MAKE) -k blend-own-checks blend-clock-report blend-views-check
+	$(MAKE) -k blend-own-checks blend-clock-report blend-views-check congestion-compare blend-rerouted-nets
 	$(MAKE) excerpts blend-excerpts
 
 .PHONY: signoff-release signoff-blend signoff-blend-release blend-excerpts blend-picture
@@ -459,6 +459,7 @@ blend-own-checks: blend-views
 	$(BLEND_MAKE) -k check-floorplan-blend slvt bank-slack scan-shift xcheck
 	$(BLEND_MAKE) netlist-workload WORKLOAD_TEST=workload
 	$(BLEND_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
+	$(MAKE) --no-print-directory blend-gate-check blend-gate-check-netlists
 
 # Clock gate check of the gate bench on the patched RTL, and on the patched synthesis and the ECO's netlist
 .PHONY: blend-gate-check blend-gate-check-netlists
@@ -536,7 +537,7 @@ CONGESTION_SOURCE_jericho_scl = $(ECO_DIR)
 CONGESTION_SOURCE_jericho_scl_blend = $(BLEND_LAYOUT)
 CONGESTION_VARIANT_jericho_scl = eco
 CONGESTION_VARIANT_jericho_scl_blend = blend
-CONGESTION_LABELS = "release 1.0" "release 1.1"
+CONGESTION_LABELS = "release 1.0" "release 1.2"
 
 .PHONY: congestion blend-congestion congestion-compare congestion-selftest
 congestion: $(CONGESTION_DIR)/jericho_scl.txt
