@@ -14,16 +14,16 @@ jericho_scl,synth_cells,60432
 jericho_scl,timed_endpoints,58508
 jericho_scl,wire_length_um,627215
 jericho_scl_blend,bench_cycles_per_pixel,4
-jericho_scl_blend,cell_area_um2,11407.6
+jericho_scl_blend,cell_area_um2,11399.3
 jericho_scl_blend,core_area_um2,61636.3
 jericho_scl_blend,die_area_um2,62726.4
 jericho_scl_blend,excepted_endpoints,2468
 jericho_scl_blend,exceptions,18
-jericho_scl_blend,hold_slack_ns,0.015197
+jericho_scl_blend,hold_slack_ns,0.01706
 jericho_scl_blend,max_delays_ns,6
 jericho_scl_blend,period_ns,1
-jericho_scl_blend,power_mw,52.8294
-jericho_scl_blend,setup_slack_ns,0.01979
+jericho_scl_blend,power_mw,52.8198
+jericho_scl_blend,setup_slack_ns,0.028164
 jericho_scl_blend,synth_cells,60746
 jericho_scl_blend,timed_endpoints,58632
-jericho_scl_blend,wire_length_um,638539
+jericho_scl_blend,wire_length_um,637190
