@@ -639,8 +639,11 @@ loaded gives the fast view the slow clock-to-output delays.
    * - ``jericho_scl.v``
      - final netlist, with the fill, decap and tap cells
    * - ``jericho_scl.slow.spef``, ``jericho_scl.fast.spef``
-     - parasitics of the routed wires, extracted in each corner's run with the
-       kit's one set of extraction rules, so the two hold the same values
+     - parasitics of the routed wires, with the kit's one set of extraction
+       rules, so the two hold the same values. Release 1.0's are extracted by
+       the router in each corner's run. From release 1.2 on they are extracted
+       once from the final DEF, by OpenROAD with the platform's via
+       resistances, as sign-off extracts them, and copied into each corner's run
    * - ``jericho_scl.func.sdc``, ``jericho_scl.shift.sdc``
      - constraints of the functional and the shift mode, with the port budgets
        resolved to a register clock pin, so they need nothing outside the views
@@ -784,3 +787,56 @@ Note that release 1.1's parasitics view is more pessimistic than the sign-off
 extraction on the new source-product paths of the blender: with it, the
 functional mode at SS gives +5.0 ps worst setup inside the block, where
 sign-off gives +19.8 ps.
+
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, the registers and the pins of release 1.1. The
+pin table that the read-back writes from the release 1.2 abstract equals the
+table above, and the outline, the macros, the power grid and the clock tree's
+buffers are still those of release 1.0. ``make blend-views`` writes its views
+into ``build/blend/views/``.
+
+Its parasitics view is extracted once from the final DEF, with the platform's
+extraction rules and via resistances, as sign-off extracts them, and the same
+values stand in the slow and the fast file. Release 1.0's views keep the
+router's own extraction, as released. With release 1.2's parasitics the views
+give sign-off's own worst slack: +28.2 ps setup in the functional mode at SS
+and +17.1 ps hold at FF. Release 1.1's router-extracted view gave +5.0 ps
+where sign-off gave +19.8 ps, so time the block with release 1.2's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk`` insertion at SS, Liberty (registers)
+     - 272.8 to 405.5 ps (272.8 to 314.1)
+     - 276.2 to 406.1 ps (276.2 to 316.3)
+   * - ``clk`` insertion at FF, Liberty (registers)
+     - 162.2 to 237.1 ps (162.2 to 193.9)
+     - 165.7 to 238.8 ps (165.7 to 199.1)
+   * - ``pclk`` insertion at SS, Liberty (registers)
+     - 137.8 to 148.4 ps (137.8 to 148.5)
+     - 139.2 to 149.7 ps (139.3 to 149.8)
+   * - ``pclk`` insertion at FF, Liberty (registers)
+     - 83.1 to 92.1 ps (83.1 to 92.1)
+     - 84.4 to 93.1 ps (84.4 to 93.1)
+   * - scan chains
+     - 1,903 flops (chain 3 1,904), chain 7 742
+     - the same lengths
+   * - parasitics view
+     - the router's extraction
+     - extracted from the final DEF as sign-off does
+
+Most of the 2 to 5 ps by which the insertion figures rose come from the new
+extraction, not from the layout: the clock tree is frozen, and the 31 new
+registers sit on leaves whose launched paths keep 40 ps of setup slack. The
+figures come from the read-back of the release 1.2 views in the clean build of
+commit 42a8a65. The port budgets, the supply straps and the rules for resets,
+the timing generator and the fetch units are unchanged. The clock gates' enable
+rule, which software cannot see but a power estimate of the top may use, is
+given in *Jericho-SCL Specification*, section "Clock gates".

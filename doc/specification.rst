@@ -909,9 +909,10 @@ The targets of the block's requirements, items 4 and 8, are timed at SS,
 0.63 V and 100 C, with hold also at FF. The input and output delays at the
 ports are listed in *Jericho-SCL Integration Notes*, section "Port budgets".
 The results of release 1.0 come from its final whole sign-off run on the
-database of commit 16b5352, and those of release 1.1 from the whole run of its
-own configuration on the ECO's database of commit ef2cbd7. Both passed every
-check but the mutation check.
+database of commit 16b5352, and those of release 1.2 from the whole run of its
+own configuration on the ECO's database of commit 42a8a65, which passed every
+check. Release 1.0's run passed every check but the mutation check. Release
+1.1's figures are in the run record *Blend-mode ECO*.
 
 .. list-table::
    :header-rows: 1
@@ -921,12 +922,12 @@ check but the mutation check.
      - Value
      - Where measured
      - Release 1.0
-     - Release 1.1
+     - Release 1.2
    * - core clock ``clk``
      - 1.0 GHz, uncertainty 30 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc`` and ``corners``
      - +30.1 ps worst setup (SS), +17.8 ps worst hold (FF)
-     - +19.8 ps worst setup (SS), +15.2 ps worst hold (FF)
+     - +28.2 ps worst setup (SS), +17.1 ps worst hold (FF)
    * - APB clock ``pclk``
      - 200 MHz, asynchronous, uncertainty 150 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc``, ``crossings`` and ``constrained``
@@ -953,18 +954,19 @@ check but the mutation check.
      - at most 32% of cells
      - the project's SLVT script on the final netlist
      - 2.77%
-     - 2.80%
+     - 2.78%
    * - static drop on each rail
      - 3%, with 1.2 mW for each bank and 0.5 mW for the coefficient macro
      - sign-off check ``ir``
      - 0.58% (4.06 mV) on the worst rail at 52.7 mW
-     - 0.58% (4.07 mV) on the worst rail at 52.8 mW
+     - 0.58% (4.06 mV) on the worst rail at 52.8 mW
    * - setup slack on each bank's crossbar paths after routing
      - none negative
      - the project's crossbar slack script on the final database, with the
        views' parasitics at the slow corner
      - at least 39.4 ps on every bank (bank 4 worst)
-     - at least 39.2 ps on every bank (bank 4 worst)
+     - at least 49.1 ps on every bank (bank 4 worst), with the views'
+       parasitics extracted as sign-off extracts them
    * - throughput run of requirement 2
      - at most 4.0 cycles per pixel, every line within 4*W + 64 cycles
      - sign-off goal ``bench_cycles_per_pixel`` from the run
@@ -1030,4 +1032,16 @@ incrementally. Release 1.1 is signed off with a separate configuration under
 the same limits.
 
 The figures in the sections "Size and NUM_BANKS" and "Verification" are
-those of release 1.0, and the section "Targets" gives both releases.
+those of release 1.0, and the section "Targets" gives release 1.0 and the
+current release 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, registers and ports of release 1.1 and is made
+the same way, on the same release 1.0 database. The ECO keeps the release's
+cells wherever the new netlist's function is proved equal, repairs only new
+cells and the nets that the change reroutes, and repairs the new paths to
+25 ps. The views' parasitics are extracted from the final DEF as sign-off
+extracts them. The testbench checks every clock gate against the rule of the
+section "Clock gates" in a bench of its own.

@@ -157,7 +157,7 @@ is not compared here.
 
 
 Sign-off's ``frozen`` check counts the change: 1,220 cells added, 653 removed, none resized and none moved, 3,076 nets rerouted. The goals on these figures, set from the plan's
-estimate before the first sign-off run, pass for the cells (at most 1,250 added, 700 removed, 0 moved) and miss for the nets: 3,076 rerouted against at most 3,000. The plan counted the patch's nets, about 2,600, and balancing the scan chains added about 350 touched scan, scan-enable and clock-leaf nets. The miss stands in ``signoff/pending``.
+estimate before the first sign-off run, pass for the cells (at most 1,250 added, 700 removed, 0 moved) and miss for the nets: 3,076 rerouted against at most 3,000. The plan counted the patch's nets, about 2,600. This record first put the rest down to balancing the scan chains, but the classes of run record *Release 1.2* show only 50 scan, scan-enable and clock-leaf nets, and most of the rest come from the patch itself. The miss stood in ``signoff/pending`` until release 1.2 closed it.
 
 Mutation check
 --------------
@@ -167,7 +167,8 @@ The mutation check draws its mutants from each expression's own text, so the pat
 again (the clock-gate enables and the rare reset, arbitration and frame-start cases of the run record
 *Mutation runs*), and the sixth (``vscale.sv:308``, a horizontal filter's ``frame_start`` stuck at 0) is now
 proved to change no output and is replaced by a mutant that is caught. The check gives 25 of 30 over all
-modules (bar 26) and 16 of 20 in control logic (bar 14), and stays open in ``signoff/pending``. Because no
+modules (bar 26) and 16 of 20 in control logic (bar 14), and stayed open in ``signoff/pending`` (release 1.2:
+run record *Clock gate check*). Because no
 mutant falls in the blend logic, the configuration plants three faults there (a blender that never clamps,
 one that keeps an opaque layer's alpha, one that takes no step as premultiplied); the testbench fails on
 each (sign-off ``faults``, 3 of 3).
@@ -185,9 +186,9 @@ the four-state reset check. The views' read-back passed but for one item: in fun
 netlist, parasitics and constraints give +5.0 ps worst setup (``source_factor[6]`` to
 ``source_product[30]``) against the recorded +19.8 ps, beyond the read-back's 10 ps tolerance. The same
 netlist and constraints with sign-off's own parasitics (``parasitics/SS.spef`` of the run) give +19.79 ps
-exactly, so the difference lies in the views' extraction, which the router writes without sign-off's cut
-resistances; why it is this large on the new source-product paths, while release 1.0's read-back stays
-within the tolerance, was not found. The item stays open in ``signoff/pending``.
+exactly, so the difference lies in the views' extraction. It stayed open in ``signoff/pending`` until
+release 1.2 found the cause: the router's own extractor writes the same via resistances into fewer, merged
+resistors and gives different values per net (run record *Release 1.2*).
 
 Not checked, or weak:
 
