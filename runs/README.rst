@@ -25,6 +25,11 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 08      40da618  60,746  ECO, routed  +5.0      0         +15.6      n/a                    0    47.2% placed
 08      ef2cbd7  60,746  sign-off     +19.8     0         +15.2      n/a                    0    OPEN, 47.2%
 08      ef2cbd7  60,746  release      +19.8     0         +15.2      n/a                    0    FAIL, 2 open
+11      2d2ca83  60,746  ECO, routed  +20.3     0         +17.0      n/a                    0    2,765 nets
+11      2d2ca83  60,746  sign-off     +26.6     0         +16.6      n/a                    n/a  leaf 69 slowed
+11      42a8a65  60,746  ECO, routed  +15.9     0         +17.2      n/a                    0    leaf by slack
+11      42a8a65  60,746  sign-off     +28.2     0         +17.1      3,243 tracks           0    PASS, 2,778 nets
+11      42a8a65  60,746  release      +28.2     0         +17.1      n/a                    0    FAIL, mutants
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -45,5 +50,7 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - 08-blend-eco.rst: release 1.1's blend-mode ECO on release 1.0's routed database
 - 09-blend-bench.rst: release 1.2's bench cases for stalls, a racing commit and the clamp band
 - 10-clock-gates.rst: the clock gate check, its bench of its own and the three mutants that it catches
+- 11-release-1.2.rst: release 1.2, the blend-mode ECO with fewer rerouted nets, the new paths' setup margin and
+  views extracted as sign-off extracts them
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
-- final-blend/: excerpts of release 1.1's last whole run's reports, written by ``make blend-excerpts``
+- final-blend/: excerpts of the blend-mode ECO's last whole run's reports (release 1.2), written by ``make blend-excerpts``

@@ -7,64 +7,64 @@ ARGB8888 layers on 128-bit AXI4-Stream, scales each one horizontally and then ve
 RGB888 on a 24-bit AXI4-Stream, one pixel every four cycles. Configuration is APB4 on its own clock,
 shadowed at frame start. The block is a flat ASAP7 layout at 1.0 GHz with an L-shaped outline, about
 60,000 standard cells and eight SRAM macros (seven line banks and the coefficient register file).
-Release 1.1 adds a blend mode to each layer (coverage, premultiplied or opaque), made as a functional ECO on
-release 1.0's routed database.
+Releases 1.1 and 1.2 add a blend mode to each layer (coverage, premultiplied or opaque), made as a
+functional ECO on release 1.0's routed database. Release 1.2 is the current one.
 
 <img src="doc/layout.png" alt="Layout of the routed block" width="420">
 
 ## Targets and results
 
 Release 1.0's figures come from its final whole run, `make signoff` on a clean checkout of commit 16b5352,
-recorded in `runs/signoff.csv`. Release 1.1's come from `make signoff` on a clean clone of commit ef2cbd7
-placed beside the project's checkout, recorded in the same file under `jericho_scl_blend`. Each row names
-the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
+recorded in `runs/signoff.csv`. Release 1.2's come from `make signoff` on a clean clone of commit 42a8a65
+placed beside the project's checkout and built from an empty build folder, recorded in the same file under
+`jericho_scl_blend`. Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
+names the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Where |
+| Target | Specification | Release 1.0 | Release 1.2 | Where |
 |---|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, hold also at FF | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty, 5% OCV | +30.1 ps worst setup (func, SS), +17.8 ps worst hold (FF); clock skew 27.3 ps, clock pin slew 32.2 ps at TT | +19.8 ps worst setup (func, SS), +15.2 ps worst hold (FF); clock skew 27.4 ps, clock pin slew 32.2 ps at TT | sign-off `slack`, `clocks` |
-| Clock insertion delay | recorded for the top's tree | registers 272.7 to 314.1 ps at SS and 162.1 to 193.8 ps at FF, without derates; 7 or 8 levels of LVT buffers and gates | registers 272.8 to 314.1 ps at SS and 162.2 to 193.9 ps at FF; the same 608 `clk` buffers and gates | `make views-check`, `make blend-views-check`; `make clock-report`, `make blend-clock-report` |
+| Core clock `clk`, SS 0.63 V 100 C, hold also at FF | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty, 5% OCV | +30.1 ps worst setup (func, SS), +17.8 ps worst hold (FF); clock skew 27.3 ps, clock pin slew 32.2 ps at TT | +28.2 ps worst setup (func, SS, release 1.0's own worst path; the new paths +32.2 ps), +17.1 ps worst hold (FF); clock skew 27.5 ps, clock pin slew 32.2 ps at TT | sign-off `slack`, `clocks` |
+| Clock insertion delay | recorded for the top's tree | registers 272.7 to 314.1 ps at SS and 162.1 to 193.8 ps at FF, without derates; 7 or 8 levels of LVT buffers and gates | registers 276.2 to 316.3 ps at SS and 165.7 to 199.1 ps at FF, on sign-off's extraction; the same 608 `clk` buffers and gates | `make views-check`, `make blend-views-check`; `make clock-report`, `make blend-clock-report` |
 | APB clock `pclk` | 200 MHz, asynchronous, 150 ps setup uncertainty | included above; six crossings listed and their structure found | included above; the same six crossings, with the new working and active blend-mode registers | sign-off `slack`, `crossings` |
-| Modes | functional, and scan shift at 100 MHz | both timed; a pattern passes all 8 chains of the final netlist | both timed (shift: +827.8 ps setup, +15.2 ps hold); a pattern passes all 8 chains of the ECO netlist | sign-off `slack`; `make scan-shift` |
-| Port budgets | layer streams 400 ps, output 350 ps, sync 550 ps, APB 2.5 ns | SDC meets the specification's limits; port registers within 12.2 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 11.8 ps of the mean clock arrival | sign-off `sdc`, `clocks` |
+| Modes | functional, and scan shift at 100 MHz | both timed; a pattern passes all 8 chains of the final netlist | both timed (shift: +827.6 ps setup, +17.1 ps hold); a pattern passes all 8 chains of the ECO netlist | sign-off `slack`; `make scan-shift` |
+| Port budgets | layer streams 400 ps, output 350 ps, sync 550 ps, APB 2.5 ns | SDC meets the specification's limits; port registers within 12.2 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 11.9 ps of the mean clock arrival | sign-off `sdc`, `clocks` |
 | Outline | L shape, notch at the north-east, a quarter of the box; die at most 62,730 um² | 264.0 x 237.6 um box (62,726 um²), 132.0 x 118.8 um notch, nothing in it | unchanged (frozen) | sign-off `goals`, `frozen`; `make check-floorplan` |
-| Utilization | 46% | 45.3% placed (20,839 of 45,966 um² of the L-shaped core); 11,352 um² of cells after the ECO | 47.2% placed (21,708 of 45,966 um²); 11,408 um² of cells | `make check-floorplan`; sign-off `placement` |
-| SLVT share | at most 32% of cells | 2.77% | 2.80% | `make slvt` |
-| Static IR drop, each rail | 3% (1.2 mW a bank, 0.5 mW the coefficient file) | 0.58% (4.06 mV) worst rail at the workload's 52.7 mW | 0.58% (4.07 mV) worst rail at the workload's 52.8 mW | sign-off `ir` |
-| Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | 39.2 ps worst (bank 4); banks 0 to 6: 105.9, 141.3, 107.1, 169.0, 39.2, 41.5, 125.1 ps | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
+| Utilization | 46% | 45.3% placed (20,839 of 45,966 um² of the L-shaped core); 11,352 um² of cells after the ECO | 47.2% placed (21,699 of 45,966 um²); 11,399 um² of cells | `make check-floorplan`; sign-off `placement` |
+| SLVT share | at most 32% of cells | 2.77% | 2.78% | `make slvt` |
+| Static IR drop, each rail | 3% (1.2 mW a bank, 0.5 mW the coefficient file) | 0.58% (4.06 mV) worst rail at the workload's 52.7 mW | 0.58% (4.06 mV) worst rail at the workload's 52.8 mW | sign-off `ir` |
+| Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | 49.1 ps worst (bank 4); banks 0 to 6: 120.0, 139.8, 121.2, 182.8, 49.1, 54.6, 141.4 ps, on sign-off's extraction | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
 | Throughput, requirement 2 | at most 4.0 cycles per pixel | 4.0 on the RTL; 4.0 on the final netlist; every line within 4·W + 64 cycles (worst 2,922 of 2,944) | 4.0 on the RTL, also with two layers premultiplied and one opaque; 4.0 on the ECO netlist in both runs, worst line 2,922 cycles | sign-off `bench` goal; `make netlist-workload` |
 | Vertical downscale | may halve the rate | at most 8 cycles per pixel, 4.0 within each line | the same run, unchanged | bench run `vdown` |
 | Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | sign-off `size` |
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
 | Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | sign-off `power` |
-| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 25 of 30 (83%, open), 16 of 20 (80%); 3 of 3 planted blend faults caught | sign-off `mutants`; run records *Mutation runs*, *Blend-mode ECO* |
+| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 28 of 30 (93%) with the clock gate check's extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 4 of 4 planted faults caught | sign-off `mutants`, `faults`; run records *Mutation runs*, *Clock gate check* |
 
 ## What is closed and what is open
 
-Neither release is **signed off**: only `SIGNOFF PASS` is signed off, and both whole runs end open on the
-mutation check. In each, every other check that applied passed: the function against the reference model
-(12 bench runs on the RTL and on both netlists, from random and all-ones starts), coverage, equivalence and
-the RTL proof, crossings, every timing check in both modes at all three corners, the clock tree,
-electrical limits, placement, grid, routing, IR drop, power, DRC, LVS, the lock check and the record, and
-for release 1.1 the frozen comparison with release 1.0 and the three planted faults. The project's own
-checks pass for both (the floorplan, SLVT share, crossbar slack, throughput on the final netlist, scan
-shift, the four-state reset check and the read-back of every hand-off view), but for one read-back of
-release 1.1's views.
+The block is **not signed off**: only `SIGNOFF PASS` at the release bars would sign it off, and the release
+run fails on one check. Release 1.2's own configuration, `signoff/jericho_scl_blend.toml`, gives
+`SIGNOFF PASS` in its whole run (30 checks passed, none open), with every check that applied: the function
+against the reference model (12 bench runs on the RTL and on both netlists, from random and all-ones
+starts), coverage, the mutation check with the clock gate check's extra bench, equivalence and the RTL
+proof, crossings, the frozen comparison with release 1.0, every timing check in both modes at all three
+corners, the clock tree, electrical limits, placement, grid, routing, IR drop, power, DRC, LVS, the lock
+check, the goals on the change's size and the four planted faults. Its `--release` run fails only on the
+mutation check, because at a release only the main bench counts, and it catches 25 of 30 mutants against
+a bar of 26. Release 1.0's configuration stays as released, `SIGNOFF OPEN` on its mutation check. The
+project's own checks pass for both releases: the floorplan, SLVT share, crossbar slack, throughput on the
+final netlist, scan shift, the four-state reset check, the clock gate check on the RTL and both netlists,
+and the read-back of every hand-off view.
 
-Open, with reasons in `signoff/pending` and the run records:
+Open, with reasons in the run records (release 1.0's row in `signoff/pending`):
 
-- The mutation check catches 24 of 30 mutants over all modules in release 1.0 and 25 of 30 in release 1.1,
-  against a bar of 26. The patched RTL draws the same mutants, none in the changed lines; one of release
-  1.0's six survivors is now proved equivalent. Three survivors change only clock-gate enables, and two
-  need an arbitration loss or a one-cycle core reset on the cycle of a fill request. Comparison runs
-  against the design over every top input found no output that any survivor changes, and the sign-off
-  command's proof does not set them aside (run records *Mutation runs* and *Blend-mode ECO*). The design is
-  not changed to remove a mutant.
-- Release 1.1's goal on rerouted nets, 3,000 from the plan's estimate, is missed at 3,076: keeping the scan
-  chains balanced touched about 350 more nets than the estimate counted.
-- Release 1.1's views' timing read-back in func mode at SS gives +5.0 ps against the recorded +19.8 ps, more
-  than its 10 ps tolerance: the views' parasitics are the more pessimistic on the new source-product paths.
-- Release 1.1's worst setup slack is +19.8 ps, against release 1.0's +30.1 ps: the new source multipliers,
-  synthesized from ideal wires and placed among locked cells, are slower than the ones they replace.
+- The mutation check at a release: the main bench catches 25 of 30 mutants over all modules in release 1.2
+  (24 of 30 in release 1.0), against a bar of 26. Three survivors only keep a clock gate running where no
+  register behind it changes, so no port shows them. The clock gate check catches all three, but sign-off
+  refuses a main bench that reaches inside the design, and an extra bench does not count at a release
+  (run record *Clock gate check*). Two more need an arbitration loss or a one-cycle core reset on the cycle
+  of a fill request (run record *Mutation runs*). The design is not changed to remove a mutant.
+- Release 1.0's worst path, `blend[4]` to `dest_product[14]`, lost 1.9 ps to the ECO's new wires around it
+  and is the block's worst path at +28.2 ps, against +30.1 ps in release 1.0. Its cells are locked.
 - The block is about 20% over the planned 50,000 cells at the fewest banks that requirement 2 allows; the two
   filters are larger than planned (run record *First synthesis and the bank count*).
 - The M8 and M9 mesh stands only over the macros; over the core, the M1 and M2 rails stack straight to the M9
@@ -122,22 +122,6 @@ final routed database, in the way the block's requirements describe a change ask
   clock tree kept, with the 653 removed gates and 31 added flip-flops excepted), goals on the change's size,
   and three planted blend faults.
 
-<img src="doc/layout_blend.png" alt="Placement of release 1.1 with the cells that the ECO added in red" width="420">
-
-The picture, generated by `make blend-picture`, shows the placement of release 1.1 with the 1,220 cells
-that the ECO added in red: the blender's new source multipliers, alpha logic and clamp at the top of the
-west arm, the blend-mode registers and their logic beside the APB and shadow registers further south, and a
-few repair and hold buffers on scan and clock-leaf nets elsewhere. Global routing's tightest area, south of
-the notch corner at (140.2, 95.8) um, took none of the patch's cells.
-
-| ECO figure | Estimate of the plan (goal) | Result |
-|---|---|---|
-| cells added | 1,093 (at most 1,250) | 1,220 |
-| cells removed | 639 (at most 700) | 653 |
-| cells resized | not estimated | 0 |
-| cells moved | 0 | 0 |
-| nets rerouted | about 2,600 (at most 3,000) | 3,076 (goal missed, open) |
-
 The whole run took place in a clone placed beside the project's checkout. The clone, made at commit 944c22a,
 built release 1.0 and the ECO from an empty build folder with `make` in 14 min 48 s. Updated to commit
 40da618, whose routing script had changed, `make signoff` rebuilt only the ECO's routing and later stages,
@@ -156,45 +140,102 @@ release bars.
 | own checks, both releases | all passed for release 1.0; for release 1.1 all but the views' timing read-back in func mode at SS | floorplan and scan targets, SLVT share, crossbar slack, workload on the final netlist (release 1.1: also the blend workload), scan shift, four-state reset check, clock report and views' read-back |
 
 
-Open items of release 1.1, with reasons in `signoff/pending` and the run record *Blend-mode ECO*:
+Open items of release 1.1, as its run record *Blend-mode ECO* gives them. Release 1.2 closes the goal, the
+read-back and the setup margin of the new paths:
 
 | Item | Figure | Cause |
 |---|---|---|
 | Mutation check, all modules | 25 of 30 caught (83%), bar 85% | the draw is release 1.0's, and five of its survivors remain; none lies in the changed logic, which the three planted blend faults cover |
-| Goal `nets_rerouted` | 3,076, goal 3,000 | the plan's estimate counted the patch's nets; balancing the scan chains touched about 350 more |
+| Goal `nets_rerouted` | 3,076, goal 3,000 | the patch touched more nets than the plan's estimate; release 1.1's record put the difference down to the scan chains, but they account for only 50 nets (run record *Release 1.2*) |
 | Views' read-back, func mode at SS (`make blend-views-check`) | +5.0 ps from the views against +19.8 ps recorded, 14.8 ps apart (tolerance 10 ps) | the views' parasitics, extracted by the router, are more pessimistic than sign-off's on the new source-product paths; with sign-off's parasitics the views' netlist and constraints give +19.8 ps exactly. The other read-backs pass |
 | Items of release 1.0 | size, macro timing, macro layouts, power grid | as listed above; the ECO changes none of them |
 
-Timing closes with less margin than in release 1.0: +19.8 ps worst setup against +30.1 ps, now on a path
-into the new source product, because the new multipliers were synthesized from ideal wires and placed
-among locked cells. The destination product path, release 1.0's worst, is unchanged.
+In release 1.1, timing closed with less margin than in release 1.0: +19.8 ps worst setup against +30.1 ps,
+on a path into the new source product, because the new paths were repaired only to 10 ps.
+
+## Release 1.2
+
+Release 1.2 is commit 42a8a65. It has release 1.1's function and pins and is built the same way, as a
+functional ECO on release 1.0's final routed database, with changed ECO scripts, testbench and views
+(run record *Release 1.2*):
+
+- The netlist patch proves the four vertical `read_valid` cones equal to the release's with a SAT solver,
+  although their supports differ, and keeps their cells. Repair may not touch a release net that the patch
+  does not reroute, and repairs the new paths to 25 ps. New flip-flops join only clock leaves whose
+  launched paths keep 40 ps of setup slack. Nets rerouted fall from 3,076 to 2,778.
+- The testbench checks every clock gate against its enable rule in an extra bench of the ECO's
+  configuration (run record *Clock gate check*), and three new cases run back-pressure, slow fetch and a
+  racing commit with premultiplied layers and reach the clamp band on 5,901 channels (run record
+  *Blend-mode testbench*).
+- The views' parasitics are extracted from the final DEF as sign-off extracts them, and their read-back
+  now gives sign-off's slack exactly. Release 1.0's views keep the router's extraction.
+- The routing stage's guard against moved release cells has a self-test (`make blend-guard-selftest`), and
+  `make congestion-compare` reports both releases' congestion after a full global route.
+
+<img src="doc/layout_blend.png" alt="Placement of release 1.2 with the cells that the ECO added in red" width="420">
+
+The picture, generated by `make blend-picture`, shows the placement of release 1.2 with the 1,134 cells
+that the ECO added in red: the blender's new source multipliers, alpha logic and clamp at the top of the
+west arm, the blend-mode registers and their logic beside the APB and shadow registers further south, and a
+few buffers on scan nets elsewhere. Global routing's tightest area, south of the notch corner at
+(140.2, 95.8) um, took none of the patch's cells.
+
+| ECO figure | Estimate of the plan (goal) | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| cells added | 1,093 (at most 1,250) | 1,220 | 1,134 |
+| cells removed | 639 (at most 700) | 653 | 641 |
+| cells resized | not estimated | 0 | 0 |
+| cells moved | 0 | 0 | 0 |
+| nets rerouted | about 2,600 (at most 3,000) | 3,076 (missed) | 2,778 |
+
+A clone of commit 42a8a65 beside the project's checkout built everything from an empty build folder with
+`make signoff` in 1 h 53 min. Release 1.0's DEF, netlist and SPEF, after routing and after its timing ECO,
+were byte for byte those of release 1.1's clean build.
+
+| Run | Verdict | Checks |
+|---|---|---|
+| release 1.0, `signoff/jericho_scl.toml` | `SIGNOFF OPEN` | 28 passed, the lock check (3 of 3 items) and the record check among them; mutation check open |
+| release 1.2, `signoff/jericho_scl_blend.toml`, recorded | `SIGNOFF PASS` | 30 passed, the lock (2 of 2), frozen (7 of 7), goals (6 of 6), mutants (28 of 30 with the extra bench) and faults (4 of 4) among them |
+| release 1.2, `--release` | `SIGNOFF FAIL` | 30 passed, the record check (16 of 16) among them; the mutation check fails at 25 of 30, because an extra bench does not count at a release |
+| own checks, both releases | all passed | floorplan and scan targets, SLVT share, crossbar slack, workload on the final netlist (release 1.2: also the blend workload), scan shift, four-state reset check, clock gate check (release 1.2), clock report and views' read-back |
+
+Open items of release 1.2:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutation check at a release | 25 of 30 by the main bench (83%), bar 85%; 28 of 30 with the extra bench | the clock gate check must read the gated clocks, which sign-off refuses in the main bench, and an extra bench does not count at a release (three attempts, run record *Release 1.2*) |
+| Release 1.0's worst path | +28.2 ps against +30.1 ps in release 1.0 | coupling to the ECO's new wires; its cells are locked |
+| Items of release 1.0 | size, macro timing, macro layouts, power grid | as listed above; the ECO changes none of them |
 
 ## Using the repository
 
 You need the tools listed in [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
-equivalence checking), OpenROAD and OpenSTA, Verilator, Yosys, KLayout, Python 3 with NumPy, Tcl, and the
+equivalence checking), OpenROAD and OpenSTA, Verilator, Yosys, KLayout, the SAT solver Z3, Python 3 with NumPy, Tcl, and the
 sign-off command `signoff` with its ASAP7 set-up, which judges the design. The ASAP7 platform of
 OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, and for release 1.1 the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy. |
-| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, then release 1.1's blend-mode ECO with its views and picture. A stage runs again only when its inputs' content changes. |
-| `make signoff` | `make`, then both configurations side by side (`signoff/jericho_scl.toml` against its committed record, `signoff/jericho_scl_blend.toml` with `--record`), each release's own checks, clock report and views' read-back, and the excerpts of both runs. |
+| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, and for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy. |
+| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, then the blend-mode ECO (release 1.2) with its views and picture. A stage runs again only when its inputs' content changes. |
+| `make signoff` | `make`, then both configurations side by side (`signoff/jericho_scl.toml` against its committed record, `signoff/jericho_scl_blend.toml` with `--record`), each release's own checks, clock report and views' read-back, both releases' congestion, the ECO's rerouted nets by class, and the excerpts of both runs. |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist, and SDC for each mode in `build/views/`. |
 | `make views-check` | Reads each view back (LEF, GDS, Liberty against the routed block, netlist with SPEF and SDC against `runs/signoff.csv`) into `build/views/readback/`. |
 | `make clock-report` | Clock insertion delay, skew, levels and buffer counts of the routed block at each corner. |
-| `make congestion`, `make blend-congestion` | A full global route of release 1.0's or release 1.1's final database, read from a copy, with the routing stage's layers, adjustments and arguments, into `build/congestion/`: overflow by layer, and usage and overflow of a 10 um window around (140.2, 95.8) um. |
+| `make congestion`, `make blend-congestion` | A full global route of release 1.0's or the blend-mode ECO's final database, read from a copy, with the routing stage's layers, adjustments and arguments, into `build/congestion/`: overflow by layer, and usage and overflow of a 10 um window around (140.2, 95.8) um. |
 | `make congestion-compare` | Both releases' congestion reports side by side, into `build/congestion/compare.txt`. |
 | `make excerpts` | Short excerpts of the last whole run's reports into `runs/final/`. |
 | `make own-checks` | Floorplan and scan targets, SLVT share, crossbar slack per bank, requirement 2's workload and the scan shift on the final netlist, and the four-state reset check. |
 | `make selftests` | Each own check on a bad input, where it must fail. |
-| `make signoff-blend-release` | The release bars on release 1.1's configuration, into `build/signoff/jericho_scl_blend_release/`. |
-| `make blend` | Release 1.1's ECO: the patched copy, its synthesis, the netlist patch, placement, routing, repair and fill, into `build/blend/layout/`. |
-| `make blend-views`, `make blend-views-check` | Release 1.1's hand-off views in `build/blend/views/`, and their read-back against its record. |
-| `make blend-own-checks`, `make blend-clock-report` | The own checks and the clock report on release 1.1's database, with the workload and the blend workload on its netlist. |
-| `make blend-equiv` | Equivalence of release 1.1's routed netlist, scan held off, with the patched RTL. |
-| `make blend-excerpts` | Short excerpts of release 1.1's last whole run into `runs/final-blend/`. |
+| `make signoff-blend-release` | The release bars on the blend-mode ECO's configuration, into `build/signoff/jericho_scl_blend_release/`. |
+| `make blend` | The blend-mode ECO (release 1.2): the patched copy, its synthesis, the netlist patch, placement, routing, repair and fill, into `build/blend/layout/`. |
+| `make blend-views`, `make blend-views-check` | The ECO's hand-off views in `build/blend/views/`, with parasitics extracted as sign-off extracts them, and their read-back against its record. |
+| `make blend-own-checks`, `make blend-clock-report` | The own checks and the clock report on the ECO's database, with the workload and the blend workload on its netlist and the clock gate check on the patched RTL and both netlists. |
+| `make blend-gate-check`, `make blend-gate-check-netlists` | The clock gate check's runs on the patched RTL, and its workload run on the patched synthesis and the ECO's netlist. |
+| `make blend-selftests`, `make blend-guard-selftest` | The own checks' self-tests on the ECO's files, and the routing stage's guard on the ECO's database with one release cell moved. |
+| `make blend-rerouted-nets` | The ECO's rerouted nets by class, from release 1.0's and the ECO's final DEF. |
+| `make blend-equiv` | Equivalence of the ECO's routed netlist, scan held off, with the patched RTL. |
+| `make blend-excerpts` | Short excerpts of the ECO's last whole run into `runs/final-blend/`. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
 the run records in [runs/](runs/README.rst), and the open items in `signoff/pending`.
@@ -204,10 +245,10 @@ the run records in [runs/](runs/README.rst), and the open items in `signoff/pend
 | `rtl/` | SystemVerilog of every unit, one module a file; `rtl/models/` has the macros' simulation models |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the generator of the bench cases |
-| `tests/` | bench cases (generated; the `blend_` runs are release 1.1's), the X-check and scan shift benches, negative cases of the own checks, and the planted blend faults |
+| `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, and the planted blend faults |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout view |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, release 1.1's blend-mode ECO (placement and routing stages) and views |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard) and the views' extraction |
 | `scripts/` | the own checks (floorplan, SLVT share, crossbar slack), the views' read-back, the clock report, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture |
 | `signoff/` | the sign-off configurations of both releases, the specification's limits and the open items |
 | `tools/` | everything that names the four tools of the flow, with their versions |
-| `eco/` | release 1.1's patches to the RTL, the constraints, the model and the testbench, and the design file of the patched copy |
+| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, and the design file of the patched copy |
