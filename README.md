@@ -55,7 +55,7 @@ project's own checks pass for both releases: the floorplan, SLVT share, crossbar
 final netlist, scan shift, the four-state reset check, the clock gate check on the RTL and both netlists,
 and the read-back of every hand-off view.
 
-Open, with reasons in the run records (release 1.0's row in `signoff/pending`):
+Open, with reasons in `signoff/pending` and the run records:
 
 - The mutation check at a release: the main bench catches 25 of 30 mutants over all modules in release 1.2
   (24 of 30 in release 1.0), against a bar of 26. Three survivors only keep a clock gate running where no
@@ -199,7 +199,7 @@ were byte for byte those of release 1.1's clean build.
 | release 1.2, `--release` | `SIGNOFF FAIL` | 30 passed, the record check (16 of 16) among them; the mutation check fails at 25 of 30, because an extra bench does not count at a release |
 | own checks, both releases | all passed | floorplan and scan targets, SLVT share, crossbar slack, workload on the final netlist (release 1.2: also the blend workload), scan shift, four-state reset check, clock gate check (release 1.2), clock report and views' read-back |
 
-Open items of release 1.2:
+Open items of release 1.2, the first also as a row of its own in `signoff/pending` (`blend-release-mutants`), because the whole run, where the extra bench counts, passes the check:
 
 | Item | Figure | Cause |
 |---|---|---|
