@@ -25,8 +25,10 @@ include tools/synth.mk
 include tools/sim.mk
 
 # The flow's own steps depend on one another's files, so they run one at a time even under make -j.
+# Layout settings; the speed grade sets its own
+FLOW_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(abspath $(FLOW_WORK)) SCL_SDC_FILE=$(abspath $(NETLIST_SDC))
 DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
 
@@ -40,7 +42,7 @@ synth: $(NETLIST) $(NETLIST_SDC)
 $(NETLIST_SDC): $(NETLIST)
 
 # Stage inputs, tracked by content
-COMMON_INPUTS = tools/flow.mk flow/config.mk $(NETLIST_SDC)
+COMMON_INPUTS = tools/flow.mk $(sort flow/config.mk $(FLOW_CONFIG)) $(NETLIST_SDC)
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(NETLIST) $(NETLIST_SDC) flow/outline.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
@@ -108,7 +110,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 
 # Final report and GDS merged with the macros, copied where sign-off reads them
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
 	$(call write_def,$(RESULTS)/6_final.odb)
 	@mkdir -p $(FINAL_DIR)
@@ -117,7 +119,7 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 # Timing fixes on the routed database, with its own database and GDS
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/jericho_scl/eco
 eco: $(ECO_DIR)/jericho_scl.gds
-$(ECO_DIR)/jericho_scl.odb $(ECO_DIR)/jericho_scl.gds: $(STAMPS)/eco.sum
+$(addprefix $(ECO_DIR)/jericho_scl.,odb def v sdc spef gds) &: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO_DIR)
 	ECO_INPUT=$(abspath $(RESULTS)/6_final.odb) ECO_SDC=$(abspath $(RESULTS)/6_final.sdc) \
 	  $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
@@ -580,3 +582,64 @@ congestion-selftest: $(CONGESTION_DIR)/jericho_scl.txt
 	    echo "congestion-selftest: FAIL the report passed $$case.log"; exit 1; \
 	  else grep "FAIL" $(CONGESTION_SELFTEST)/$$case.out; echo "congestion-selftest: PASS the report rejected $$case.log"; fi; \
 	done
+
+# Release 1.3: the 1.1 GHz speed grade of the blend-mode block, built again from the patched RTL at a 909 ps
+# core clock in a build folder of its own. It takes release 1.2's patches and the grade's constraint patch,
+# and runs this Makefile's own stages there with the grade's layout settings.
+GRADE_BUILD = $(BUILD)/g1100
+GRADE_SRC = $(GRADE_BUILD)/blend/src
+GRADE_PATCHES = $(BLEND_PATCHES) eco/constraints_1100.patch
+GRADE_CONFIG = signoff/jericho_scl_1100.toml
+GRADE_CHECK_DIR = $(GRADE_BUILD)/check
+GRADE_SETTINGS = BUILD=$(GRADE_BUILD) BLEND_PATCHES="$(GRADE_PATCHES)" FLOW_CONFIG=flow/config_1100.mk \
+  SYNTH_RTL="$(addprefix $(GRADE_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(GRADE_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(GRADE_BUILD)/equiv \
+  VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(GRADE_SRC)/constraints RECORD_NAME=jericho_scl_1100 SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES))"
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+
+.PHONY: grade grade-src grade-synth grade-place grade-cts grade-route grade-views
+GRADE_FAULTS = $(patsubst tests/cases/faults/%,$(GRADE_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch))
+grade-src: $(GRADE_FAULTS)
+	$(GRADE_MAKE) blend-src
+
+# Release 1.2's planted faults, pointed at the grade's patched copy
+$(GRADE_BUILD)/faults/%.patch: tests/cases/faults/%.patch
+	@mkdir -p $(@D)
+	sed 's|build/blend/src/|$(GRADE_SRC)/|g' $< > $@
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+grade-place: grade-synth
+	$(GRADE_MAKE) place
+grade-cts: grade-synth
+	$(GRADE_MAKE) cts
+grade-route: grade-synth
+	$(GRADE_MAKE) route
+grade: grade-synth
+	$(GRADE_MAKE) eco
+grade-views: grade
+	$(GRADE_MAKE) views
+
+# Clock gate check of the gate bench on the grade's patched RTL
+GRADE_GATE_SETTINGS = SIM_DIR=$(GRADE_BUILD)/sim BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv)" \
+  GATE_PROBE=$(GRADE_SRC)/tb/clock_gate_probe.sv
+.PHONY: grade-gate-check
+grade-gate-check: grade-src
+	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check
+
+# Worst slack by path class on a stage's database of the speed grade: place, cts or route (with its parasitics)
+CLASSES_STAGE ?= place
+CLASSES_DB_place = 3_place
+CLASSES_DB_cts = 4_cts
+CLASSES_DB_route = 6_final
+GRADE_RESULTS = $(GRADE_BUILD)/flow/results/asap7/jericho_scl/base
+.PHONY: grade-classes
+grade-classes:
+	@mkdir -p $(GRADE_BUILD)/check
+	CLASSES_INPUT=$(abspath $(GRADE_RESULTS)/$(CLASSES_DB_$(CLASSES_STAGE)).odb) CLASSES_STAGE=$(CLASSES_STAGE) \
+	  CLASSES_SDC=$(abspath $(GRADE_SRC)/constraints/jericho_scl_func.sdc) CLASSES_SPEF=$(abspath $(GRADE_RESULTS)/6_final.spef) \
+	  $(GRADE_MAKE) -s ORFS_RUN=1 classes-run > $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).log 2>&1 || \
+	  { tail -20 $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).log; exit 1; }
+	@grep "^class\|^Path classes" $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).log | tee $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).txt
+.PHONY: classes-run
+classes-run:
+	$(ORFS) CORNERS="slow fast" NUM_CORES=4 RUN_LOG_NAME_STEM=classes_$(CLASSES_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/timing_classes.tcl run
