@@ -11,6 +11,8 @@ RTL_FILES = rtl/scl_pkg.sv $(filter-out rtl/scl_pkg.sv,$(sort $(wildcard rtl/*.s
 MACRO_MODELS = rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_128x64.sv
 BENCH_FILES = tb/jericho_scl_tb_pkg.sv tb/fetch_unit_model.sv tb/apb_master.sv tb/output_checker.sv tb/jericho_scl_tb.sv
 ICG_MODELS = $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+# Core clock period of the bench's runs; the speed grade sets its own
+SIM_PERIOD_NS ?= 1.0
 
 .PHONY: xcheck xcheck-selftest scan-shift scan-shift-selftest netlist-workload sim-cells
 
@@ -78,7 +80,7 @@ netlist-workload: $(SIM_CELL_DIR)/.done
 	@mkdir -p $(WORKLOAD_DIR)
 	@test -s $(FINAL_NETLIST)
 	$(SIM) $(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) --top jericho_scl_tb -nospecify \
-	  --seed 1 --threads 4 +test=$(WORKLOAD_TEST) +period_ns=1.0 > $(WORKLOAD_DIR)/run.log 2>&1 || { tail -20 $(WORKLOAD_DIR)/run.log; exit 1; }
+	  --seed 1 --threads 4 +test=$(WORKLOAD_TEST) +period_ns=$(SIM_PERIOD_NS) > $(WORKLOAD_DIR)/run.log 2>&1 || { tail -20 $(WORKLOAD_DIR)/run.log; exit 1; }
 	@grep "FIGURE\|worst line\|BENCH" $(WORKLOAD_DIR)/run.log
 	@tail -1 $(WORKLOAD_DIR)/run.log | grep -q "BENCH PASS"
 
@@ -96,7 +98,7 @@ gate-check: $(if $(GATE_NETLIST),$(SIM_CELL_DIR)/.done)
 	  echo "gate-check: $(GATE_NAME) run $$run"; \
 	  log=$(SIM_DIR)/gates_$(GATE_NAME)/$$run.log; \
 	  $(SIM) $(GATE_DESIGN) $(BENCH_FILES) $(GATE_PROBE) --top jericho_scl_tb --seed 1 --threads 1 --build-threads 1 \
-	    +test=$$run +clock_gates +period_ns=1.0 > $$log 2>&1; status=$$?; \
+	    +test=$$run +clock_gates +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  grep "clock gate check\|BENCH" $$log | head -12; \
 	  test $$status = 0 && tail -8 $$log | grep -q "clock gate check: 0 failures" || { echo "gate-check: FAIL $$run, see $$log"; exit 1; }; \
 	done
