@@ -36,7 +36,7 @@ DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
   check-floorplan check-floorplan-selftest clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: final eco views picture blend blend-views blend-picture
+all: final eco views picture blend blend-views blend-picture grade grade-views grade-picture
 
 synth: $(NETLIST) $(NETLIST_SDC)
 $(NETLIST_SDC): $(NETLIST)
@@ -234,7 +234,9 @@ $(STA_CHECKS): views-check-sta-%: $(VIEWS_DIR)/jericho_scl.lef
 	  READBACK_SDC=$(VIEWS_DIR)/jericho_scl.$(word 1,$(subst -, ,$*)).sdc $(STA_READBACK) $(STA_RUN) scripts/readback_sta.tcl)
 
 # Each read-back must fail on a bad input: a LEF without a pin, a GDS without a bank, the fast model
-# against the slow block, and the functional constraints with a 900 ps clock
+# against the slow block, and the functional constraints with a core clock 10% or more short
+CORE_PERIOD_PS ?= 1000
+SELFTEST_PERIOD_PS ?= 900
 SELFTEST_DIR = $(READBACK_DIR)/selftest
 expect_failure = if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
 	  echo "views-check-selftest: FAIL the $(2) read-back passed $(3)"; exit 1; \
@@ -251,11 +253,12 @@ views-check-selftest: views-check-lib-slow
 	@cp $(READBACK_DIR)/lib_slow_block.tsv $(SELFTEST_DIR)/
 	@$(call expect_failure,READBACK_SIDE=model READBACK_CORNER=slow READBACK_LIB=$(VIEWS_DIR)/jericho_scl.fast.lib \
 	  $(LIB_READBACK) READBACK_OUT=$(SELFTEST_DIR) $(STA_RUN) scripts/readback_lib.tcl,lib,the fast model against the slow block)
-	@sed 's/-name clk -period 1000.0000/-name clk -period 900.0000/' $(VIEWS_DIR)/jericho_scl.func.sdc > $(SELFTEST_DIR)/fast_clock.sdc
-	@grep -q "period 900.0000" $(SELFTEST_DIR)/fast_clock.sdc
+	@sed 's/-name clk -period $(CORE_PERIOD_PS).0000/-name clk -period $(SELFTEST_PERIOD_PS).0000/' $(VIEWS_DIR)/jericho_scl.func.sdc \
+	  > $(SELFTEST_DIR)/fast_clock.sdc
+	@grep -q "period $(SELFTEST_PERIOD_PS).0000" $(SELFTEST_DIR)/fast_clock.sdc
 	@$(call expect_failure,READBACK_MODE=func READBACK_CORNER=slow READBACK_LIBS="$(READBACK_LIBS_slow)" \
 	  READBACK_SPEF=$(VIEWS_DIR)/jericho_scl.slow.spef READBACK_SDC=$(SELFTEST_DIR)/fast_clock.sdc $(STA_READBACK) \
-	  $(STA_RUN) scripts/readback_sta.tcl,sta,a 900 ps clock)
+	  $(STA_RUN) scripts/readback_sta.tcl,sta,a $(SELFTEST_PERIOD_PS) ps clock)
 
 # Picture of the final layout
 picture: doc/layout.png
@@ -361,7 +364,7 @@ signoff-blend-release:
 
 # Continuous integration: the README's test command
 ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest ci-flow check-floorplan-selftest \
-  equiv-placed ci-early ci-blend
+  equiv-placed ci-early ci-blend ci-grade
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
@@ -594,7 +597,8 @@ GRADE_CHECK_DIR = $(GRADE_BUILD)/check
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) BLEND_PATCHES="$(GRADE_PATCHES)" FLOW_CONFIG=flow/config_1100.mk \
   SYNTH_RTL="$(addprefix $(GRADE_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(GRADE_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(GRADE_BUILD)/equiv \
   VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(GRADE_SRC)/constraints RECORD_NAME=jericho_scl_1100 SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES))"
+  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES))" \
+  SIM_PERIOD_NS=0.909 CORE_PERIOD_PS=909 SELFTEST_PERIOD_PS=800
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 .PHONY: grade grade-src grade-synth grade-place grade-cts grade-route grade-views
@@ -619,24 +623,55 @@ grade: grade-synth
 grade-views: grade
 	$(GRADE_MAKE) views
 
-# Clock gate check of the gate bench on the grade's patched RTL
-GRADE_GATE_SETTINGS = SIM_DIR=$(GRADE_BUILD)/sim BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv)" \
+# Clock gate check of the gate bench on the grade's patched RTL, and on its synthesis and final netlists
+GRADE_GATE_SETTINGS = BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv)" \
   GATE_PROBE=$(GRADE_SRC)/tb/clock_gate_probe.sv
-.PHONY: grade-gate-check
+.PHONY: grade-gate-check grade-gate-check-netlists
 grade-gate-check: grade-src
 	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check
+grade-gate-check-netlists: grade-src
+	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=synth GATE_NETLIST=$(GRADE_BUILD)/synth/jericho_scl.v
+	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=layout GATE_NETLIST=$(GRADE_BUILD)/eco/jericho_scl.v
 
-# Worst slack by path class on a stage's database of the speed grade: place, cts or route (with its parasitics)
+# Own checks of the grade by the release's rules on its files: floorplan and scan targets on its placed
+# database, SLVT share, crossbar slack per bank, the workload runs on its final netlist at 909 ps, scan shift,
+# the four-state reset check and the clock gate check
+.PHONY: grade-own-checks grade-selftests grade-clock-report grade-views-check
+grade-own-checks: grade-views
+	$(GRADE_MAKE) -k check-floorplan slvt bank-slack scan-shift xcheck
+	$(GRADE_MAKE) netlist-workload WORKLOAD_TEST=workload
+	$(GRADE_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
+	$(MAKE) --no-print-directory grade-gate-check grade-gate-check-netlists
+grade-selftests: grade-views
+	$(GRADE_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest check-floorplan-selftest
+grade-clock-report: grade-views
+	$(GRADE_MAKE) clock-report
+grade-views-check: grade-views
+	$(GRADE_MAKE) views-check
+
+# Continuous integration of the grade: its configuration's lock, design and bench checks on its patched copy
+.PHONY: ci-grade
+ci-grade: grade-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-grade -j 4
+
+# Placement picture of the grade's final layout
+.PHONY: grade-picture
+grade-picture: grade
+	$(GRADE_MAKE) $(GRADE_BUILD)/jericho_scl.png
+	cmp -s $(GRADE_BUILD)/jericho_scl.png doc/layout_1100.png || cp $(GRADE_BUILD)/jericho_scl.png doc/layout_1100.png
+
+# Worst slack by path class on a stage's database of the speed grade: place, cts, route or eco (with its parasitics)
 CLASSES_STAGE ?= place
-CLASSES_DB_place = 3_place
-CLASSES_DB_cts = 4_cts
-CLASSES_DB_route = 6_final
 GRADE_RESULTS = $(GRADE_BUILD)/flow/results/asap7/jericho_scl/base
+CLASSES_DB_place = $(GRADE_RESULTS)/3_place
+CLASSES_DB_cts = $(GRADE_RESULTS)/4_cts
+CLASSES_DB_route = $(GRADE_RESULTS)/6_final
+CLASSES_DB_eco = $(GRADE_BUILD)/eco/jericho_scl
 .PHONY: grade-classes
 grade-classes:
 	@mkdir -p $(GRADE_BUILD)/check
-	CLASSES_INPUT=$(abspath $(GRADE_RESULTS)/$(CLASSES_DB_$(CLASSES_STAGE)).odb) CLASSES_STAGE=$(CLASSES_STAGE) \
-	  CLASSES_SDC=$(abspath $(GRADE_SRC)/constraints/jericho_scl_func.sdc) CLASSES_SPEF=$(abspath $(GRADE_RESULTS)/6_final.spef) \
+	CLASSES_INPUT=$(abspath $(CLASSES_DB_$(CLASSES_STAGE)).odb) CLASSES_STAGE=$(CLASSES_STAGE) \
+	  CLASSES_SDC=$(abspath $(GRADE_SRC)/constraints/jericho_scl_func.sdc) CLASSES_SPEF=$(abspath $(CLASSES_DB_$(CLASSES_STAGE)).spef) \
 	  $(GRADE_MAKE) -s ORFS_RUN=1 classes-run > $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).log 2>&1 || \
 	  { tail -20 $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).log; exit 1; }
 	@grep "^class\|^Path classes" $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).log | tee $(GRADE_BUILD)/check/classes_$(CLASSES_STAGE).txt

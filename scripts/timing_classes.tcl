@@ -12,7 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$stage eq "place"} {
   estimate_parasitics -placement
-} elseif {$stage eq "route"} {
+} elseif {$stage in {route eco}} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(CLASSES_SPEF)
   }
@@ -20,7 +20,7 @@ if {$stage eq "place"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   set_propagated_clock [all_clocks]
 }
 
