@@ -1,4 +1,5 @@
-# Jericho-SCL release 1.1 sign-off: the blend-mode ECO on release 1.0's routed database
+# Jericho-SCL sign-off of releases 1.1 and 1.2: the blend-mode ECO on release 1.0's routed database, which
+# release 1.2 rebuilt with the same function
 include = ["signoff/jericho_scl.limits.toml", "signoff/jericho_scl_blend.frozen.toml"]
 design = "eco/design.json"
 patience = 3
