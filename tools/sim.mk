@@ -82,8 +82,10 @@ netlist-workload: $(SIM_CELL_DIR)/.done
 	@grep "FIGURE\|worst line\|BENCH" $(WORKLOAD_DIR)/run.log
 	@tail -1 $(WORKLOAD_DIR)/run.log | grep -q "BENCH PASS"
 
-# Clock gate check: the gate bench's runs, with the probe bound to every gate cell of the RTL or of a netlist
+# Clock gate check: the gate bench's runs, with the probe bound to every gate cell of the RTL or of a netlist.
+# Each checker named in GATE_CHECKS must print its own summary with no failures.
 GATE_RUNS ?= workload drain core_reset,blend_core_reset sync,blend_commit
+GATE_CHECKS ?= "clock gate check"
 GATE_PROBE ?= tb/clock_gate_probe.sv
 GATE_NETLIST ?=
 GATE_NAME ?= rtl
@@ -97,7 +99,10 @@ gate-check: $(if $(GATE_NETLIST),$(SIM_CELL_DIR)/.done)
 	  log=$(SIM_DIR)/gates_$(GATE_NAME)/$$run.log; \
 	  $(SIM) $(GATE_DESIGN) $(BENCH_FILES) $(GATE_PROBE) --top jericho_scl_tb --seed 1 --threads 1 --build-threads 1 \
 	    +test=$$run +clock_gates +period_ns=1.0 > $$log 2>&1; status=$$?; \
-	  grep "clock gate check\|BENCH" $$log | head -12; \
-	  test $$status = 0 && tail -8 $$log | grep -q "clock gate check: 0 failures" || { echo "gate-check: FAIL $$run, see $$log"; exit 1; }; \
+	  grep "clock gate\|BENCH" $$log | head -20; \
+	  test $$status = 0 || { echo "gate-check: FAIL $$run, see $$log"; exit 1; }; \
+	  for check in $(GATE_CHECKS); do \
+	    grep -q "^$$check: 0 failures" $$log || { echo "gate-check: FAIL $$run, no clean summary from $$check"; exit 1; }; \
+	  done; \
 	done
 	@echo "gate-check: PASS $(GATE_NAME)"
