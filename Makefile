@@ -619,9 +619,9 @@ grade: grade-synth
 grade-views: grade
 	$(GRADE_MAKE) views
 
-# Clock gate check of the gate bench on the grade's patched RTL
-GRADE_GATE_SETTINGS = SIM_DIR=$(GRADE_BUILD)/sim BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv)" \
-  GATE_PROBE=$(GRADE_SRC)/tb/clock_gate_probe.sv
+# Clock gate check of the gate bench on the grade's patched RTL, with its bank owner half
+GRADE_GATE_SETTINGS = SIM_DIR=$(GRADE_BUILD)/sim BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv tb/clock_gate_owner_check.sv)" \
+  GATE_PROBE=$(GRADE_SRC)/tb/clock_gate_probe.sv GATE_CHECKS='"clock gate check" "clock gate owner check"'
 .PHONY: grade-gate-check
 grade-gate-check: grade-src
 	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check

@@ -601,6 +601,11 @@ these rules, with ``scan_en`` low, a gate must keep the following timing.
        load cycle to the next frame start, and every bank from the end of a core
        reset to the first frame start after it
 
+The testbench's clock gate check covers both halves of this table: the edges
+at which a gate must pulse and the cycles in which it must not. From release
+1.3 on it also checks that a bank port's clock runs while ``bank_alloc`` gives
+the bank an owner.
+
 
 Resets
 ------

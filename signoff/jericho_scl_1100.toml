@@ -124,14 +124,15 @@ fails = "bench"
 patch = "build/g1100/faults/blend_no_premultiplied.patch"
 fails = "bench"
 
-# The clock gate check watches each gate's own pins through a probe bound to the gate cell, which the main
-# bench may not do, so it runs in a bench of its own with the probe file added
+# The clock gate check watches each gate's own pins through a probe bound to the gate cell, and its owner
+# half reads the bank allocator's owned banks. The main bench may do neither, so both run in a bench of
+# their own with the probe and the owner check added.
 [[extra_bench]]
 top = "jericho_scl_tb"
 files = ["build/g1100/blend/src/tb/jericho_scl_tb_pkg.sv", "build/g1100/blend/src/tb/fetch_unit_model.sv",
          "build/g1100/blend/src/tb/apb_master.sv", "build/g1100/blend/src/tb/output_checker.sv",
          "build/g1100/blend/src/tb/clock_gate_check.sv", "build/g1100/blend/src/tb/clock_gate_probe.sv",
-         "build/g1100/blend/src/tb/jericho_scl_tb.sv"]
+         "build/g1100/blend/src/tb/clock_gate_owner_check.sv", "build/g1100/blend/src/tb/jericho_scl_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +clock_gates", "+test=drain +clock_gates", "+test=core_reset,blend_core_reset +clock_gates",
             "+test=sync,blend_commit +clock_gates"]
