@@ -143,3 +143,10 @@ plusargs = ["+test=workload +clock_gates", "+test=drain +clock_gates", "+test=co
 patch = "build/g1100/faults/blend_bank_clock_on.patch"
 command = "make grade-gate-check GATE_RUNS=workload"
 says = "bank 4 clock runs with no owner"
+
+# Bank 4's clock gate held off while the bank is owned and no request comes in. The bank still works, so only
+# the owner check of the gate bench sees it.
+[[fault]]
+patch = "build/g1100/faults/blend_bank_clock_held.patch"
+command = "make grade-gate-check GATE_RUNS=workload"
+says = "bank 4 clock stopped with an owner"
