@@ -33,7 +33,7 @@ violations (143 nets with the same pins and new wires).
 =============================================  ===========  ===========
 Rerouted nets by class                         Release 1.1  Release 1.2
 =============================================  ===========  ===========
-new nets of the patch                          1,295        1,212
+new nets of the patch                          1,295        1,211
 removed nets (gates removed by the patch)      748          736
 existing nets with pins of patch gates         716          499
 existing nets with release cell pins only      135          116
@@ -42,12 +42,27 @@ existing nets with new scan pins (SI, SE)      32           32
 new nets of repair buffers                     25           22
 clock leaves with new sinks                    18           18
 existing nets with repair buffer pins only     1            1
-total (``rerouted_nets.py``)                   3,077        2,779
+total (``rerouted_nets.py``)                   3,077        2,778
 sign-off ``nets_rerouted``                     3,076        2,778
 =============================================  ===========  ===========
 
 The script's classes of changed pins are grouped here by the first of patch gate, scan, clock and release
-cell that a net's changed pins include. The script counts one net more than sign-off in both releases.
+cell that a net's changed pins include.
+
+The script first counted one net more than sign-off in both releases (2,779 in release 1.2). The extra net
+is ``eco_blend_open_0``, which the patch creates for the unused ``SN`` output of the full adder
+``eco_blend_749``, whose ``CON`` output drives a net of its own. The net has one pin and no wires in the
+final DEF, so nothing was routed on it. The script now leaves out every new or removed net that has no wires
+in either DEF and names it in its output. Its total for release 1.2 is then 2,778, equal to sign-off's::
+
+    total                                                          2778
+    rerouted-nets: left out, no wires in either DEF: eco_blend_open_0 (1 in all)
+
+Sign-off's ``frozen`` check reports only the figure (``nets_rerouted`` 2,778 in ``--only frozen``,
+``build/signoff/h1-frozen``), not the nets behind it, so the agreement rests on the totals. No other net of
+the two DEFs lacks wires on one side only. Both runs read the final DEFs of release 1.0 and of release 1.2
+from a rebuild of both layouts after e6abbc5, whose classes equal those of the 42a8a65 run above. Release
+1.1's column is the script's count before this change, because its final DEF was not rebuilt.
 
 **Setup margin.** Release 1.1 repaired the new paths only to 10 ps in the router's own extraction, which
 sign-off read about 15 ps higher, so its worst was +19.8 ps on ``source_factor`` to ``source_product``.
@@ -181,4 +196,5 @@ What was not checked
   signatures. The final equivalence checks prove them.
 - The clock gate check does not run in sign-off's ``bench`` and ``gatesim`` checks (run record *Clock gate
   check*, section "Not checked").
-- ``rerouted_nets.py`` counts one net more than sign-off in both releases. The cause was not looked for.
+- Release 1.1's 3,077 rerouted nets were not counted again with the corrected script, so its extra net is
+  not shown to be a net without wires as well.

@@ -69,7 +69,14 @@ def main():
     release_cells = {instance for pins, _ in start.values() for instance, _ in pins}
     classes = collections.Counter()
     members = collections.defaultdict(list)
+    unwired = []
     for name in sorted(set(start) | set(final)):
+        # Leave out a net with no wires in either DEF, such as the patch's net on a cell's unused second
+        # output. Nothing was routed on it, and sign-off's nets_rerouted leaves it out as well.
+        if not start.get(name, (None, ""))[1] and not final.get(name, (None, ""))[1]:
+            if name not in start or name not in final:
+                unwired.append(name)
+            continue
         if name not in start:
             drivers = [instance for instance, _ in final[name][0] if instance.startswith(arguments.patch_prefix)]
             label = "new net of the patch" if drivers else "new net of repair"
@@ -91,6 +98,9 @@ def main():
     for label, count in sorted(classes.items(), key=lambda item: -item[1]):
         print(f"{label:<{width}}  {count:6d}")
     print(f"{'total':<{width}}  {sum(classes.values()):6d}")
+    if unwired:
+        shown = ", ".join(unwired[:8]) + (", ..." if len(unwired) > 8 else "")
+        print(f"rerouted-nets: left out, no wires in either DEF: {shown} ({len(unwired)} in all)")
     if arguments.list:
         with open(arguments.list, "w") as handle:
             for label in sorted(members):
