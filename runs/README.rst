@@ -52,5 +52,7 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - 10-clock-gates.rst: the clock gate check, its bench of its own and the three mutants that it catches
 - 11-release-1.2.rst: release 1.2, the blend-mode ECO with fewer rerouted nets, the new paths' setup margin and
   views extracted as sign-off extracts them
+- 12-clock-gate-owner.rst: the clock gate check's owner half for the bank ports in the speed grade's gate bench,
+  and the held-off bank gate that it catches
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
 - final-blend/: excerpts of the blend-mode ECO's last whole run's reports (release 1.2), written by ``make blend-excerpts``
