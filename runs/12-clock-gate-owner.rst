@@ -59,12 +59,18 @@ message (``bank 4 clock stopped with an owner at cycle 4079``, at 0.909 ns).
 The fault is listed under ``[[fault]]`` of the grade's configuration with ``make grade-gate-check
 GATE_RUNS=workload`` as its command and "bank 4 clock stopped with an owner" as what it says.
 
+Sign-off's ``coverage`` check on the grade's configuration (``--only coverage``, ``build/signoff/h1-coverage``,
+3 of 3 items passed) built the extra bench with the owner check, and each of its four runs printed
+``clock gate owner check: 0 failures``. Its ``mutants`` check (``--only mutants -j 4``,
+``build/signoff/h1-mutants``, 351 s) passed with 28 of 30 over all modules and 16 of 20 in control logic.
+Survivors 9 and 22 and the four control survivors in ``vscale`` are those of release 1.2, so the owner check
+catches no mutant of this draw that the other runs miss.
+
 Not checked
 -----------
 
 - Sign-off's ``faults`` check was not run on the grade's configuration, because the grade's layout is not
-  built in this build folder. The sign-off ``mutants`` and ``coverage`` checks with the new extra bench file
-  were not run either.
+  built in this build folder.
 - The owner comes from ``bank_owned`` in the RTL, so an allocator that gives a bank the wrong owner is not
   seen by this check. The check binds to ``bank_alloc``, which a flat netlist does not have, so it runs on
   the RTL only.
