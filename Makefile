@@ -623,12 +623,15 @@ grade: grade-synth
 grade-views: grade
 	$(GRADE_MAKE) views
 
-# Clock gate check of the gate bench on the grade's patched RTL, and on its synthesis and final netlists
+# Clock gate check of the gate bench on the grade's patched RTL with its bank owner half, and on its synthesis
+# and final netlists with the gate half alone, since a flat netlist has no allocator for the owner check to bind to
 GRADE_GATE_SETTINGS = BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv)" \
   GATE_PROBE=$(GRADE_SRC)/tb/clock_gate_probe.sv
+GRADE_OWNER_SETTINGS = BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv tb/clock_gate_owner_check.sv)" \
+  GATE_PROBE=$(GRADE_SRC)/tb/clock_gate_probe.sv GATE_CHECKS='"clock gate check" "clock gate owner check"'
 .PHONY: grade-gate-check grade-gate-check-netlists
 grade-gate-check: grade-src
-	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check
+	$(GRADE_MAKE) $(GRADE_OWNER_SETTINGS) gate-check
 grade-gate-check-netlists: grade-src
 	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=synth GATE_NETLIST=$(GRADE_BUILD)/synth/jericho_scl.v
 	$(GRADE_MAKE) $(GRADE_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=layout GATE_NETLIST=$(GRADE_BUILD)/eco/jericho_scl.v
