@@ -343,20 +343,34 @@ selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest ban
 
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
-# Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO and the blend-mode
-# ECO, both configurations side by side, then the own checks of each. Release 1.0's figures are compared with
-# its committed record, and only the blend-mode ECO's are recorded, so that two runs never write the record at once.
+# Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO, the blend-mode ECO and the
+# speed grade, the three configurations side by side, then the own checks of each. Releases 1.0 and 1.2 are
+# compared with their committed records, and only the speed grade's figures are recorded, so that two runs
+# never write the record at once.
 signoff: all blend-frozen-check
-	$(MAKE) -j 2 signoff-release signoff-blend
-	$(MAKE) -k own-checks clock-report views-check
-	$(MAKE) -k blend-own-checks blend-clock-report blend-views-check congestion-compare blend-rerouted-nets
-	$(MAKE) excerpts blend-excerpts
+	$(MAKE) -j 3 signoff-release signoff-blend signoff-grade
+	$(MAKE) -k -j 3 signoff-checks-release signoff-checks-blend signoff-checks-grade
+	$(MAKE) excerpts blend-excerpts grade-excerpts
 
-.PHONY: signoff-release signoff-blend signoff-blend-release blend-excerpts blend-picture
+.PHONY: signoff-checks-release signoff-checks-blend signoff-checks-grade
+signoff-checks-release:
+	$(MAKE) -k own-checks clock-report views-check
+signoff-checks-blend:
+	$(MAKE) -k blend-own-checks blend-clock-report blend-views-check congestion-compare blend-rerouted-nets
+signoff-checks-grade:
+	$(MAKE) -k grade-own-checks grade-clock-report grade-views-check
+
+.PHONY: signoff-release signoff-blend signoff-grade signoff-grade-release signoff-blend-release blend-excerpts blend-picture
 signoff-release:
-	signoff run $(SIGNOFF_CONFIG) -j 6
+	signoff run $(SIGNOFF_CONFIG) -j 5
 signoff-blend:
-	signoff run $(BLEND_CONFIG) -j 6 --record
+	signoff run $(BLEND_CONFIG) -j 5
+signoff-grade:
+	signoff run $(GRADE_CONFIG) -j 5 --record
+
+# The release bars on the speed grade's configuration, into a folder of its own
+signoff-grade-release:
+	signoff run $(GRADE_CONFIG) -j 6 --release --out $(BUILD)/signoff/jericho_scl_1100_release
 
 # The release bars on the ECO's configuration, into a folder of its own
 signoff-blend-release:
@@ -597,7 +611,7 @@ GRADE_CHECK_DIR = $(GRADE_BUILD)/check
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) BLEND_PATCHES="$(GRADE_PATCHES)" FLOW_CONFIG=flow/config_1100.mk \
   SYNTH_RTL="$(addprefix $(GRADE_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(GRADE_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(GRADE_BUILD)/equiv \
   VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(GRADE_SRC)/constraints RECORD_NAME=jericho_scl_1100 SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES))" \
+  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(GRADE_SRC)/,$(BENCH_FILES) tb/clock_gate_check.sv)" \
   SIM_PERIOD_NS=0.909 CORE_PERIOD_PS=909 SELFTEST_PERIOD_PS=800
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
@@ -651,6 +665,12 @@ grade-clock-report: grade-views
 	$(GRADE_MAKE) clock-report
 grade-views-check: grade-views
 	$(GRADE_MAKE) views-check
+
+# Short excerpts of the grade's last whole run into runs/final-1100
+.PHONY: grade-excerpts
+grade-excerpts:
+	python3 scripts/excerpts.py --signoff $(BUILD)/signoff/jericho_scl_1100 --check $(GRADE_CHECK_DIR) \
+	  --logs $(GRADE_BUILD)/flow/logs/asap7/jericho_scl/base --out runs/final-1100
 
 # Continuous integration of the grade: its configuration's lock, design and bench checks on its patched copy
 .PHONY: ci-grade
