@@ -344,11 +344,12 @@ selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest ban
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
 # Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO, the blend-mode ECO and the
-# speed grade, the three configurations side by side, then the own checks of each. Releases 1.0 and 1.2 are
-# compared with their committed records, and only the speed grade's figures are recorded, so that two runs
-# never write the record at once.
+# speed grade, then their configurations and the own checks of each. Releases 1.0 and 1.2 run side by side and
+# are compared with their committed records; the speed grade runs after them, alone, since three whole runs
+# at once can exceed the machine's memory, and only its figures are recorded.
 signoff: all blend-frozen-check
-	$(MAKE) -j 3 signoff-release signoff-blend signoff-grade
+	$(MAKE) -j 2 signoff-release signoff-blend
+	$(MAKE) signoff-grade
 	$(MAKE) -k -j 3 signoff-checks-release signoff-checks-blend signoff-checks-grade
 	$(MAKE) excerpts blend-excerpts grade-excerpts
 
@@ -362,15 +363,15 @@ signoff-checks-grade:
 
 .PHONY: signoff-release signoff-blend signoff-grade signoff-grade-release signoff-blend-release blend-excerpts blend-picture
 signoff-release:
-	signoff run $(SIGNOFF_CONFIG) -j 5
+	signoff run $(SIGNOFF_CONFIG) -j 7
 signoff-blend:
-	signoff run $(BLEND_CONFIG) -j 5
+	signoff run $(BLEND_CONFIG) -j 7
 signoff-grade:
-	signoff run $(GRADE_CONFIG) -j 5 --record
+	signoff run $(GRADE_CONFIG) -j 14 --record
 
 # The release bars on the speed grade's configuration, into a folder of its own
 signoff-grade-release:
-	signoff run $(GRADE_CONFIG) -j 6 --release --out $(BUILD)/signoff/jericho_scl_1100_release
+	signoff run $(GRADE_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_1100_release
 
 # The release bars on the ECO's configuration, into a folder of its own
 signoff-blend-release:

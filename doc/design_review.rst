@@ -281,3 +281,89 @@ while the documents were written and while the ECO was run.
        is also the same.
      - sign-off ``equiv`` and ``rtl``; ``make blend-equiv``
      - failed before the fix (both); passed after it
+
+Release 1.3
+-----------
+
+The plan of the 1.1 GHz speed grade (*Jericho-SCL Specification*, section
+"1.1 GHz speed grade", as first written) was checked from the requirements and
+that section alone. The rows G1 to G7 are its findings, and the section was
+then corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - G1
+     - The crossbar row put later bank clocks ahead of moving the banks, while
+       the plan's own order puts macro positions ahead of the clock tree.
+       Moving the eastern banks 31 um west buys the 51.6 ps that bank 4 lacks.
+     - medium
+     - The row now moves macros before any useful skew.
+     - sign-off ``slack``; ``make grade-classes`` after each stage
+     - neither step was needed. The first layout at 909 ps met setup with the
+       banks where they were and no useful skew (sign-off +37.6 ps, every bank's crossbar at least 42.0 ps).
+   * - G2
+     - The blender's worst path is clocked 42 ps later at launch than at
+       capture, more than the tree's 30 ps bound, and the planned fixes went
+       from sizing straight to the RTL.
+     - medium
+     - The tree's skew bound at the capture register is a step before the
+       RTL. The scalers' row gives its own cause.
+     - sign-off ``slack`` and ``clocks``; ``make grade-clock-report``
+     - the blender's products kept +38.0 ps from placement on, and sign-off's
+       worst path is a scaler's. Sign-off's clock skew is 39.9 ps.
+   * - G3
+     - Requirement 8 asks for every bank's crossbar slack and the throughput
+       run on the final netlist, and the plan named banks 4 and 5 only and ran
+       the testbench only after an RTL change.
+     - medium
+     - Every bank's slack and the workload run on the final netlist at
+       909 ps are acceptance steps.
+     - ``make grade-own-checks`` (crossbar slack script, netlist workload at
+       909 ps)
+     - passed. Banks 0 to 6 have 92.4 to 42.0 ps (bank 6 worst), and the
+       workload gives 4.0 cycles per pixel on the final netlist at 909 ps.
+   * - G4
+     - The table's bank slacks are on the router's parasitics, 9.7 and 13.1 ps
+       worse than the sign-off figures less 91 ps, and the two banks swap
+       places.
+     - low
+     - The grade is accepted on sign-off's extraction, as the section now
+       says.
+     - sign-off ``slack``; crossbar slack script on the views' parasitics
+     - sign-off gives +37.6 ps where the router's extraction gave +30.0 ps
+   * - G5
+     - Useful skew of about 50 ps on banks 4 and 5 leaves 25 to 30 ps at FF,
+       more than the +17.2 ps of hold that the block has, so hold buffers on
+       the bank inputs would sit on the arbitration path.
+     - low
+     - Useful skew needs a hold check at FF on the skewed banks' inputs first.
+     - sign-off ``slack`` (hold at FF)
+     - no useful skew was applied
+   * - G6
+     - A rebuilt tree moves the insertion delay, and with it the input slack
+       by +dL and the output slack by -dL, while the port rows planned
+       nothing. The input row also left the 30 ps uncertainty out of the
+       509 ps.
+     - low
+     - The ports are timed again after the tree, and the row gives 479 ps.
+     - ``make grade-classes`` at the tree stage; sign-off ``sdc`` and
+       ``slack``
+     - passed. After the tree the inputs had +63.1 ps and the outputs
+       +104.9 ps, and the port registers lie within 12.3 ps of the mean
+       arrival.
+   * - G7
+     - The drop on the supply was not planned to be checked again with the
+       scaled macro powers. A scaled estimate gives about 58 mW and 0.64%.
+     - low
+     - The drop is checked with the workload's power at 909 ps and the
+       specification's macro powers.
+     - sign-off ``power`` and ``ir``
+     - passed, 0.53% on ``VDD`` and 0.48% on ``VSS`` at 58.8 mW

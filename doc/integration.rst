@@ -840,3 +840,60 @@ commit 42a8a65. The port budgets, the supply straps and the rules for resets,
 the timing generator and the fetch units are unchanged. The clock gates' enable
 rule, which software cannot see but a power estimate of the top may use, is
 given in *Jericho-SCL Specification*, section "Clock gates".
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.1 GHz speed grade of release 1.2. It has release 1.2's
+function, registers, outline, pins, pin order, macros and power grid, and its
+core clock ``clk`` runs at 909 ps with the same uncertainty. The port budgets
+of the section "Port budgets" and the APB clock are unchanged. The pin table
+that the read-back writes from the release 1.3 abstract equals the table
+above. The layout was placed and routed again, so every timing figure of the
+views is new. ``make grade-views`` writes them into ``build/g1100/views/``,
+with the parasitics extracted from the final DEF as sign-off extracts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` period in the views' constraints
+     - 1,000 ps
+     - 909 ps
+   * - ``clk`` insertion at SS, Liberty (registers)
+     - 276.2 to 406.1 ps (276.2 to 316.3)
+     - 314.6 to 458.7 ps (314.6 to 366.1)
+   * - ``clk`` insertion at FF, Liberty (registers)
+     - 165.7 to 238.8 ps (165.7 to 199.1)
+     - 185.7 to 259.8 ps (185.8 to 214.0)
+   * - ``pclk`` insertion at SS, Liberty (registers)
+     - 139.2 to 149.7 ps (139.3 to 149.8)
+     - 156.9 to 168.7 ps (157.0 to 168.8)
+   * - ``pclk`` insertion at FF, Liberty (registers)
+     - 84.4 to 93.1 ps (84.4 to 93.1)
+     - 98.0 to 107.1 ps (98.0 to 107.1)
+   * - worst setup in the functional mode at SS, worst hold at FF
+     - +28.2 ps, +17.1 ps
+     - +37.6 ps, +17.9 ps
+   * - scan chains
+     - 1,903 flops (chain 3 1,904), chain 7 742
+     - 1,903 flops (chain 6 1,904), chain 7 742
+   * - power at the workload, TT
+     - 52.8 mW, 1.1 mW of it leakage
+     - 58.8 mW, 1.1 mW of it leakage
+   * - macro power assumed for the drop on the supply
+     - 1.2 mW for each bank, 0.5 mW for the coefficient macro
+     - 1.32 mW for each bank, 0.55 mW for the coefficient macro
+   * - drop on the supply, worst rail
+     - 0.58%
+     - 0.53%
+
+The clock tree is longer than release 1.2's by about 40 ps at SS, so a top that
+balances its tree to the block must take release 1.3's views. The block's own
+share of the drop on the supply is still about half a percent, so the top keeps
+the same share of the 3% limit. The figures come from the read-back of the
+release 1.3 views and the sign-off run of its configuration in the project's
+build. Releases 1.0 and 1.2 are still built and their views are unchanged.

@@ -917,25 +917,31 @@ The results of release 1.0 come from its final whole sign-off run on the
 database of commit 16b5352, and those of release 1.2 from the whole run of its
 own configuration on the ECO's database of commit 42a8a65, which passed every
 check. Release 1.0's run passed every check but the mutation check. Release
-1.1's figures are in the run record *Blend-mode ECO*.
+1.1's figures are in the run record *Blend-mode ECO*. Release 1.3, the speed
+grade of the section "1.1 GHz speed grade", has a 909 ps core clock and
+otherwise the same targets, and its figures come from the whole run of its own
+configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 22 20 20
+   :widths: 15 16 18 17 17 17
 
    * - Target
      - Value
      - Where measured
      - Release 1.0
      - Release 1.2
+     - Release 1.3
    * - core clock ``clk``
      - 1.0 GHz, uncertainty 30 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc`` and ``corners``
      - +30.1 ps worst setup (SS), +17.8 ps worst hold (FF)
      - +28.2 ps worst setup (SS), +17.1 ps worst hold (FF)
+     - at 1.1 GHz: +37.6 ps worst setup (SS), +17.9 ps worst hold (FF)
    * - APB clock ``pclk``
      - 200 MHz, asynchronous, uncertainty 150 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc``, ``crossings`` and ``constrained``
+     - pass
      - pass
      - pass
    * - modes
@@ -944,9 +950,11 @@ check. Release 1.0's run passed every check but the mutation check. Release
        simulation through every chain of the final netlist
      - both modes pass ``slack``; scan shift passes through all 8 chains
      - both modes pass ``slack``; scan shift passes through all 8 chains
+     - both modes pass ``slack``; scan shift passes through all 8 chains
    * - port budgets
      - the specification's limits
      - sign-off check ``sdc``
+     - pass
      - pass
      - pass
    * - utilisation
@@ -955,16 +963,20 @@ check. Release 1.0's run passed every check but the mutation check. Release
        macros over the L-shaped core)
      - 45.3% placed
      - 47.2% placed
+     - 45.5% placed
    * - SLVT share
      - at most 32% of cells
      - the project's SLVT script on the final netlist
      - 2.77%
      - 2.78%
+     - 4.59%
    * - static drop on each rail
      - 3%, with 1.2 mW for each bank and 0.5 mW for the coefficient macro
      - sign-off check ``ir``
      - 0.58% (4.06 mV) on the worst rail at 52.7 mW
      - 0.58% (4.06 mV) on the worst rail at 52.8 mW
+     - 0.53% (3.74 mV) on the worst rail at 58.8 mW, with 1.32 mW for each
+       bank and 0.55 mW for the coefficient macro
    * - setup slack on each bank's crossbar paths after routing
      - none negative
      - the project's crossbar slack script on the final database, with the
@@ -972,6 +984,7 @@ check. Release 1.0's run passed every check but the mutation check. Release
      - at least 39.4 ps on every bank (bank 4 worst)
      - at least 49.1 ps on every bank (bank 4 worst), with the views'
        parasitics extracted as sign-off extracts them
+     - at least 42.0 ps on every bank (bank 6 worst), likewise
    * - throughput run of requirement 2
      - at most 4.0 cycles per pixel, every line within 4*W + 64 cycles
      - sign-off goal ``bench_cycles_per_pixel`` from the run
@@ -979,6 +992,7 @@ check. Release 1.0's run passed every check but the mutation check. Release
        (sign-off check ``gatesim`` and the project's netlist workload script)
      - 4.0 on the RTL and on the final netlist, goal passed
      - 4.0 on the RTL (also with two layers premultiplied and one opaque) and on the final netlist, goal passed
+     - 4.0 on the RTL and on the final netlist at 909 ps, goal passed
 
 Verification
 ------------
@@ -1050,3 +1064,106 @@ cells and the nets that the change reroutes, and repairs the new paths to
 25 ps. The views' parasitics are extracted from the final DEF as sign-off
 extracts them. The testbench checks every clock gate against the rule of the
 section "Clock gates" in a bench of its own.
+
+1.1 GHz speed grade
+-------------------
+
+Release 1.3 is a faster speed grade of release 1.2. It has release 1.2's
+function, registers, outline, pins, pin order and macros, and runs its core
+clock at 1.1 GHz (909 ps), with every other target of the section "Targets"
+unchanged. It is not an ECO. The build applies release 1.2's patches and one
+constraint patch, which sets the 909 ps period and the one-period bounds of the
+crossings to 909 ps, to a copy of the sources, and runs synthesis and the whole
+layout flow again in a build folder of its own. Macros and cells may move
+inside the outline. Releases 1.0 and 1.2 are still built as released.
+
+Path classes at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table times release 1.2's routed database with the grade's functional
+constraints at SS, on the router's parasitics (``make grade-classes``, run on
+release 1.2's database). It shows what a faster clock alone does to the
+released netlist. The first synthesis of the patched RTL at 909 ps
+(61,490 cells, 4.9% SLVT, against 60,754 cells and 2.8% SLVT at 1,000 ps)
+estimates the clock met with 4 ps to spare. Its worst estimated paths are the
+scalers' products, and the blender's are no longer among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Class
+     - Slack at 909 ps on release 1.2
+     - Cause
+     - Planned fix, first one first
+   * - blender source and destination products
+     - -75.2 ps (``source_factor[3]`` to ``source_product[14]``, 921 ps of
+       data, and 902 ps from ``blend[4]`` to ``dest_product[14]``)
+     - the factor's select drives 17 and 19 partial-product gates ahead of a
+       chain of nine full adders, mapped for 1,000 ps, and the capture
+       register is clocked 42 ps before the launch register
+     - synthesis at 909 ps with all three Vt; then sizing and Vt swap in
+       placement and repair, within the 32% SLVT share; then the tree's 30 ps
+       skew bound at the capture register; RTL last
+   * - scalers' products
+     - -64.6 ps
+     - a vertical product's chain of full adders, mapped for 1,000 ps
+     - as for the blender
+   * - crossbar, banks 4 and 5
+     - -51.6 and -49.5 ps (49.1 and 54.6 ps at 1,000 ps on sign-off's
+       extraction)
+     - wire from the shared write-data registers to the banks east of the
+       centre, in the stage of the section "Arbitration stage"
+     - timing-driven placement and repair at 909 ps, macros where they are;
+       then moving the eastern banks west inside the outline (51.6 ps is
+       about 31 um of wire); then later bank clocks (useful skew on the banks'
+       own clock buffers, recorded), since the read side of each bank has over
+       300 ps to spare, once hold at FF on those banks' inputs is seen to
+       allow it; RTL last
+   * - input ports (400 ps budget and 30 ps uncertainty, 479 ps left)
+     - +47.4 ps
+     - the port logic of the layer inputs
+     - none planned. The port registers stay on the tree's mean arrival, and
+       the ports are timed again after the tree is built.
+   * - output ports
+     - +101.6 ps
+     -
+     - none planned
+   * - line bank reads, coefficient reads and writes (typical views, 10%
+       derate)
+     - +416.3, +364.7 and +467.2 ps
+     -
+     - none planned
+   * - hold at FF
+     - +17.2 ps (functional mode)
+     - hold repair at a 15 ps margin
+     - repair at the same margin in both modes
+
+The arbitration stage of the section "Arbitration stage" has 909 - 30 - 90 -
+55 = 734 ps at the grade's clock. With the same estimate of 500 ps for the
+grant and the select, about 234 ps are left for the wire to the farthest bank
+pin, about 140 um on M6 at the estimate's rate, against the 200 um that the
+section gives for the farthest bank pin. The estimate of 55 ps a gate level is taken at
+RVT. Placement and repair at 909 ps must therefore close the far banks with
+faster cells on the grant and select, and the table's order of fixes keeps the
+RTL's one-cycle grant (requirement 6) for last.
+
+The table's slacks rest on the router's parasitics, on which banks 4 and 5
+read 9.7 and 13.1 ps worse than the 1,000 ps figures on sign-off's extraction
+less 91 ps. The grade is accepted on sign-off's extraction: sign-off's timing
+checks, and the crossbar slack of every bank on the views' parasitics, which
+are extracted as sign-off extracts them. The workload run of requirement 2 is
+repeated on the grade's final netlist at 909 ps whether or not the RTL changes.
+The drop on the supply is checked again with the workload's power at 909 ps
+and 1.32 mW for each bank and 0.55 mW for the coefficient macro. Scaling
+release 1.2's 52.8 mW to the faster clock gives about 58 mW and about 0.64%
+on the worst rail, before any added leakage of faster cells.
+
+Fixes are taken in this order: synthesis at the grade's clock, sizing and
+Vt swap where the paths are (not a global Vt setting), placement and macro
+positions inside the outline, the clock tree (any useful skew recorded, with
+the port registers kept on the mean arrival), and the RTL last. An RTL change
+needs a report that shows that the implementation cannot close its class. It
+is a patch of its own in ``eco/``, applied after the RTL patch, and the
+released testbench must pass on it unchanged, with 4.0 cycles a pixel and the
+grant and tap-read bounds of requirement 6.

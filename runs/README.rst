@@ -30,12 +30,18 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 11      42a8a65  60,746  ECO, routed  +15.9     0         +17.2      n/a                    0    leaf by slack
 11      42a8a65  60,746  sign-off     +28.2     0         +17.1      3,243 tracks           0    PASS, 2,778 nets
 11      42a8a65  60,746  release      +28.2     0         +17.1      n/a                    0    FAIL, mutants
+13      d7ea092  61,490  synthesis    n/a       n/a       n/a        n/a                    n/a  909 ps, est. +4
+13      d7ea092  61,490  placement    -5.1      n/a       n/a        n/a                    n/a  ideal clocks
+13      d7ea092  61,490  tree         +2.9      n/a       +15.0      n/a                    n/a  45.5% placed
+13      d7ea092  61,490  ECO, routed  0         0         +18.2      2,556 tracks, 0 short  0    5,243 nets
+13      d7ea092  61,490  sign-off     +37.6     0         +17.9      n/a                    0    PASS, 909 ps
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
 which give the sign-off command's worst setup slack (a positive WNS) and its worst hold slack at the fast
 corner. The cell count of the 08 rows is that of the patched RTL's synthesis. The ECO rows' flow figures
-are those at the end of the routing stage, the first one before repair; rows 08 with a commit were run on
+are those at the end of the routing stage, the first one before repair; the 13 rows before sign-off give the
+worst slack of ``make grade-classes`` in the functional mode and the flow's own at the ECO stage; rows 08 with a commit were run on
 the scripts of the commit that followed them, which holds their fix, where the run found a fault. Sign-off
 rows that show n/a ran only some checks (``--only``). Overflow is global routing's count over the adjusted capacity, where
 no edge was short of real tracks. ``signoff.csv`` holds the main figures of the last recorded sign-off run.
@@ -54,5 +60,8 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
   views extracted as sign-off extracts them
 - 12-clock-gate-owner.rst: the clock gate check's owner half for the bank ports in the speed grade's gate bench,
   and the held-off bank gate that it catches
+- 13-speed-grade.rst: release 1.3, the 1.1 GHz speed grade built again from the patched RTL, its path classes
+  from release 1.2's database at 909 ps to sign-off, and its figures beside release 1.2's
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
 - final-blend/: excerpts of the blend-mode ECO's last whole run's reports (release 1.2), written by ``make blend-excerpts``
+- final-1100/: excerpts of the speed grade's last whole run's reports (release 1.3), written by ``make grade-excerpts``

@@ -13,6 +13,20 @@ jericho_scl,setup_slack_ns,0.030091
 jericho_scl,synth_cells,60432
 jericho_scl,timed_endpoints,58508
 jericho_scl,wire_length_um,627215
+jericho_scl_1100,bench_cycles_per_pixel,4
+jericho_scl_1100,cell_area_um2,11546.5
+jericho_scl_1100,core_area_um2,61636.3
+jericho_scl_1100,die_area_um2,62726.4
+jericho_scl_1100,excepted_endpoints,2468
+jericho_scl_1100,exceptions,18
+jericho_scl_1100,hold_slack_ns,0.017888
+jericho_scl_1100,max_delays_ns,5.909
+jericho_scl_1100,period_ns,0.909
+jericho_scl_1100,power_mw,58.7525
+jericho_scl_1100,setup_slack_ns,0.037566
+jericho_scl_1100,synth_cells,61482
+jericho_scl_1100,timed_endpoints,58632
+jericho_scl_1100,wire_length_um,626182
 jericho_scl_blend,bench_cycles_per_pixel,4
 jericho_scl_blend,cell_area_um2,11399.3
 jericho_scl_blend,core_area_um2,61636.3
