@@ -1051,8 +1051,8 @@ incrementally. Release 1.1 is signed off with a separate configuration under
 the same limits.
 
 The figures in the sections "Size and NUM_BANKS" and "Verification" are
-those of release 1.0, and the section "Targets" gives release 1.0 and the
-current release 1.2.
+those of release 1.0, and the section "Targets" gives releases 1.0, 1.2 and
+the current release 1.3.
 
 Release 1.2
 -----------
@@ -1167,3 +1167,9 @@ needs a report that shows that the implementation cannot close its class. It
 is a patch of its own in ``eco/``, applied after the RTL patch, and the
 released testbench must pass on it unchanged, with 4.0 cycles a pixel and the
 grant and tap-read bounds of requirement 6.
+
+The first step was enough. Synthesized at 909 ps and laid out by release 1.0's
+settings, the grade meets its clock after routing with +37.6 ps of setup and
++17.9 ps of hold at sign-off, and every bank's crossbar keeps at least 42.0 ps.
+The banks stay in place, no useful skew was added and the RTL is unchanged.
+The section "Targets" gives the grade's figures beside release 1.2's.

@@ -66,11 +66,13 @@ Sign-off's ``coverage`` check on the grade's configuration (``--only coverage``,
 Survivors 9 and 22 and the four control survivors in ``vscale`` are those of release 1.2, so the owner check
 catches no mutant of this draw that the other runs miss.
 
+Sign-off's ``faults`` check on the grade's configuration caught all five planted faults, this one among
+them, in ``--only faults`` on the project's build and in the whole run of the release build of commit
+8a5a0d0 (5 of 5 items passed in both).
+
 Not checked
 -----------
 
-- Sign-off's ``faults`` check was not run on the grade's configuration, because the grade's layout is not
-  built in this build folder.
 - The owner comes from ``bank_owned`` in the RTL, so an allocator that gives a bank the wrong owner is not
   seen by this check. The check binds to ``bank_alloc``, which a flat netlist does not have, so it runs on
   the RTL only.

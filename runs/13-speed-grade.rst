@@ -99,14 +99,50 @@ The power at 1.1 GHz is 11% above release 1.2's, of which the macros (26.7 to 29
 (7.1 to 8.9 mW) take most. The drop on the supply fell from 0.58% to 0.53% although the power rose. Its
 worst point in this run is at the coefficient macro. The cause of the difference was not looked for.
 
+Release run
+-----------
+
+Release 1.3 is commit 8a5a0d0. A clone of that commit beside the project's checkout, with an empty build
+folder, ran ``make signoff``. Its first attempt built every release and started releases 1.0 and 1.2 side by
+side, while a ``--release`` run of the grade went on in the project's own build. The three runs together
+took more than the machine's 47 GB, and the kernel stopped release 1.0's run. With nothing else running,
+``make signoff`` was started again in the same clone and build. Every stage was up to date, and the three
+configurations and the own checks ran in 1 h 10 min (two whole runs side by side peaked at 38 GB). Then
+``make signoff-grade-release`` ran on the same build in 27 min.
+
+========================================================  ================  ============================================================
+Run                                                       Verdict           Checks
+========================================================  ================  ============================================================
+release 1.0, ``signoff/jericho_scl.toml``                 ``SIGNOFF OPEN``  28 passed, lock and record among them; mutation check open,
+                                                                            as released
+release 1.2, ``signoff/jericho_scl_blend.toml``           ``SIGNOFF PASS``  31 passed, lock, frozen (7 of 7), goals, faults (4 of 4) and
+                                                                            record among them
+release 1.3, ``signoff/jericho_scl_1100.toml``, recorded  ``SIGNOFF PASS``  30 passed, lock (3 of 3), frozen (4 of 4), mutants (28 of
+                                                                            30, 16 of 20) and faults (5 of 5) among them
+release 1.3, ``--release``                                ``SIGNOFF FAIL``  30 passed, record (16 of 16) and faults (5 of 5) among them;
+                                                                            the mutation check fails at 25 of 30 by the main bench
+own checks of the three releases                          all passed        floorplan and scan targets, SLVT share, crossbar slack,
+                                                                            workloads on the final netlists (the grade's at 909 ps),
+                                                                            scan shift, four-state check, clock gate checks, clock
+                                                                            reports and the read-back of every view
+========================================================  ================  ============================================================
+
+The recorded figures and the excerpts equal those of the project's build: the clone's ``runs/signoff.csv``
+and ``runs/final-1100/`` were unchanged after its recorded run. Release 1.0's and release 1.2's final DEF,
+netlist and SPEF were byte for byte those that the project's build of commit 527d869, release 1.2's last
+commit, made on the same machine, and the grade's were those of the project's build. Their checksums are in
+``runs/release_checksums.txt``, and ``make release-checksums-check`` compares a later build with them.
+
 What was run and what was not
 -----------------------------
 
-Run on the project's build: the grade's whole sign-off run (with the four planted faults of release 1.2 and
-the extra bench without the owner check, which were added after it started), then ``--only faults`` with the
-fifth fault of the owner check (5 of 5 caught), the own checks (floorplan and scan targets, SLVT share,
-crossbar slack, scan shift, four-state check, the workload and the blend workload on the final netlist at
-909 ps, 4.0 cycles per pixel, the clock gate check on the RTL with its owner half and on both netlists),
-their self-tests, the clock report and the read-back of every view. The release run from a clean clone is
-recorded in the section below. The flow was not run at other settings, so the grade's margin against the
-flow's seeds and thread counts is not known; the placed database was the same with 6 and 8 threads.
+Run on the project's build before the release: the grade's whole sign-off run (with the four planted faults
+of release 1.2 and the extra bench without the owner check, which were added after it started), then
+``--only faults`` with the fifth fault of the owner check (5 of 5 caught), a ``--release`` run (``SIGNOFF
+FAIL``, 30 passed, record 16 of 16, only the mutation check failed at 25 of 30), the own checks, their
+self-tests, the clock report and the read-back of every view. In the clone, ``make signoff`` and the
+release run above, and the grade's self-tests. The flow was not run at other settings, so the grade's
+margin against the flow's seeds and thread counts is not known; the placed database was the same with 6
+and 8 threads. A ``--release`` run cannot pass the mutation check with the released testbench: at the
+release bars only the main bench counts, and the three clock-gate survivors of release 1.2 stay (row
+``grade-release-mutants`` of ``signoff/pending``).

@@ -35,6 +35,9 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 13      d7ea092  61,490  tree         +2.9      n/a       +15.0      n/a                    n/a  45.5% placed
 13      d7ea092  61,490  ECO, routed  0         0         +18.2      2,556 tracks, 0 short  0    5,243 nets
 13      d7ea092  61,490  sign-off     +37.6     0         +17.9      n/a                    0    PASS, 909 ps
+13      de51af2  61,490  release      +37.6     0         +17.9      n/a                    0    FAIL, mutants
+13      8a5a0d0  61,490  sign-off     +37.6     0         +17.9      n/a                    0    PASS, clean clone
+13      8a5a0d0  61,490  release      +37.6     0         +17.9      n/a                    0    FAIL, mutants
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -62,6 +65,8 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
   and the held-off bank gate that it catches
 - 13-speed-grade.rst: release 1.3, the 1.1 GHz speed grade built again from the patched RTL, its path classes
   from release 1.2's database at 909 ps to sign-off, and its figures beside release 1.2's
+- release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF from the release build of
+  release 1.3, written by ``make release-checksums``
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
 - final-blend/: excerpts of the blend-mode ECO's last whole run's reports (release 1.2), written by ``make blend-excerpts``
 - final-1100/: excerpts of the speed grade's last whole run's reports (release 1.3), written by ``make grade-excerpts``

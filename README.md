@@ -19,8 +19,8 @@ is the current one.
 Release 1.0's figures come from its final whole run, `make signoff` on a clean checkout of commit 16b5352,
 recorded in `runs/signoff.csv`. Release 1.2's come from `make signoff` on a clean clone of commit 42a8a65
 placed beside the project's checkout and built from an empty build folder, recorded in the same file under
-`jericho_scl_blend`. Release 1.3's come from the whole run of `signoff/jericho_scl_1100.toml` on the
-project's build, recorded under `jericho_scl_1100` (run record *Release 1.3, the 1.1 GHz speed grade*). Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
+`jericho_scl_blend`. Release 1.3's come from `make signoff` on a clean clone of commit 8a5a0d0 in the same
+way, recorded under `jericho_scl_1100` (run record *Release 1.3, the 1.1 GHz speed grade*). Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
 names the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
 
 | Target | Specification | Release 1.0 | Release 1.2 | Release 1.3 | Where |
@@ -40,15 +40,16 @@ names the run or check that measured it, and the run records in [runs/](runs/REA
 | Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | 61,482 cells at synthesis at 909 ps (limit 120,000); 78,752 after routing, fill and taps aside | sign-off `size` |
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
 | Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | 58.8 mW at 1.1 GHz (macros 29.1, clock 8.9, leakage 1.1) | sign-off `power` |
-| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 28 of 30 (93%) with the clock gate check's extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 4 of 4 planted faults caught | 28 of 30 with the extra bench, 16 of 20; 5 of 5 planted faults caught (the fifth, the owner check's, in its own run) | sign-off `mutants`, `faults`; run records *Mutation runs*, *Clock gate check* |
+| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 28 of 30 (93%) with the clock gate check's extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 4 of 4 planted faults caught | 28 of 30 (93%) with the extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 5 of 5 planted faults caught | sign-off `mutants`, `faults`; run records *Mutation runs*, *Clock gate check* |
 
 ## What is closed and what is open
 
 The block is **not signed off**: only `SIGNOFF PASS` at the release bars would sign it off, and the release
 run fails on one check. Release 1.3's configuration, `signoff/jericho_scl_1100.toml`, gives `SIGNOFF PASS`
-in its whole run at 909 ps, and at the release bars its mutation check has release 1.2's miss, since the RTL
-and testbench are release 1.2's. Release 1.2's own configuration, `signoff/jericho_scl_blend.toml`, gives
-`SIGNOFF PASS` in its whole run (30 checks passed, none open), with every check that applied: the function
+in its whole run at 909 ps (30 checks passed, none open), and its `--release` run fails only on the
+mutation check, with release 1.2's miss, since the RTL and testbench are release 1.2's. Release 1.2's own
+configuration, `signoff/jericho_scl_blend.toml`, gives
+`SIGNOFF PASS` in its whole run (31 checks passed in release 1.3's build, none open), with every check that applied: the function
 against the reference model (12 bench runs on the RTL and on both netlists, from random and all-ones
 starts), coverage, the mutation check with the clock gate check's extra bench, equivalence and the RTL
 proof, crossings, the frozen comparison with release 1.0, every timing check in both modes at all three
@@ -56,20 +57,23 @@ corners, the clock tree, electrical limits, placement, grid, routing, IR drop, p
 check, the goals on the change's size and the four planted faults. Its `--release` run fails only on the
 mutation check, because at a release only the main bench counts, and it catches 25 of 30 mutants against
 a bar of 26. Release 1.0's configuration stays as released, `SIGNOFF OPEN` on its mutation check. The
-project's own checks pass for both releases: the floorplan, SLVT share, crossbar slack, throughput on the
+project's own checks pass for all three releases: the floorplan, SLVT share, crossbar slack, throughput on the
 final netlist, scan shift, the four-state reset check, the clock gate check on the RTL and both netlists,
 and the read-back of every hand-off view.
 
 Open, with reasons in `signoff/pending` and the run records:
 
-- The mutation check at a release: the main bench catches 25 of 30 mutants over all modules in release 1.2
-  (24 of 30 in release 1.0), against a bar of 26. Three survivors only keep a clock gate running where no
+- The mutation check at a release: the main bench catches 25 of 30 mutants over all modules in releases 1.2
+  and 1.3 (24 of 30 in release 1.0), against a bar of 26. Three survivors only keep a clock gate running where no
   register behind it changes, so no port shows them. The clock gate check catches all three, but sign-off
   refuses a main bench that reaches inside the design, and an extra bench does not count at a release
   (run record *Clock gate check*). Two more need an arbitration loss or a one-cycle core reset on the cycle
   of a fill request (run record *Mutation runs*). The design is not changed to remove a mutant.
-- Release 1.0's worst path, `blend[4]` to `dest_product[14]`, lost 1.9 ps to the ECO's new wires around it
-  and is the block's worst path at +28.2 ps, against +30.1 ps in release 1.0. Its cells are locked.
+- In release 1.2, release 1.0's worst path, `blend[4]` to `dest_product[14]`, lost 1.9 ps to the ECO's new
+  wires around it and is that release's worst path at +28.2 ps, against +30.1 ps in release 1.0. Its cells
+  are locked. Release 1.3, laid out again, has +37.6 ps at 909 ps.
+- Release 1.3's margin against the flow's settings is not known: it was laid out once, by release 1.0's
+  settings.
 - The block is about 20% over the planned 50,000 cells at the fewest banks that requirement 2 allows; the two
   filters are larger than planned (run record *First synthesis and the bank count*).
 - The M8 and M9 mesh stands only over the macros; over the core, the M1 and M2 rails stack straight to the M9
@@ -229,9 +233,27 @@ useful skew was added and the RTL is unchanged (run record *Release 1.3, the 1.1
 was checked from the requirements and its own section, and its seven findings are rows G1 to G7 of
 *Jericho-SCL Design Review*.
 
-On the project's build, the whole run of `signoff/jericho_scl_1100.toml` gave `SIGNOFF PASS`, 30 checks
-passed, and the grade's own checks, their self-tests, the clock report and the read-back of every view
-passed. The release run from a clean clone follows in the run record.
+A clone of commit 8a5a0d0 beside the project's checkout ran `make signoff` from an empty build folder, and
+then `make signoff-grade-release` on the same build. A first attempt ran out of memory while a third whole
+run went on in the project's build, and was started again in the same clone with nothing else running; the
+three configurations and every own check then took 1 h 10 min. Releases 1.0 and 1.2 came out byte for byte
+as before, and their checksums and the grade's are in `runs/release_checksums.txt`.
+
+| Run | Verdict | Checks |
+|---|---|---|
+| release 1.0, `signoff/jericho_scl.toml` | `SIGNOFF OPEN` | 28 passed, lock and record among them; mutation check open, as released |
+| release 1.2, `signoff/jericho_scl_blend.toml` | `SIGNOFF PASS` | 31 passed, lock, frozen (7 of 7), goals, faults (4 of 4) and record (16 of 16) among them |
+| release 1.3, `signoff/jericho_scl_1100.toml`, recorded | `SIGNOFF PASS` | 30 passed, lock (3 of 3), frozen (4 of 4), mutants (28 of 30 and 16 of 20) and faults (5 of 5) among them |
+| release 1.3, `--release` | `SIGNOFF FAIL` | 30 passed, the record check (16 of 16) and faults (5 of 5) among them; the mutation check fails at 25 of 30, because an extra bench does not count at a release |
+| own checks of the three releases | all passed | floorplan and scan targets, SLVT share, crossbar slack, the workloads on the final netlists (the grade's at 909 ps), scan shift, four-state reset check, clock gate checks, clock reports and the read-back of every view; the grade's self-tests passed too |
+
+Open items of release 1.3, the first as the row `grade-release-mutants` of `signoff/pending`:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutation check at a release | 25 of 30 by the main bench (83%), bar 85%; 28 of 30 with the extra bench | the grade has release 1.2's RTL and testbench, and the same three clock-gate survivors show only at the gated clocks, which the main bench may not read |
+| Margin against the flow's settings | not measured | the grade was laid out once, by release 1.0's settings; only the thread count of the early stages was varied |
+| Items of release 1.0 | size, macro timing, macro layouts, power grid | as listed above; the grade keeps the floorplan and grid |
 
 <img src="doc/layout_1100.png" alt="Layout of the 1.1 GHz block" width="420">
 
@@ -274,6 +296,7 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make grade-own-checks`, `make grade-selftests` | The own checks on the grade's files (the workload runs on its netlist at 909 ps, the clock gate check with its owner half on the RTL and the gate half on both netlists), and their self-tests. |
 | `make signoff-grade-release` | The release bars on the grade's configuration, into `build/signoff/jericho_scl_1100_release/`. |
 | `make grade-excerpts` | Short excerpts of the grade's last whole run into `runs/final-1100/`. |
+| `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0, 1.2 and 1.3 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
 the run records in [runs/](runs/README.rst), and the open items in `signoff/pending`.
