@@ -56,6 +56,10 @@ of the period and within the 5% allowed before routing, with scan flops, clock g
 routed database fixed the last hold paths (from +13.9 to +18.2 ps) and touched 5,243 nets without any setup
 miss. The flow's settings are release 1.0's; nothing was tuned for the grade.
 
+**Order of the work.** The first layout at 909 ps ran while the plan's section was being written, and the
+plan's review (rows G1 to G7 of *Jericho-SCL Design Review*) came after it. The section's table rests on
+release 1.2's database and the first synthesis, not on that layout, and its later steps were never needed.
+
 **Steps not needed.** The plan's later steps were not taken: the banks stay where release 1.0 put them, no
 useful skew was added, and the RTL is unchanged. The banks' clock pins hang on their own buffers at the
 nearest register leaf, as in release 1.0, so they are clocked later than the registers: up to 458.7 ps at
