@@ -45,11 +45,11 @@ $(NETLIST_SDC): $(NETLIST)
 COMMON_INPUTS = tools/flow.mk $(sort flow/config.mk $(FLOW_CONFIG)) $(NETLIST_SDC)
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(NETLIST) $(NETLIST_SDC) flow/outline.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
-CTS_INPUTS = $(COMMON_INPUTS) $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb
+PLACE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl $(PLACE_EXTRA_INPUTS)
+CTS_INPUTS = $(COMMON_INPUTS) $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl $(CTS_EXTRA_INPUTS)
+ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(ROUTE_EXTRA_INPUTS)
 FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb flow/layer_rc.tcl
-ECO_INPUTS = $(COMMON_INPUTS) $(RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl
+ECO_INPUTS = $(COMMON_INPUTS) $(RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl $(ECO_EXTRA_INPUTS)
 VIEWS_INPUTS = $(COMMON_INPUTS) $(VIEWS_SOURCE)/jericho_scl.odb flow/views.tcl flow/layer_rc.tcl $(VIEWS_CONSTRAINTS)/*.sdc \
   flow/abstract_notch.py $(if $(VIEWS_EXTRACTION),flow/extract.tcl $(VIEWS_SOURCE)/jericho_scl.def)
 
@@ -729,3 +729,44 @@ release-checksums-selftest:
 	  echo "release-checksums-selftest: FAIL the comparison passed a wrong checksum"; exit 1; \
 	else grep -m1 "FAILED" $(BUILD)/check/bad_checksums.log; \
 	  echo "release-checksums-selftest: PASS the comparison rejected a wrong checksum"; fi
+
+# Release 1.4: power and area recovery of the 1.0 GHz blend-mode block, built again from release 1.2's RTL with
+# the macros' clocks gated by access, on release 1.2's outline and pins, in a build folder of its own with its
+# own layout settings and spare cells
+LP_BUILD = $(BUILD)/lp
+LP_SRC = $(LP_BUILD)/blend/src
+LP_PATCHES = $(BLEND_PATCHES) eco/rtl_lp.patch
+LP_CONFIG = signoff/jericho_scl_lp.toml
+LP_CHECK_DIR = $(LP_BUILD)/check
+LP_BENCH = $(BENCH_FILES) tb/clock_gate_check.sv
+LP_SETTINGS = BUILD=$(LP_BUILD) BLEND_PATCHES="$(LP_PATCHES)" FLOW_CONFIG=flow/config_lp.mk \
+  SYNTH_RTL="$(addprefix $(LP_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(LP_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(LP_BUILD)/equiv \
+  VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(LP_SRC)/constraints RECORD_NAME=jericho_scl_lp SIGNOFF_CONFIG=$(LP_CONFIG) \
+  RTL_FILES="$(addprefix $(LP_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(LP_SRC)/,$(LP_BENCH))" \
+  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS)" CTS_EXTRA_INPUTS="$(LP_CTS_INPUTS)" ECO_EXTRA_INPUTS="$(LP_ECO_INPUTS)"
+LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)
+LP_PLACE_INPUTS = flow/spares.tcl
+LP_CTS_INPUTS = flow/cts_pre_lp.tcl flow/cts_post_lp.tcl
+LP_ECO_INPUTS = flow/eco_lp.tcl
+
+.PHONY: lp lp-src lp-synth lp-place lp-cts lp-route lp-views
+LP_FAULTS = $(patsubst tests/cases/faults/%,$(LP_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch tests/cases/faults/lp_*.patch))
+lp-src: $(LP_FAULTS)
+	$(LP_MAKE) blend-src
+
+# Planted faults, pointed at the patched copy of this build
+$(LP_BUILD)/faults/%.patch: tests/cases/faults/%.patch
+	@mkdir -p $(@D)
+	sed 's|build/blend/src/|$(LP_SRC)/|g' $< > $@
+lp-synth: lp-src
+	$(LP_MAKE) synth
+lp-place: lp-synth
+	$(LP_MAKE) place
+lp-cts: lp-synth
+	$(LP_MAKE) cts
+lp-route: lp-synth
+	$(LP_MAKE) route
+lp: lp-synth
+	$(LP_MAKE) eco
+lp-views: lp
+	$(LP_MAKE) views
