@@ -703,6 +703,63 @@ grade-classes:
 classes-run:
 	$(ORFS) CORNERS="slow fast" NUM_CORES=4 RUN_LOG_NAME_STEM=classes_$(CLASSES_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/timing_classes.tcl run
 
+# Own checks of release 1.4 by the release's rules on its files, and its spare cell cover
+LP_LAYOUT = $(LP_BUILD)/eco
+.PHONY: lp-own-checks lp-selftests lp-clock-report lp-views-check lp-excerpts lp-picture lp-spares lp-spares-selftest
+lp-own-checks: lp-views
+	$(LP_MAKE) -k check-floorplan slvt bank-slack scan-shift xcheck
+	$(LP_MAKE) netlist-workload WORKLOAD_TEST=workload
+	$(LP_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
+	$(MAKE) --no-print-directory lp-gate-check lp-gate-check-netlists lp-spares
+lp-selftests: lp-views
+	$(LP_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest check-floorplan-selftest
+	$(MAKE) --no-print-directory lp-spares-selftest
+lp-clock-report: lp-views
+	$(LP_MAKE) clock-report
+lp-views-check: lp-views
+	$(LP_MAKE) views-check
+
+# Every logic cell of the final layout must have a spare group within the cover radius
+SPARE_RADIUS_UM = 30
+lp-spares: lp
+	@mkdir -p $(LP_CHECK_DIR)
+	python3 scripts/spare_cover.py $(LP_LAYOUT)/jericho_scl.def --radius $(SPARE_RADIUS_UM) --report $(LP_CHECK_DIR)/spares.txt
+
+# The cover check must fail once the spare groups of the layout's densest quarter are taken out
+lp-spares-selftest: lp
+	@mkdir -p $(LP_CHECK_DIR)
+	@if python3 scripts/spare_cover.py $(LP_LAYOUT)/jericho_scl.def --radius $(SPARE_RADIUS_UM) --drop-every 2 \
+	    > $(LP_CHECK_DIR)/spares_selftest.log 2>&1; then \
+	  echo "lp-spares-selftest: FAIL the check passed a layout with every second spare group removed"; exit 1; \
+	else grep -m2 "FAIL" $(LP_CHECK_DIR)/spares_selftest.log; \
+	  echo "lp-spares-selftest: PASS the check rejected a layout with every second spare group removed"; fi
+
+# Short excerpts of release 1.4's last whole run into runs/final-lp
+lp-excerpts:
+	python3 scripts/excerpts.py --signoff $(BUILD)/signoff/jericho_scl_lp --check $(LP_CHECK_DIR) \
+	  --logs $(LP_BUILD)/flow/logs/asap7/jericho_scl/base --out runs/final-lp
+
+# Placement picture of release 1.4's final layout, spare groups marked
+lp-picture: lp flow/picture_spares.tcl
+	PICTURE_DEF=$(LP_LAYOUT)/jericho_scl.def PICTURE_FILE=$(LP_BUILD)/jericho_scl.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture_spares.tcl
+	cmp -s $(LP_BUILD)/jericho_scl.png doc/layout_lp.png || cp $(LP_BUILD)/jericho_scl.png doc/layout_lp.png
+
+# A second layout of the same netlist with four threads and another router seed, in build/lp-alt
+LP_ALT_SETTINGS = $(LP_SETTINGS) BUILD=$(BUILD)/lp-alt SYNTH_DIR=$(LP_BUILD)/synth FLOW_CONFIG=flow/config_lp_alt.mk
+.PHONY: lp-alt
+lp-alt: lp-synth
+	$(MAKE) --no-print-directory $(LP_ALT_SETTINGS) eco
+
+# Continuous integration of release 1.4: its configuration's lock, design and bench checks on its patched copy
+.PHONY: ci-lp signoff-lp signoff-lp-release
+ci-lp: lp-src
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-lp -j 4
+signoff-lp:
+	signoff run $(LP_CONFIG) -j 14 --record
+signoff-lp-release:
+	signoff run $(LP_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_lp_release
+
 # Checksums of each release's final DEF, netlist and parasitics, committed in runs/release_checksums.txt, so
 # that a later build can show that it still makes every release byte for byte
 RELEASE_FILES = eco/jericho_scl.def eco/jericho_scl.v eco/jericho_scl.spef blend/layout/jericho_scl.def \
