@@ -537,6 +537,13 @@ the cycle before that edge. The reset term lets a synchronous reset reach the
 gated registers. A gate must not run otherwise, because a gated clock that
 keeps running is a power fault even where no output changes.
 
+Each macro clock pin has a gate of its own, because the macros draw clock power
+at every edge whether or not they are enabled. A line bank macro's gate takes
+``clk`` directly rather than the bank port's gated clock, and its enable is the
+macro's chip enable. The coefficient macro's read gate takes ``clk`` and its
+write gate takes ``pclk``. These gates have no reset term, because the macros
+have no reset, and their test enable is also ``scan_en``.
+
 .. list-table:: Clock gate enables
    :header-rows: 1
    :widths: 18 82
@@ -551,6 +558,14 @@ keeps running is a power fault even where no output changes.
      - ``rst`` is high, bank b has an owner, a request for bank b is in the
        bank's arrival register, or a read of bank b is between its bank clock
        edge and its return
+   * - line bank macro b
+     - bank b's port grants a request (``ram_enable``, the macro's ``ce_in``)
+   * - coefficient read
+     - the slot owner's coefficient read is in the read register
+       (``ram_enable`` in ``coef_store``, the macro's ``ren_in``)
+   * - coefficient write
+     - the second write of a coefficient word goes to the macro (``coef_wen``,
+       the macro's ``wen_in``), in the ``pclk`` domain
 
 A layer is busy while ``layer_input`` has a line request waiting at its port, a
 requested line whose last beat it has not yet taken, a beat in its register or a
@@ -582,7 +597,7 @@ these rules, with ``scan_en`` low, a gate must keep the following timing.
    * - Gate
      - Pulses at every edge
      - Does not pulse
-   * - every gate
+   * - every layer and bank port gate
      - from the fifth edge after ``rst_n`` falls to the fourth edge after it
        rises
      - no other limit
@@ -600,11 +615,23 @@ these rules, with ``scan_en`` low, a gate must keep the following timing.
        includes every bank numbered K or higher from the eighth cycle after the
        load cycle to the next frame start, and every bank from the end of a core
        reset to the first frame start after it
+   * - line bank macro b
+     - at a ``clk`` edge after a cycle in which its enable was high
+     - at every other ``clk`` edge, during a reset too
+   * - coefficient read
+     - at a ``clk`` edge after a cycle in which its enable was high
+     - at every other ``clk`` edge, during a reset too
+   * - coefficient write
+     - at a ``pclk`` edge after a ``pclk`` cycle in which its enable was high
+     - at every other ``pclk`` edge, during an APB reset too
 
-The testbench's clock gate check covers both halves of this table: the edges
-at which a gate must pulse and the cycles in which it must not. From release
-1.3 on it also checks that a bank port's clock runs while ``bank_alloc`` gives
-the bank an owner.
+The testbench's clock gate check covers both halves of this table for the
+layer and bank port gates: the edges at which a gate must pulse and the cycles
+in which it must not. From release 1.3 on it also checks that a bank port's
+clock runs while ``bank_alloc`` gives the bank an owner. From release 1.4 on
+the macro clock gates are ICGx2 cells, sized for the macro clock pin and its
+wire, in ``macro_clock_gate`` wrappers. The clock gate check binds only to the
+ICGx1 cell, so it does not count them, and a check of their own covers them.
 
 
 Resets
