@@ -770,3 +770,19 @@ lp: lp-synth
 	$(LP_MAKE) eco
 lp-views: lp
 	$(LP_MAKE) views
+
+# Clock gate checks of release 1.4's gate bench: the released gate check, the bank owner check and the macro
+# access check on the patched RTL, and the gate and access checks alone on its synthesis and final netlists,
+# since a flat netlist has no allocator for the owner check to bind to
+LP_GATE_FILES = tb/clock_gate_check.sv tb/clock_gate_access_check.sv
+LP_GATE_SETTINGS = BENCH_FILES="$(addprefix $(LP_SRC)/,$(BENCH_FILES) $(LP_GATE_FILES))" \
+  GATE_PROBE=$(LP_SRC)/tb/clock_gate_probe.sv GATE_CHECKS='"clock gate check" "clock gate access check"'
+LP_OWNER_SETTINGS = BENCH_FILES="$(addprefix $(LP_SRC)/,$(BENCH_FILES) $(LP_GATE_FILES) tb/clock_gate_owner_check.sv)" \
+  GATE_PROBE=$(LP_SRC)/tb/clock_gate_probe.sv \
+  GATE_CHECKS='"clock gate check" "clock gate owner check" "clock gate access check"'
+.PHONY: lp-gate-check lp-gate-check-netlists
+lp-gate-check: lp-src
+	$(LP_MAKE) $(LP_OWNER_SETTINGS) gate-check
+lp-gate-check-netlists: lp-src
+	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=synth GATE_NETLIST=$(LP_BUILD)/synth/jericho_scl.v
+	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=layout GATE_NETLIST=$(LP_BUILD)/eco/jericho_scl.v
