@@ -252,10 +252,13 @@ module clock_gate_access_check
       apb_cycle++;
     end
 
-  // Fail a run in which some macro clock was never seen both with and without an access
+  // Fail a run in which a macro clock was never checked idle, or no line bank or coefficient port at an access.
+  // Some runs own four banks at most, so a line bank without accesses is listed but not failed.
   final if (wanted) begin
-    string access_counts = "";
-    string idle_counts = "";
+    string  access_counts = "";
+    string  idle_counts = "";
+    string  never_accessed = "";
+    longint bank_accesses = 0;
     longint scan_total = 0;
     longint unknown_total = 0;
 
@@ -266,15 +269,23 @@ module clock_gate_access_check
       idle_counts = {idle_counts, $sformatf(" %s:%0d", clock_labels[index], idle_cycles[index])};
       scan_total += scan_cycles[index];
       unknown_total += unknown_cycles[index];
-      if (accesses[index] == 0)
+      if (clock_banks[index] >= 0)
+        bank_accesses += accesses[index];
+      if (accesses[index] == 0 && clock_banks[index] >= 0)
+        never_accessed = {never_accessed, " ", clock_labels[index]};
+      else if (accesses[index] == 0)
         fail($sformatf("%s was never checked at an access", clock_names[index]));
       if (idle_cycles[index] == 0)
         fail($sformatf("%s was never checked without an access", clock_names[index]));
     end
     if (!macros_known || clock_count == 0)
       fail("no macro clock was checked");
+    else if (bank_accesses == 0)
+      fail("no line bank macro was checked at an access");
     $display("clock gate access check: accesses%s", access_counts);
     $display("clock gate access check: idle cycles%s", idle_counts);
+    if (never_accessed != "")
+      $display("clock gate access check: line banks never accessed in this run:%s", never_accessed);
     $display("clock gate access check: %0d cycles with scan_en high, %0d unchecked with an unknown enable",
              scan_total, unknown_total);
     $display("clock gate access check: %0d failures", messages);
