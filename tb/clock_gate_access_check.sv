@@ -74,7 +74,8 @@ module macro_clock_probe #(
     if (KIND != "bank")
       index = add_clock(KIND, LABEL, -1, APB_SOURCE);
     else if (bank >= 0)
-      index = add_clock($sformatf("bank %0d macro clock", bank), $sformatf("%s%0d", LABEL, bank), bank, APB_SOURCE);
+      index = add_clock($sformatf("bank %0d macro clock", bank), $sformatf("%s%0d", LABEL, bank), bank,
+                        APB_SOURCE);
     else
       index = add_clock({"macro clock at ", path}, "?", -1, APB_SOURCE);
     if (index >= 0)
@@ -131,9 +132,9 @@ module clock_gate_access_check
   longint scan_cycles[MAX_CLOCKS] = '{default: 0};
   longint unknown_cycles[MAX_CLOCKS] = '{default: 0};
 
-  function automatic void fail(string message);
+  function automatic void fail(string message, bit always_shown = 0);
     report_error(message);
-    if (messages < MAX_MESSAGES)
+    if (messages < MAX_MESSAGES || always_shown)
       $error("clock gate access check: %s", message);
     messages++;
   endfunction
@@ -274,14 +275,14 @@ module clock_gate_access_check
       if (accesses[index] == 0 && clock_banks[index] >= 0)
         never_accessed = {never_accessed, " ", clock_labels[index]};
       else if (accesses[index] == 0)
-        fail($sformatf("%s was never checked at an access", clock_names[index]));
+        fail($sformatf("%s was never checked at an access", clock_names[index]), 1);
       if (idle_cycles[index] == 0)
-        fail($sformatf("%s was never checked without an access", clock_names[index]));
+        fail($sformatf("%s was never checked without an access", clock_names[index]), 1);
     end
     if (!macros_known || clock_count == 0)
-      fail("no macro clock was checked");
+      fail("no macro clock was checked", 1);
     else if (bank_accesses == 0)
-      fail("no line bank macro was checked at an access");
+      fail("no line bank macro was checked at an access", 1);
     $display("clock gate access check: accesses%s", access_counts);
     $display("clock gate access check: idle cycles%s", idle_counts);
     if (never_accessed != "")
