@@ -133,15 +133,17 @@ fails = "bench"
 patch = "build/lp/faults/blend_no_premultiplied.patch"
 fails = "bench"
 
-# The clock gate check watches each gate's own pins through a probe bound to the gate cell, and its owner
-# half reads the bank allocator's owned banks. The main bench may do neither, so both run in a bench of
-# their own with the probe and the owner check added.
+# The clock gate check watches each gate's own pins through a probe bound to the gate cell, its owner half
+# reads the bank allocator's owned banks, and the access check compares each macro's clock with its enable
+# through a probe bound to the macro models. The main bench may do none of these, so they run in a bench of
+# their own with the probes and checks added.
 [[extra_bench]]
 top = "jericho_scl_tb"
 files = ["build/lp/blend/src/tb/jericho_scl_tb_pkg.sv", "build/lp/blend/src/tb/fetch_unit_model.sv",
          "build/lp/blend/src/tb/apb_master.sv", "build/lp/blend/src/tb/output_checker.sv",
          "build/lp/blend/src/tb/clock_gate_check.sv", "build/lp/blend/src/tb/clock_gate_probe.sv",
-         "build/lp/blend/src/tb/clock_gate_owner_check.sv", "build/lp/blend/src/tb/jericho_scl_tb.sv"]
+         "build/lp/blend/src/tb/clock_gate_owner_check.sv", "build/lp/blend/src/tb/clock_gate_access_check.sv",
+         "build/lp/blend/src/tb/jericho_scl_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +clock_gates", "+test=drain +clock_gates", "+test=core_reset,blend_core_reset +clock_gates",
             "+test=sync,blend_commit +clock_gates"]
@@ -159,3 +161,21 @@ says = "bank 4 clock runs with no owner"
 patch = "build/lp/faults/blend_bank_clock_held.patch"
 command = "make lp-gate-check GATE_RUNS=workload"
 says = "bank 4 clock stopped with an owner"
+
+# A line bank macro's clock that runs with no access, which only the access check sees
+[[fault]]
+patch = "build/lp/faults/lp_bank_clock_idle.patch"
+command = "make lp-gate-check GATE_RUNS=workload"
+says = "bank 4 macro clock runs with no access"
+
+# A line bank macro's clock held off at reads, which the main bench must fail on stale data
+[[fault]]
+patch = "build/lp/faults/lp_bank_clock_held.patch"
+fails = "bench"
+
+# A line bank macro's clock held off at writes. The main bench's checker lets unknown pixels pass in four-state
+# simulation, so the access check stands for it.
+[[fault]]
+patch = "build/lp/faults/lp_bank_write_held.patch"
+command = "make lp-gate-check GATE_RUNS=workload"
+says = "bank 4 macro clock stopped at an access"
