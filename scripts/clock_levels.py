@@ -120,6 +120,19 @@ def main():
     for klass, depth, pin, path in sorted(sinks, key=lambda s: -s[1])[:deepest]:
         gates = [p for p in path if 'gate' in p]
         print(f'  {depth:2d} {klass:16s} {pin}  via {", ".join(gates) or "no gate"}')
+    print('by branch (the gate a sink hangs behind; "ungated" for none): gate depth, sinks, tree cells, sink depths')
+    branches = defaultdict(lambda: [None, Counter(), set()])
+    for klass, depth, pin, path in sinks:
+        gates = [i for i, p in enumerate(path) if 'gate' in p or p.endswith('latch_gate')]
+        key = path[gates[-1]] if gates else 'ungated'
+        b = branches[key]
+        b[0] = gates[-1] + 1 if gates else 0
+        b[1][depth] += 1
+        b[2].update(path[gates[-1] + 1:] if gates else [p for p in path])
+    for key in sorted(branches, key=lambda k: (k != 'ungated', k)):
+        gate_depth, depths, cells = branches[key]
+        print(f'  {key:55s} gate at {gate_depth:2d}, {sum(depths.values()):5d} sinks, {len(cells):3d} cells, '
+              + ' '.join(f'{k}:{depths[k]}' for k in sorted(depths)))
     for klass, depth, pin, path in sinks:
         if klass == 'macro clock pin':
             print(f'  macro {pin}: depth {depth}, path {" > ".join(path)}')
