@@ -29,6 +29,9 @@ KINDS = ("hold buffers and delay cells", "other repair buffers", "clock tree buf
 CLASSES = ("line bank macro input", "coefficient macro input", "scan hop", "scan_en tree", "other")
 
 
+CONNECTION = re.compile(r"\s*\.(\w+)\s*\(\s*(\{[^}]*\}|[^(){}]*?)\s*\)\s*(,|$)", re.S)
+
+
 class ParseError(Exception):
     pass
 
@@ -118,11 +121,17 @@ class Netlist:
             if name in self.cells:
                 raise ParseError(f"{self.path}:{start_line}: instance {name} appears twice")
             pins = {}
-            remainder = re.sub(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)",
-                               lambda match: pins.__setitem__(match.group(1), match.group(2)) or "", connections)
-            if remainder.replace(",", "").strip():
-                raise ParseError(f"{self.path}:{start_line}: cannot parse connections of {name}: "
-                                 f"{remainder.strip()[:80]!r}")
+            position = 0
+            connections = connections.strip()
+            while position < len(connections):
+                match = CONNECTION.match(connections, position)
+                if not match:
+                    raise ParseError(f"{self.path}:{start_line}: cannot parse connections of {name}: "
+                                     f"{connections[position:position + 80]!r}")
+                pins[match.group(1)] = match.group(2)
+                position = match.end()
+                if match.group(3) == "," and position >= len(connections):
+                    raise ParseError(f"{self.path}:{start_line}: trailing comma in the connections of {name}")
             self.cells[name] = (master, {pin: self.expand(expression) for pin, expression in pins.items()})
         if modules != 1:
             raise ParseError(f"{self.path}: no module found")
@@ -177,6 +186,8 @@ class Netlist:
                 self.loads[self.resolve(port)].append(("port", port))
         for name, (master, pins) in self.cells.items():
             for pin, nets in pins.items():
+                if (master, pin) not in library.direction and not PHYSICAL.match(master):
+                    raise ParseError(f"{self.path}: {name} connects pin {pin}, which {master} does not have")
                 for net in nets:
                     if net is None:
                         continue
