@@ -294,7 +294,7 @@ SIGNOFF_CONFIG = signoff/jericho_scl.toml
 CHECK_NETLIST ?= $(VIEWS_SOURCE)/jericho_scl.v
 CHECK_SPEF ?= $(VIEWS_SOURCE)/jericho_scl.spef
 
-.PHONY: model-test cases-check slvt slvt-selftest bank-slack bank-slack-selftest own-checks selftests \
+.PHONY: hold-buffers-selftest model-test cases-check slvt slvt-selftest bank-slack bank-slack-selftest own-checks selftests \
   signoff ci ci-signoff ci-early
 
 # Reference model self-test, with its planted faults, and the committed cases against a fresh generation
@@ -338,7 +338,18 @@ bank-slack-selftest: $(SYNTH_LIBS) $(VIEWS_DIR)/jericho_scl.lef
 	  echo "bank-slack-selftest: FAIL the check passed a 300 ps clock"; exit 1; \
 	else grep -m2 "FAIL" $(BUILD)/bank_slack_selftest.log; echo "bank-slack-selftest: PASS the check rejected a 300 ps clock"; fi
 
-selftests: model-test slvt-selftest xcheck-selftest check-floorplan-selftest bank-slack-selftest scan-shift-selftest release-checksums-selftest \
+# Hold buffer census on its small case, and its rejection of a netlist it cannot parse
+HOLD_CASES = tests/cases/hold_buffers
+hold-buffers-selftest:
+	@python3 scripts/hold_buffers.py $(HOLD_CASES)/chains.v > $(BUILD)/hold_buffers_selftest.log
+	@grep -Eq '^line bank macro input +2 ' $(BUILD)/hold_buffers_selftest.log && grep -Eq '^scan hop +1 ' $(BUILD)/hold_buffers_selftest.log \
+	  && grep -Eq '^scan_en tree +1 ' $(BUILD)/hold_buffers_selftest.log && grep -Eq '^other +1 ' $(BUILD)/hold_buffers_selftest.log \
+	  || { echo "hold-buffers-selftest: FAIL the chains case was classed wrongly"; exit 1; }
+	@if python3 scripts/hold_buffers.py $(HOLD_CASES)/broken.v > /dev/null 2>&1; then \
+	  echo "hold-buffers-selftest: FAIL a netlist with a missing comma passed"; exit 1; fi
+	@echo "hold-buffers-selftest: PASS the chains case is classed as built and the broken netlist fails"
+
+selftests: model-test slvt-selftest hold-buffers-selftest xcheck-selftest check-floorplan-selftest bank-slack-selftest scan-shift-selftest release-checksums-selftest \
   views-check-selftest congestion-selftest
 
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
