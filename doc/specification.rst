@@ -1200,3 +1200,271 @@ settings, the grade meets its clock after routing with +37.6 ps of setup and
 +17.9 ps of hold at sign-off, and every bank's crossbar keeps at least 42.0 ps.
 The banks stay in place, no useful skew was added and the RTL is unchanged.
 The section "Targets" gives the grade's figures beside release 1.2's.
+
+
+Power and area recovery
+-----------------------
+
+Release 1.4 is release 1.2's function at 1.0 GHz, on release 1.2's outline,
+pins and pin order, implemented again from the RTL with less power at the
+workload of requirement 2, no more cell area, and spare cells for a later
+metal-only fix. Every target of the section "Targets" stays as it is. The build
+applies release 1.2's patches and one RTL patch of its own (``eco/rtl_lp.patch``)
+to a copy of the sources, and runs synthesis and the whole layout flow in
+``build/lp`` (``make lp``). Releases 1.0, 1.2 and 1.3 are still built as
+released. Release 1.4 has two goals of its own: at most 42.0 mW at the workload,
+measured as release 1.2's 52.8 mW was, and at most 11,399 um\ :sup:`2` of cell
+area with the spare cells counted (release 1.2 has 11,399.3 um\ :sup:`2`).
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The table splits release 1.2's power at the workload by group. It comes from
+sign-off's power check on release 1.2's final database (run with ``--only
+power,ir``) and ``scripts/power_groups.py``, which sums the check's
+per-instance figures and takes each macro clock pin's share from the Liberty
+energy (1.345 pJ an edge) and the pin's toggle rate in the run. The groups add
+up to the check's 52.82 mW. Sign-off adds the specification's macro power
+(1.2 mW for each line bank, 0.5 mW for the coefficient macro) to every run, so
+8.9 mW cannot be recovered. Leakage at SS comes from
+``scripts/leakage_corner.tcl`` on the final netlist.
+
+.. list-table:: Release 1.2 at the workload, TT
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Group
+     - Power
+     - Note
+   * - line bank clock pins, 7 macros
+     - 13.52 mW
+     - 1.93 mW each, clocked on 71.8% of cycles by the bank port gates
+   * - coefficient macro clock pins
+     - 3.23 mW
+     - ``rclk`` free-running (2.69 mW), ``wclk`` on ``pclk`` (0.54 mW)
+   * - macros, other pins
+     - 1.10 mW
+     - mostly the macros' leakage
+   * - macro power of the specification
+     - 8.90 mW
+     - fixed
+   * - clock tree (buffers, gates, clock nets)
+     - 7.12 mW
+     - 608 buffers and gates
+   * - registers
+     - 15.15 mW
+     - 14,106 flip-flops, mostly their clock pins
+   * - other logic
+     - 3.80 mW
+     -
+   * - total
+     - 52.82 mW
+     - leakage 1.09 mW at TT and 1.37 mW at SS, of which 1.03 mW is the
+       macros' single view
+
+The macro clock pins take 16.75 mW, a third of the total, because the kit's
+Liberty charges every edge whether or not the chip enable is high. The workload
+accesses the line banks in 6.5% of the cycles that they are clocked and the
+coefficient macro's read port in 53% of cycles (counted in the RTL run of the
+workload: 13,715 bank accesses against 209,638 bank clock pulses, 22,231
+coefficient reads in 41,707 cycles and 97 writes in 8,341 ``pclk`` cycles).
+
+Cells and hold buffers of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing repair adds about 17,000 cells to release 1.2's synthesized netlist.
+``scripts/hold_buffers.py`` sorts the cells that the final netlist has and the
+synthesized one lacks by the step that named them (``hold*`` for hold repair,
+``rebuffer*``, ``input*``, ``output*`` and ``load_slew*`` for design and setup
+repair, ``clkbuf*`` for the tree), and follows each hold buffer's chain to the
+pins where it ends. Release 1.2 kept release 1.0's cells, so its counts are
+release 1.0's with the ECO's few added.
+
+.. list-table:: Cells added by repair in release 1.2
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Kind
+     - Cells
+     - Area
+   * - hold buffers and delay cells
+     - 8,401
+     - 673.4 um\ :sup:`2`
+   * - other repair buffers and inverters
+     - 7,516
+     - 520.8 um\ :sup:`2`
+   * - clock tree buffers and gates
+     - 626
+     - 123.9 um\ :sup:`2`
+   * - tie cells
+     - 102
+     - 4.5 um\ :sup:`2`
+
+.. list-table:: Hold buffers of release 1.2 by the pins where their chains end
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Cells
+     - Note
+   * - line bank macro inputs
+     - 1,508
+     - 38 to 78 a bank on banks 0 to 3, 403 to 447 on banks 4 to 6
+   * - coefficient macro inputs
+     - 21
+     -
+   * - scan hops (chains that end on an ``SI`` pin)
+     - 3,895
+     - shift mode, repaired with the functional mode
+   * - ``scan_en`` tree
+     - 1
+     -
+   * - other (flip-flop ``D`` pins, logic inputs, ports)
+     - 2,976
+     - includes chains that end on a gate ahead of a macro pin
+
+Each line bank macro's clock pin hangs on a buffer of its own on the leaf of
+the nearest register (run record *Clock tree insertion delay*), so
+at SS it arrives 71 to 105 ps after its bank's arrival registers, which
+arrive at 323 to 332 ps. The macro needs 50 ps of hold at every input, so the
+lateness is paid in hold buffers: banks 4 to 6, 95 to 105 ps late, carry about
+three buffers on each of their 138 inputs, while banks 0 to 3 carry less than
+one. The same lateness gives the crossbar's paths into the macro time, and
+banks 4 and 5 use it: their worst setup at the macro pins is 49.0 and 54.8 ps,
+and would be about 9.5 and 17.2 ps with the macro clocked with its bank's
+registers. The other banks keep 84 to 170 ps without it.
+
+Plan
+~~~~
+
+The fixes are taken in this order, and each is judged at placement or after
+the tree, before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Fix
+     - What is done
+     - Expected gain
+   * - macro clocks gated by access
+     - An RTL patch gives each macro clock pin a gate of its own (section
+       "Clock gates"): a line bank macro is clocked after a cycle in which its
+       chip enable was high, the coefficient macro's read port after a read and
+       its write port after a write. The gates take ``clk`` or ``pclk``
+       directly. The bank port registers stay on their owner gates.
+     - macro clock pins from 16.75 to about 2.3 mW, so about 38 mW in all
+   * - macro clock arrival
+     - A target for each bank macro's clock pin against the mean arrival of its
+       bank port's registers at SS: 55 ps for banks 0 to 3 and 6, 89 ps for
+       bank 4 and 84 ps for bank 5 (late arrivals as the clock report gives
+       them, about 50 ps more than the lateness inside a timed path, which
+       carries the derates). Each target is the earliest clock that leaves
+       40 ps of setup at the macro pins by release 1.2's paths. After the tree,
+       buffers are added between the macro's gate and its clock pin until the
+       target is reached within 5 ps, and the arrival, the setup slack at the
+       macro pins and the macro inputs' hold buffers are recorded for each bank
+       as intended skew.
+     - about 1,000 fewer hold buffers, about 80 um\ :sup:`2`
+   * - clock tree
+     - Release 1.3's tree grew to 795 buffers and gates and 9 to 12 levels for
+       two reasons that compound: the tree builder takes its leaf slew aim from
+       the period (37.5 ps at 1,000 ps, 33.1 ps at 909 ps), and release 1.3's
+       placement needs one more level and 141 more buffers at the same aim,
+       with its clock gates one to three levels deeper. Release 1.4 runs at
+       1,000 ps with release 1.0's tree settings (LVT BUFx12, BUFx8 and BUFx4,
+       30 ps skew bound, 60 ps sink slew, clock wires estimated on M5). The
+       macro clock pins hang on their own gates, which the placer puts beside
+       the macros, instead of on buffers at register leaves. Levels by sink
+       class are counted after the tree with ``scripts/clock_levels.py``.
+     - 7 to 8 levels to the registers, about 600 buffers and gates, clock tree
+       power near release 1.2's 7.1 mW
+   * - hold repair by class
+     - With the macro clocks at their targets, hold is repaired after the tree
+       at the 15 ps margin in both modes. The scan hops keep release 1.0's
+       stitching by location. The hold buffers are counted by class after the
+       tree and after the ECO stage.
+     - the macro classes fall, the scan hops and the other class stay near
+       release 1.2's
+   * - sizing and Vt recovery
+     - After the ECO stage's repair, cells on paths with slack are sized down
+       and moved to a higher Vt where the slack allows, with the SLVT share kept
+       under 32%. Leakage is reported at TT and SS.
+     - a few tens of um\ :sup:`2` of area and a part of the 0.06 mW of cell
+       leakage at TT
+   * - spare cells
+     - See below.
+     - costs about 38 um\ :sup:`2`
+
+The RTL patch keeps every register, the grant in the cycle of arrival and the
+tap read within four cycles of the request register (requirement 6). The
+released testbench must pass on it unchanged with 4.0 cycles a pixel. A
+line bank macro's read data is taken by the output register at the edge after
+the read, while the macro is not clocked again until its next access.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in groups after global placement, once the scan chains
+are stitched, so that they join no chain. A group is seeded at the centroid of
+the logic in each 40 um square of the core that holds at least 50 cells, and
+one more group is added at every logic cell that is still more than 28 um from
+a group, so that every logic cell has a group within 30 um. Each group holds
+the following RVT cells, named ``spare_NN_KIND`` (for example
+``spare_07_aoi21``) so that a fix can find them.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Kind
+     - Cell
+     - Count
+   * - NAND, NOR
+     - NAND2x1, NOR2x1
+     - 1 each
+   * - inverter
+     - INVx1
+     - 2
+   * - AOI, OAI
+     - AOI21x1, OAI21x1
+     - 1 each
+   * - XOR
+     - XOR2x1
+     - 1
+   * - buffer
+     - BUFx2
+     - 1
+   * - flip-flop
+     - DFFHQNx1
+     - 1
+   * - tie-low for the inputs
+     - TIELOx1
+     - 1
+
+Every input, the flip-flop's clock and data included, is tied to the group's
+own tie-low net ``spare_NN_low``, and every output is left open. The gates are
+marked dont-touch so that repair leaves them alone. The flip-flop is not,
+because a dont-touch flip-flop stops the tree builder. The groups count in the
+cell area, about 1.08 um\ :sup:`2` each. ``make lp-spares`` checks the final
+DEF: every group complete, every spare pin on its own tie net, and no logic cell
+more than 30 um from a group. The integration notes, section "Release 1.4",
+list where the groups are.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is synthesized at the slow corner at 1,000 ps and laid out with
+release 1.0's settings, the spare cells, the macro clock targets and the
+recovery steps above, with a database after each stage. Placed timing at SS,
+with scan flip-flops, clock gates, OCV and uncertainty in, must be within 5%
+of the period (50 ps) before routing. The ECO stage on the routed database
+fixes what is left. A second layout of the same netlist on four threads with
+another detailed routing seed (``make lp-alt``) shows that the timing is not
+one run's luck.
+
+Release 1.4 is signed off with its own configuration under the
+specification's limits, with the two goals, release 1.2's planted faults and
+three of its own (a bank macro clock that runs with no access, one held off
+at reads and one held off at writes). The clock gate access check runs in the
+gate bench beside the released clock gate check and the owner check.

@@ -8,3 +8,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)spares.tcl
 # Clock tree: the macros stay on their own clock gates, and their arrival is set after the tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)cts_pre_lp.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_post_lp.tcl
+
+# Target of each bank macro's clock against the mean clock arrival of its bank's registers at the slow
+# corner, in ps, for bank 0 to 6, with the buffer that steps it and the tolerance of each step
+export MACRO_CLOCK_TARGETS = 0 55 1 55 2 55 3 55 4 89 5 84 6 55
+export MACRO_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+export MACRO_CLOCK_TOLERANCE = 5
