@@ -10,8 +10,6 @@ STAMPS = $(FLOW_WORK)/stamps
 RESULTS = $(FLOW_WORK)/results/asap7/jericho_scl/base
 FINAL_DIR = $(BUILD)/final
 ECO_DIR = $(BUILD)/eco
-# Script of the ECO stage on the routed database; release 1.4 sets its own
-ECO_SCRIPT ?= flow/eco.tcl
 VIEWS_DIR = $(BUILD)/views
 # Database and constraints that the views, their read-back and the own checks take; a release's ECO sets its own
 VIEWS_SOURCE = $(ECO_DIR)
@@ -124,7 +122,7 @@ eco: $(ECO_DIR)/jericho_scl.gds
 $(addprefix $(ECO_DIR)/jericho_scl.,odb def v sdc spef gds) &: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO_DIR)
 	ECO_INPUT=$(abspath $(RESULTS)/6_final.odb) ECO_SDC=$(abspath $(RESULTS)/6_final.sdc) \
-	  $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) run
+	  $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	for kind in odb def v sdc spef gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/jericho_scl.$$kind; done
 
@@ -813,12 +811,10 @@ LP_SETTINGS = BUILD=$(LP_BUILD) BLEND_PATCHES="$(LP_PATCHES)" FLOW_CONFIG=flow/c
   SYNTH_RTL="$(addprefix $(LP_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(LP_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(LP_BUILD)/equiv \
   VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(LP_SRC)/constraints RECORD_NAME=jericho_scl_lp SIGNOFF_CONFIG=$(LP_CONFIG) \
   RTL_FILES="$(addprefix $(LP_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(LP_SRC)/,$(LP_BENCH))" \
-  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS)" CTS_EXTRA_INPUTS="$(LP_CTS_INPUTS)" ECO_EXTRA_INPUTS="$(LP_ECO_INPUTS)" \
-  ECO_SCRIPT=flow/eco_lp.tcl
+  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS)" CTS_EXTRA_INPUTS="$(LP_CTS_INPUTS)"
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)
 LP_PLACE_INPUTS = flow/spares.tcl
 LP_CTS_INPUTS = flow/cts_pre_lp.tcl flow/cts_post_lp.tcl
-LP_ECO_INPUTS = flow/eco_lp.tcl
 
 .PHONY: lp lp-src lp-synth lp-place lp-cts lp-route lp-views
 LP_FAULTS = $(patsubst tests/cases/faults/%,$(LP_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch tests/cases/faults/lp_*.patch))
@@ -851,9 +847,11 @@ LP_GATE_SETTINGS = BENCH_FILES="$(addprefix $(LP_SRC)/,$(BENCH_FILES) $(LP_GATE_
 LP_OWNER_SETTINGS = BENCH_FILES="$(addprefix $(LP_SRC)/,$(BENCH_FILES) $(LP_GATE_FILES) tb/clock_gate_owner_check.sv)" \
   GATE_PROBE=$(LP_SRC)/tb/clock_gate_probe.sv \
   GATE_CHECKS='"clock gate check" "clock gate owner check" "clock gate access check"'
+# The gate bench's runs, with the APB domain reset alone for the coefficient macro's write gate
+LP_GATE_RUNS ?= workload drain core_reset,blend_core_reset sync,blend_commit apb_reset,blend_apb_reset
 .PHONY: lp-gate-check lp-gate-check-netlists
 lp-gate-check: lp-src
-	$(LP_MAKE) $(LP_OWNER_SETTINGS) gate-check
+	$(LP_MAKE) $(LP_OWNER_SETTINGS) gate-check GATE_RUNS="$(LP_GATE_RUNS)"
 lp-gate-check-netlists: lp-src
 	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=synth GATE_NETLIST=$(LP_BUILD)/synth/jericho_scl.v
 	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=layout GATE_NETLIST=$(LP_BUILD)/eco/jericho_scl.v

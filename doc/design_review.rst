@@ -367,3 +367,118 @@ then corrected.
        specification's macro powers.
      - sign-off ``power`` and ``ir``
      - passed, 0.53% on ``VDD`` and 0.48% on ``VSS`` at 58.8 mW
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (*Jericho-SCL Specification*, section "Power and area
+recovery", as first written) was checked from the requirements and that
+section alone. The rows P1 to P10 are its findings, and the section was then
+corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - P1
+     - A macro gate's enable is the one-cycle grant, checked at the gate's
+       clock pin, which arrives before the macro pin by the gate and any added
+       buffers. The enable path loses the lateness that banks 4 and 5 need.
+     - high
+     - The gating setup and hold of every macro gate are reported for each
+       bank after the tree, beside the slack at the macro pins.
+     - the tree stage's log (``Macro clock`` lines); sign-off ``slack``, which
+       times gating checks in both modes
+     - open
+   * - P2
+     - The clock-report targets rest on a 50 ps offset to the in-path
+       lateness that the plan does not derive, and the saving of 1,000 hold
+       buffers is an upper bound, reached only if banks 0 to 3 and 6 lose
+       every macro hold buffer.
+     - high
+     - The saving is given as an upper bound. After the tree, the in-path
+       setup at the macro pins and the hold at FF are recorded for each bank,
+       and the targets are set again once if a bank misses 40 ps of setup.
+     - tree stage log; ``scripts/hold_buffers.py`` on the final netlist
+     - open
+   * - P3
+     - The saving shows only if the gated clock nets carry their real toggle
+       rate, and rests on the macro's single abstract view.
+     - high
+     - Sign-off's power check takes its activity from the workload run on the
+       final netlist and needs 95% of pins, clock pins included. The access
+       check runs on the final netlist too, and the power figure is marked
+       as an estimate that rests on the macros' Liberty.
+     - sign-off ``power``; ``make lp-gate-check-netlists``
+     - open
+   * - P4
+     - The area goal leaves about 0.5% at best, and a fresh layout makes its
+       1,320 um\ :sup:`2` of repair cells again. The 3,895 scan hop buffers and
+       the 15 ps hold margin are not used as levers.
+     - high
+     - Cell area by class is read after the tree, before routing. If the goal
+       is missed there, the hold margin drops from 15 to 10 ps, since the
+       constraints already carry 8 ps of hold uncertainty and releases 1.0 to
+       1.3 ended 17 to 18 ps above zero.
+     - tree stage log; sign-off goal ``cell_area_um2``
+     - open
+   * - P5
+     - The spare flip-flops have their clocks tied low, so they are unclocked
+       registers that timing or equivalence may flag, and without dont-touch
+       a later step may resize them.
+     - medium
+     - Sign-off's timing and equivalence checks are read for the spares on
+       the first layout. The cover check also checks each spare's cell.
+     - sign-off ``slack``, ``constrained`` and ``equiv``; ``make lp-spares``
+     - open
+   * - P6
+     - An RVT x1 gate up to 30 um away may not fix a 1.0 GHz path, the spare
+       flip-flop has no scan or reset, and one buffer a group is few.
+     - medium
+     - None in this release. The spares serve logic fixes off the critical
+       paths, and no metal-only fix was tried on the final database.
+     - none
+     - open, listed in the integration notes
+   * - P7
+     - Sizing and Vt recovery on the routed database changes cell widths after
+       the last repair, for little leakage.
+     - medium
+     - The recovery runs after the tree's repair, before routing, with a
+       40 ps setup margin, and hold is repaired after it. Sign-off times every
+       mode and corner.
+     - tree stage log; sign-off ``slack``
+     - open
+   * - P8
+     - The scan mode of the new gates was not given.
+     - medium
+     - Their test enable is ``scan_en``, as for every gate, so the macros are
+       clocked in shift. Shift is timed by sign-off, and the chains are
+       shifted on the final netlist.
+     - sign-off ``slack`` (shift mode); ``make lp-own-checks`` (scan shift)
+     - open
+   * - P9
+     - The gate bench did not reset the APB domain alone, where the
+       coefficient write gate sits.
+     - medium
+     - The gate bench adds the APB reset runs. Read data between accesses is
+       held by the macro model and checked by the testbench's output checker,
+       which lets unknown pixels pass in four-state simulation (listed).
+     - ``make lp-gate-check``
+     - open
+   * - P10
+     - The tree counts disagree (608 and 626), the second layout changes only
+       the thread count and routing seed, and nothing checks the pins against
+       release 1.2.
+     - low
+     - 608 counts the ``clk`` tree from its port and 626 every ``clkbuf``
+       cell of both clocks. The second layout is described as what it is.
+       The pins, pin order and outline are sign-off's ``frozen`` check against
+       release 1.2's final DEF.
+     - sign-off ``frozen``; ``make lp-alt``
+     - open

@@ -1362,10 +1362,12 @@ the tree, before routing.
        carries the derates). Each target is the earliest clock that leaves
        40 ps of setup at the macro pins by release 1.2's paths. After the tree,
        buffers are added between the macro's gate and its clock pin until the
-       target is reached within 5 ps, and the arrival, the setup slack at the
-       macro pins and the macro inputs' hold buffers are recorded for each bank
-       as intended skew.
-     - about 1,000 fewer hold buffers, about 80 um\ :sup:`2`
+       target is reached within 5 ps. The arrival, the setup slack at the macro
+       pins and at the macro gate's enable, the hold at FF and the macro
+       inputs' hold buffers are recorded for each bank as intended skew, and
+       the targets are set again once if a bank misses 40 ps of setup.
+     - at most about 1,000 fewer hold buffers (80 um\ :sup:`2`), if banks 0 to 3
+       and 6 lose every macro hold buffer
    * - clock tree
      - Release 1.3's tree grew to 795 buffers and gates and 9 to 12 levels for
        two reasons that compound: the tree builder takes its leaf slew aim from
@@ -1382,19 +1384,30 @@ the tree, before routing.
    * - hold repair by class
      - With the macro clocks at their targets, hold is repaired after the tree
        at the 15 ps margin in both modes. The scan hops keep release 1.0's
-       stitching by location. The hold buffers are counted by class after the
-       tree and after the ECO stage.
+       stitching by location. Cell area by class is read after the tree. If
+       the area goal is missed there, the hold margin drops to 10 ps, since the
+       constraints carry 8 ps of hold uncertainty and releases 1.0 to 1.3
+       ended 17 to 18 ps above zero with 15 ps.
      - the macro classes fall, the scan hops and the other class stay near
        release 1.2's
    * - sizing and Vt recovery
-     - After the ECO stage's repair, cells on paths with slack are sized down
-       and moved to a higher Vt where the slack allows, with the SLVT share kept
-       under 32%. Leakage is reported at TT and SS.
+     - After the repair that follows the tree, before routing, cells on paths
+       with slack are sized down and moved to a higher Vt while 40 ps of setup
+       slack is kept, and hold is repaired again. The SLVT share stays under
+       32%. Leakage is reported at TT and SS.
      - a few tens of um\ :sup:`2` of area and a part of the 0.06 mW of cell
        leakage at TT
    * - spare cells
      - See below.
      - costs about 38 um\ :sup:`2`
+
+Power is measured by sign-off's power check, whose activity comes from the
+workload run on the final netlist, so the gated clocks and any buffers behind
+them carry their simulated toggles. The macros' share rests on their single
+Liberty view and the specification's macro power, so the figure is an
+estimate. Each macro gate's test enable is ``scan_en``, as for every gate, so
+the macros are clocked during scan shift, which sign-off times in the shift
+mode.
 
 The RTL patch keeps every register, the grant in the cycle of arrival and the
 tap read within four cycles of the request register (requirement 6). The
@@ -1456,12 +1469,14 @@ Layout and sign-off
 
 Release 1.4 is synthesized at the slow corner at 1,000 ps and laid out with
 release 1.0's settings, the spare cells, the macro clock targets and the
-recovery steps above, with a database after each stage. Placed timing at SS,
+recovery steps above, with a database after each stage. The review of this
+plan is in *Jericho-SCL Design Review*, rows P1 to P10. Placed timing at SS,
 with scan flip-flops, clock gates, OCV and uncertainty in, must be within 5%
 of the period (50 ps) before routing. The ECO stage on the routed database
 fixes what is left. A second layout of the same netlist on four threads with
-another detailed routing seed (``make lp-alt``) shows that the timing is not
-one run's luck.
+another detailed routing seed (``make lp-alt``) shows that the timing does not
+rest on one run's thread count and routing. The placer has no seed of its
+own, so placement changes only as far as the thread count moves it.
 
 Release 1.4 is signed off with its own configuration under the
 specification's limits, with the two goals, release 1.2's planted faults and

@@ -69,10 +69,55 @@ foreach macro [lsort -dictionary [get_full_name [get_cells -hierarchical -filter
 puts "Macro clock: $added buffers added"
 global_connect
 
-# Repair at both corners
+# Repair at both corners, give the slack above the margin back as smaller cells and higher Vt, then repair
+# again for the hold that the smaller cells lose
+repair_timing_helper
+repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+# Record each macro's clock against its bank, with the setup at its pins and its gate's enable and the hold
+proc worst_pin_slack {pattern property} {
+  set worst ""
+  foreach pin [get_pins -quiet $pattern] {
+    set slack [get_property $pin $property]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+foreach macro [lsort -dictionary [get_full_name [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]]] {
+  regexp {g_bank\[(\d+)\]} $macro -> bank
+  set port [string range $macro 0 end-[string length ".ram.macro"]]
+  set inputs "$macro/addr_in* $macro/wd_in* $macro/ce_in $macro/we_in"
+  puts [format "Macro clock: bank %s offset %+.1f ps, macro pins setup %.1f ps hold %.1f ps, gate enable setup %.1f ps" \
+    $bank [expr {[get_property [get_pins "$macro/clk"] arrival_max_rise] - [bank_register_arrival $bank]}] \
+    [worst_pin_slack $inputs slack_max] [worst_pin_slack $inputs slack_min] \
+    [worst_pin_slack "$port.ram_gate.latch_gate/ENA" slack_max]]
+}
+
+# Count the repair's cells by the step that named them
+set classes {hold 0 rebuffer 0 clkbuf 0 spare 0}
+set area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  regexp {^([a-z]+)} [$inst getName] -> prefix
+  if {![dict exists $classes $prefix]} {
+    set prefix other
+  }
+  dict incr classes $prefix
+  dict set area $prefix [expr {([dict exists $area $prefix] ? [dict get $area $prefix] : 0.0) + $cell_area}]
+}
+dict for {prefix count} $classes {
+  puts [format "Cell area: %-8s %6d cells %9.1f um2" $prefix $count [expr {[dict exists $area $prefix] ? [dict get $area $prefix] : 0.0}]]
+}

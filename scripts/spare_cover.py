@@ -7,7 +7,10 @@ import re
 import sys
 from collections import defaultdict
 
-KINDS = ["nand2", "nor2", "inv_a", "inv_b", "aoi21", "oai21", "xor2", "buf", "flop", "tie"]
+KINDS = {"nand2": "NAND2x1_ASAP7_75t_R", "nor2": "NOR2x1_ASAP7_75t_R", "inv_a": "INVx1_ASAP7_75t_R",
+         "inv_b": "INVx1_ASAP7_75t_R", "aoi21": "AOI21x1_ASAP7_75t_R", "oai21": "OAI21x1_ASAP7_75t_R",
+         "xor2": "XOR2x1_ASAP7_75t_R", "buf": "BUFx2_ASAP7_75t_R", "flop": "DFFHQNx1_ASAP7_75t_R",
+         "tie": "TIELOx1_ASAP7_75t_R"}
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram|fakeregfile)")
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 
@@ -85,6 +88,9 @@ def main():
         missing = [kind for kind in KINDS if kind not in cells]
         if missing:
             problems.append(f"group {index} lacks {', '.join(missing)}")
+        for kind, (master, _, _) in cells.items():
+            if KINDS.get(kind) != master:
+                problems.append(f"group {index} {kind} is a {master}")
 
     # Every spare pin may sit only on its group's tie net
     for net, pins in nets.items():

@@ -146,7 +146,7 @@ files = ["build/lp/blend/src/tb/jericho_scl_tb_pkg.sv", "build/lp/blend/src/tb/f
          "build/lp/blend/src/tb/jericho_scl_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +clock_gates", "+test=drain +clock_gates", "+test=core_reset,blend_core_reset +clock_gates",
-            "+test=sync,blend_commit +clock_gates"]
+            "+test=sync,blend_commit +clock_gates", "+test=apb_reset,blend_apb_reset +clock_gates"]
 
 # A bank port's clock gate forced on, which only the clock gate check sees. The main bench cannot fail on
 # it, so the fault runs the check's own simulation of the gate bench.
