@@ -13,7 +13,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_post_lp.tcl
 # corner, in ps, for bank 0 to 6, with the buffer that steps it and the tolerance of each step
 export MACRO_CLOCK_TARGETS = 0 55 1 55 2 55 3 55 4 89 5 84 6 55
 export MACRO_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
-export MACRO_CLOCK_TOLERANCE = 5
+export MACRO_CLOCK_TOLERANCE = 20
 
 # Clock tree stage: setup slack kept when cells are sized down and moved to a higher Vt
 export RECOVER_SETUP_MARGIN = 40

@@ -27,12 +27,21 @@ proc bank_register_arrival {bank} {
   return [expr {$sum / $count}]
 }
 
+# Line bank macros by name
+proc bank_macros {} {
+  set names {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
+    lappend names [get_full_name $cell]
+  }
+  return [lsort -dictionary $names]
+}
+
 # Delay each bank macro's clock to its target against the bank's registers. The tree builder
 # ignores clock latency on pins, so buffers go between the macro's own gate and its clock pin.
 set targets [dict create {*}$::env(MACRO_CLOCK_TARGETS)]
 set step_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set added 0
-foreach macro [lsort -dictionary [get_full_name [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]]] {
+foreach macro [bank_macros] {
   regexp {g_bank\[(\d+)\]} $macro -> bank
   set target [dict get $targets $bank]
   set inst [$block findInst $macro]
@@ -92,7 +101,7 @@ proc worst_pin_slack {pattern property} {
   }
   return $worst
 }
-foreach macro [lsort -dictionary [get_full_name [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]]] {
+foreach macro [bank_macros] {
   regexp {g_bank\[(\d+)\]} $macro -> bank
   set port [string range $macro 0 end-[string length ".ram.macro"]]
   set inputs "$macro/addr_in* $macro/wd_in* $macro/ce_in $macro/we_in"
@@ -111,6 +120,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set prefix other
   regexp {^([a-z]+)} [$inst getName] -> prefix
   if {![dict exists $classes $prefix]} {
     set prefix other
