@@ -36,7 +36,7 @@ DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
   check-floorplan check-floorplan-selftest clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: final eco views picture blend blend-views blend-picture grade grade-views grade-picture
+all: final eco views picture blend blend-views blend-picture grade grade-views grade-picture lp lp-views lp-picture
 
 synth: $(NETLIST) $(NETLIST_SDC)
 $(NETLIST_SDC): $(NETLIST)
@@ -354,23 +354,26 @@ selftests: model-test slvt-selftest hold-buffers-selftest xcheck-selftest check-
 
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
-# Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO, the blend-mode ECO and the
-# speed grade, then their configurations and the own checks of each. Releases 1.0 and 1.2 run side by side and
-# are compared with their committed records; the speed grade runs after them, alone, since three whole runs
-# at once can exceed the machine's memory, and only its figures are recorded.
+# Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO, the blend-mode ECO, the speed
+# grade and release 1.4, then their configurations and the own checks of each. Releases 1.0 and 1.2 run side
+# by side and are compared with their committed records; the speed grade and release 1.4 run side by side
+# after them, since three whole runs at once can exceed the machine's memory, and only their figures are
+# recorded.
 signoff: all blend-frozen-check release-checksums-check
 	$(MAKE) -j 2 signoff-release signoff-blend
-	$(MAKE) signoff-grade
-	$(MAKE) -k -j 3 signoff-checks-release signoff-checks-blend signoff-checks-grade
-	$(MAKE) excerpts blend-excerpts grade-excerpts
+	$(MAKE) -j 2 signoff-grade signoff-lp
+	$(MAKE) -k -j 4 signoff-checks-release signoff-checks-blend signoff-checks-grade signoff-checks-lp
+	$(MAKE) excerpts blend-excerpts grade-excerpts lp-excerpts
 
-.PHONY: signoff-checks-release signoff-checks-blend signoff-checks-grade
+.PHONY: signoff-checks-release signoff-checks-blend signoff-checks-grade signoff-checks-lp
 signoff-checks-release:
 	$(MAKE) -k own-checks clock-report views-check
 signoff-checks-blend:
 	$(MAKE) -k blend-own-checks blend-clock-report blend-views-check congestion-compare blend-rerouted-nets
 signoff-checks-grade:
 	$(MAKE) -k grade-own-checks grade-clock-report grade-views-check
+signoff-checks-lp:
+	$(MAKE) -k lp-own-checks lp-clock-report lp-views-check
 
 .PHONY: signoff-release signoff-blend signoff-grade signoff-grade-release signoff-blend-release blend-excerpts blend-picture
 signoff-release:
@@ -378,7 +381,7 @@ signoff-release:
 signoff-blend:
 	signoff run $(BLEND_CONFIG) -j 7
 signoff-grade:
-	signoff run $(GRADE_CONFIG) -j 14 --record
+	signoff run $(GRADE_CONFIG) -j 7 --record
 
 # The release bars on the speed grade's configuration, into a folder of its own
 signoff-grade-release:
@@ -390,7 +393,7 @@ signoff-blend-release:
 
 # Continuous integration: the README's test command
 ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest ci-flow check-floorplan-selftest \
-  equiv-placed ci-early ci-blend ci-grade
+  equiv-placed ci-early ci-blend ci-grade ci-lp
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
@@ -767,7 +770,7 @@ lp-alt: lp-synth
 ci-lp: lp-src
 	signoff run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-lp -j 4
 signoff-lp:
-	signoff run $(LP_CONFIG) -j 14 --record
+	signoff run $(LP_CONFIG) -j 7 --record
 signoff-lp-release:
 	signoff run $(LP_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_lp_release
 
