@@ -759,7 +759,7 @@ lp-picture: lp flow/picture_spares.tcl
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture_spares.tcl
 	cmp -s $(LP_BUILD)/jericho_scl.png doc/layout_lp.png || cp $(LP_BUILD)/jericho_scl.png doc/layout_lp.png
 
-# A second layout of the same netlist with four threads and another router seed, in build/lp-alt
+# A second layout of the same netlist with another placement and routing seed on four threads, in build/lp-alt
 LP_ALT_SETTINGS = $(LP_SETTINGS) BUILD=$(BUILD)/lp-alt SYNTH_DIR=$(LP_BUILD)/synth FLOW_CONFIG=flow/config_lp_alt.mk
 .PHONY: lp-alt
 lp-alt: lp-synth
@@ -773,6 +773,21 @@ signoff-lp:
 	signoff run $(LP_CONFIG) -j 7 --record
 signoff-lp-release:
 	signoff run $(LP_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_lp_release
+
+# Worst slack by path class on a stage's database of release 1.4: place, cts, route or eco (with its parasitics)
+LP_RESULTS = $(LP_BUILD)/flow/results/asap7/jericho_scl/base
+LP_CLASSES_DB_place = $(LP_RESULTS)/3_place
+LP_CLASSES_DB_cts = $(LP_RESULTS)/4_cts
+LP_CLASSES_DB_route = $(LP_RESULTS)/6_final
+LP_CLASSES_DB_eco = $(LP_LAYOUT)/jericho_scl
+.PHONY: lp-classes
+lp-classes:
+	@mkdir -p $(LP_CHECK_DIR)
+	CLASSES_INPUT=$(abspath $(LP_CLASSES_DB_$(CLASSES_STAGE)).odb) CLASSES_STAGE=$(CLASSES_STAGE) \
+	  CLASSES_SDC=$(abspath $(LP_SRC)/constraints/jericho_scl_func.sdc) CLASSES_SPEF=$(abspath $(LP_CLASSES_DB_$(CLASSES_STAGE)).spef) \
+	  $(LP_MAKE) -s ORFS_RUN=1 classes-run > $(LP_CHECK_DIR)/classes_$(CLASSES_STAGE).log 2>&1 || \
+	  { tail -20 $(LP_CHECK_DIR)/classes_$(CLASSES_STAGE).log; exit 1; }
+	@grep "^class\|^Path classes" $(LP_CHECK_DIR)/classes_$(CLASSES_STAGE).log | tee $(LP_CHECK_DIR)/classes_$(CLASSES_STAGE).txt
 
 # Checksums of each release's final DEF, netlist and parasitics, committed in runs/release_checksums.txt, so
 # that a later build can show that it still makes every release byte for byte

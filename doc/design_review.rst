@@ -477,7 +477,9 @@ corrected.
        release 1.2.
      - low
      - 608 counts the ``clk`` tree from its port and 626 every ``clkbuf``
-       cell of both clocks. The second layout is described as what it is.
+       cell of both clocks. The second layout takes another global
+       placement seed as well, since four threads alone placed every cell
+       where eight did.
        The pins, pin order and outline are sign-off's ``frozen`` check against
        release 1.2's final DEF.
      - sign-off ``frozen``; ``make lp-alt``

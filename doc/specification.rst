@@ -1473,10 +1473,10 @@ recovery steps above, with a database after each stage. The review of this
 plan is in *Jericho-SCL Design Review*, rows P1 to P10. Placed timing at SS,
 with scan flip-flops, clock gates, OCV and uncertainty in, must be within 5%
 of the period (50 ps) before routing. The ECO stage on the routed database
-fixes what is left. A second layout of the same netlist on four threads with
-another detailed routing seed (``make lp-alt``) shows that the timing does not
-rest on one run's thread count and routing. The placer has no seed of its
-own, so placement changes only as far as the thread count moves it.
+fixes what is left. A second layout of the same netlist with another global placement seed and
+another detailed routing seed, on four threads (``make lp-alt``), shows that
+the timing does not rest on one run's placement and routing. Four threads
+alone gave a placement identical to that of eight.
 
 Release 1.4 is signed off with its own configuration under the
 specification's limits, with the two goals, release 1.2's planted faults and

@@ -1,7 +1,8 @@
-# Jericho-SCL layout settings of release 1.4's second layout: the same settings on four threads with
-# another detailed routing seed
+# Jericho-SCL layout settings of release 1.4's second layout: the same settings with another global placement
+# seed and detailed routing seed, on four threads. Four threads alone gave a placement identical to eight.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_lp.mk
 
 export NUM_CORES = 4
+export GLOBAL_PLACEMENT_ARGS = -random_seed 7
 export OR_SEED = 7
