@@ -88,9 +88,24 @@ foreach key [lsort -dictionary [array names square_sum]] {
 }
 puts "Spares: [llength $groups] groups seeded on a $grid_pitch um grid"
 
-# Add a group at each logic cell still beyond the radius
+# Add a group at each logic cell still beyond the radius, then at each point of the rows on a 4 um grid,
+# since repair and the tree later place cells where global placement left none
 foreach cell [lsort -real -index 1 [lsort -real -index 0 $logic]] {
   lassign $cell x y
+  if {[nearest_group $x $y] > $cover_radius && ![in_keepout $x $y]} {
+    lappend groups [list $x $y]
+  }
+}
+set row_points {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  for {set x [expr {[$box xMin] / double($dbu) + 2.0}]} {$x < [$box xMax] / double($dbu) - 2.0} {set x [expr {$x + 4.0}]} {
+    lappend row_points [list $x $y]
+  }
+}
+foreach point [lsort -real -index 1 [lsort -real -index 0 $row_points]] {
+  lassign $point x y
   if {[nearest_group $x $y] > $cover_radius && ![in_keepout $x $y]} {
     lappend groups [list $x $y]
   }
@@ -128,14 +143,14 @@ foreach group $groups {
 }
 global_connect
 
-# Report the worst distance from logic to its nearest group
+# Report the worst distance from logic and rows to their nearest group
 set worst 0.0
-foreach cell $logic {
+foreach cell [concat $logic $row_points] {
   lassign $cell x y
   set distance [nearest_group $x $y]
   if {$distance > $worst && ![in_keepout $x $y]} {
     set worst $distance
   }
 }
-puts [format "Spares: %d groups of %d cells, worst logic distance %.1f um" [llength $groups] \
+puts [format "Spares: %d groups of %d cells, worst distance from logic or rows %.1f um" [llength $groups] \
   [expr {[llength $spare_kinds] / 2 + 1}] $worst]

@@ -54,7 +54,8 @@ def read_def(path):
                     if not match:
                         fail(f"unparsed net record: {record[:80]}")
                     net = match.group(1).replace("\\", "")
-                    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record):
+                    # Pins come before the first '+', which starts the routing and its coordinates
+                    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record.split(" + ")[0]):
                         nets[net].append((inst.replace("\\", ""), pin))
     if units is None or not components:
         fail(f"no units or no components in {path}")
@@ -134,7 +135,11 @@ def main():
              "Masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())),
              f"Logic cells: {len(logic)}, worst distance to a group {worst:.1f} um at "
              f"({worst_at[0]:.1f}, {worst_at[1]:.1f}), {beyond} beyond {args.radius:.0f} um"]
-    for line in lines:
+    for index, cells in sorted(groups.items()):
+        xs = [x for _, x, _ in cells.values()]
+        ys = [y for _, _, y in cells.values()]
+        lines.append(f"group {index:02d} at ({min(xs):.1f}, {min(ys):.1f}) to ({max(xs):.1f}, {max(ys):.1f})")
+    for line in lines[:4]:
         print(line)
     if args.report:
         with open(args.report, "w") as stream:
