@@ -405,6 +405,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set scan_flops 0
 set unscanned {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
@@ -412,6 +413,11 @@ foreach inst [$block getInsts] {
     if {[regexp $scan_exclude [$inst getName]]} {
       lappend scan_problems "synchroniser flop [$inst getName] is scanned"
     }
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+      lappend scan_problems "spare flop [$inst getName] is scanned"
+    }
+  } elseif {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+    incr spare_flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp $scan_exclude [$inst getName]]} {
     lappend unscanned [$inst getName]
   }
@@ -421,7 +427,7 @@ set balanced [expr {[llength $core_sizes] == 7
   && [tcl::mathfunc::max {*}$core_sizes] - [tcl::mathfunc::min {*}$core_sizes] <= 1}]
 report scan_chains [expr {[llength $chain_sizes] == 8 && $chained == $scan_flops && $balanced
     && [llength $unscanned] == 0 && [llength $scan_problems] == 0}] \
-  "lengths $chain_sizes, $chained of $scan_flops scan flops chained, [llength $unscanned] functional flops unscanned; [lrange $scan_problems 0 3]"
+  "lengths $chain_sizes, $chained of $scan_flops scan flops chained, [llength $unscanned] functional flops unscanned, $spare_flops spare flops outside the chains; [lrange $scan_problems 0 3]"
 
 # The scan enable must reach its flops through a buffer tree
 set enable [$block findBTerm scan_en]
