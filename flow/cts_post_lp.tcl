@@ -52,6 +52,9 @@ foreach macro [bank_macros] {
     set macro_arrival [get_property [get_pins "$macro/clk"] arrival_max_rise]
     set registers [bank_register_arrival $bank]
     set offset [expr {$macro_arrival - $registers}]
+    if {$buffers == 0} {
+      puts [format "Macro clock: bank %s from its gate alone, offset %+.1f ps" $bank $offset]
+    }
     if {$offset >= $target - $::env(MACRO_CLOCK_TOLERANCE) || $buffers >= 8} {
       break
     }
