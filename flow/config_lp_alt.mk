@@ -2,7 +2,7 @@
 # seed and detailed routing seed, on four threads. Four threads alone gave a placement identical to eight.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_lp.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/placement_seed.mk
 
 export NUM_CORES = 4
-export GLOBAL_PLACEMENT_ARGS = -random_seed 7
 export OR_SEED = 7
