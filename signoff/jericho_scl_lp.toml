@@ -4,10 +4,14 @@ include = ["signoff/jericho_scl.limits.toml"]
 design = "eco/design_lp.json"
 patience = 3
 
+# The second layout of the same netlist (make lp-alt) is judged with -D layout=lp-alt
+[vars]
+layout = "lp"
+
 [files]
 synth = "build/lp/synth/jericho_scl.v"
-def = "build/lp/eco/jericho_scl.def"
-gds = "build/lp/eco/jericho_scl.gds"
+def = "build/$layout/eco/jericho_scl.def"
+gds = "build/$layout/eco/jericho_scl.gds"
 
 # Release 1.2's ports, pins, pin order and outline stay. Macros and cells are placed again.
 [frozen]
