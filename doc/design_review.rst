@@ -395,7 +395,9 @@ corrected.
        bank after the tree, beside the slack at the macro pins.
      - the tree stage's log (``Macro clock`` lines); sign-off ``slack``, which
        times gating checks in both modes
-     - open
+     - passed. After the tree every macro gate's enable had 125.1 to 191.9 ps
+       of setup, and sign-off's ``slack`` passed in both modes (+57.7 ps
+       setup, +12.7 ps hold).
    * - P2
      - The clock-report targets rest on a 50 ps offset to the in-path
        lateness that the plan does not derive, and the saving of 1,000 hold
@@ -406,7 +408,11 @@ corrected.
        setup at the macro pins and the hold at FF are recorded for each bank,
        and the targets are set again once if a bank misses 40 ps of setup.
      - tree stage log; ``scripts/hold_buffers.py`` on the final netlist
-     - open
+     - the gate alone clocks each macro 3 to 9 ps before its bank's
+       registers, and one buffer moves it to +64 to +70 ps, so the +35 ps
+       target could not be met with this step. The setup at the macro pins is
+       55.2 to 113.8 ps and their hold 15.2 to 25.1 ps, and they carry 401
+       hold buffers against 1,508.
    * - P3
      - The saving shows only if the gated clock nets carry their real toggle
        rate, and rests on the macro's single abstract view.
@@ -416,7 +422,9 @@ corrected.
        check runs on the final netlist too, and the power figure is marked
        as an estimate that rests on the macros' Liberty.
      - sign-off ``power``; ``make lp-gate-check-netlists``
-     - open
+     - passed. Sign-off's power is 38.60 mW, the macro clock pins 2.32 mW
+       against 16.75 mW, and the access check passed on the final netlist's
+       workload run.
    * - P4
      - The area goal leaves about 0.5% at best, and a fresh layout makes its
        1,320 um\ :sup:`2` of repair cells again. The 3,895 scan hop buffers and
@@ -427,7 +435,10 @@ corrected.
        constraints already carry 8 ps of hold uncertainty and releases 1.0 to
        1.3 ended 17 to 18 ps above zero.
      - tree stage log; sign-off goal ``cell_area_um2``
-     - open
+     - the first layout missed the goal by 71 um\ :sup:`2`, and the hold
+       margin went to 10 ps. The release's layout has 11,265.4 um\ :sup:`2`
+       (goal passed), 5,951 hold buffers against 8,401, and +12.7 ps of hold
+       at sign-off.
    * - P5
      - The spare flip-flops have their clocks tied low, so they are unclocked
        registers that timing or equivalence may flag, and without dont-touch
@@ -436,7 +447,9 @@ corrected.
      - Sign-off's timing and equivalence checks are read for the spares on
        the first layout. The cover check also checks each spare's cell.
      - sign-off ``slack``, ``constrained`` and ``equiv``; ``make lp-spares``
-     - open
+     - passed. Sign-off's ``slack``, ``constrained`` and ``equiv`` passed
+       with the 47 spare flip-flops in, and the cover check found every group
+       complete with its own cells.
    * - P6
      - An RVT x1 gate up to 30 um away may not fix a 1.0 GHz path, the spare
        flip-flop has no scan or reset, and one buffer a group is few.
@@ -444,7 +457,7 @@ corrected.
      - None in this release. The spares serve logic fixes off the critical
        paths, and no metal-only fix was tried on the final database.
      - none
-     - open, listed in the integration notes
+     - open. No metal-only fix was tried.
    * - P7
      - Sizing and Vt recovery on the routed database changes cell widths after
        the last repair, for little leakage.
@@ -453,7 +466,9 @@ corrected.
        40 ps setup margin, and hold is repaired after it. Sign-off times every
        mode and corner.
      - tree stage log; sign-off ``slack``
-     - open
+     - the recovery step changed no cell in any layout, because the repair
+       before it sizes every cell for slack and area together. Sign-off passed
+       in every mode and corner.
    * - P8
      - The scan mode of the new gates was not given.
      - medium
@@ -461,7 +476,8 @@ corrected.
        clocked in shift. Shift is timed by sign-off, and the chains are
        shifted on the final netlist.
      - sign-off ``slack`` (shift mode); ``make lp-own-checks`` (scan shift)
-     - open
+     - passed. Shift mode has +849.3 ps of setup and +12.7 ps of hold, and
+       a pattern shifts through all 8 chains of the final netlist.
    * - P9
      - The gate bench did not reset the APB domain alone, where the
        coefficient write gate sits.
@@ -470,7 +486,8 @@ corrected.
        held by the macro model and checked by the testbench's output checker,
        which lets unknown pixels pass in four-state simulation (listed).
      - ``make lp-gate-check``
-     - open
+     - passed. The APB reset runs pass the access check, with 256
+       coefficient writes checked in one run.
    * - P10
      - The tree counts disagree (608 and 626), the second layout changes only
        the thread count and routing seed, and nothing checks the pins against
@@ -483,4 +500,6 @@ corrected.
        The pins, pin order and outline are sign-off's ``frozen`` check against
        release 1.2's final DEF.
      - sign-off ``frozen``; ``make lp-alt``
-     - open
+     - passed. Sign-off's ``frozen`` check holds 4 of 4 items. The second
+       layout with another placement seed also closed (run record *Release
+       1.4, power and area recovery*).

@@ -897,3 +897,86 @@ share of the drop on the supply is still about half a percent, so the top keeps
 the same share of the 3% limit. The figures come from the read-back of the
 release 1.3 views and the sign-off run of its configuration in the project's
 build. Releases 1.0 and 1.2 are still built and their views are unchanged.
+
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.2's function, registers, ports, outline, pins, pin
+order, macro positions and power grid at 1.0 GHz, laid out again with lower
+power and spare cells. The pin table that the read-back writes from the release
+1.4 abstract equals the table above, and sign-off's ``frozen`` check holds the
+ports, pins, pin order and outline to release 1.2's final DEF. ``make
+lp-views`` writes the views into ``build/lp/views/``, with the parasitics
+extracted from the final DEF as sign-off extracts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Release 1.4
+   * - ``clk`` insertion at SS, Liberty (registers)
+     - 276.2 to 406.1 ps (276.2 to 316.3)
+     - 323.5 to 425.1 ps (323.5 to 361.4)
+   * - ``clk`` insertion at FF, Liberty (registers)
+     - 165.7 to 238.8 ps (165.7 to 199.1)
+     - 188.0 to 243.2 ps (188.0 to 216.5)
+   * - ``pclk`` insertion at SS, Liberty (registers)
+     - 139.2 to 149.7 ps (139.3 to 149.8)
+     - 174.0 to 189.4 ps (174.0 to 189.4)
+   * - ``pclk`` insertion at FF, Liberty (registers)
+     - 84.4 to 93.1 ps (84.4 to 93.1)
+     - 104.7 to 116.4 ps (104.7 to 116.4)
+   * - worst setup in the functional mode at SS, worst hold at FF
+     - +28.2 ps, +17.1 ps
+     - +57.7 ps, +12.7 ps
+   * - scan chains
+     - 1,903 flops (chain 3 1,904), chain 7 742
+     - 1,903 flops (chain 6 1,904), chain 7 742
+   * - power at the workload, TT
+     - 52.8 mW, 1.1 mW of it leakage
+     - 38.6 mW, 1.1 mW of it leakage
+   * - drop on the supply, worst rail
+     - 0.58%
+     - 0.50%
+   * - spare cell groups
+     - none
+     - 47 groups of 10 cells
+
+The registers' clock arrives about 45 ps later at SS than in release 1.2, and
+``pclk``'s about 35 ps later, because the tree was built again on a new
+placement with one more level. A top that balances its tree to the block must
+take release 1.4's views. The block's own share of the drop on the supply is
+half a percent, as before.
+
+Clock gating seen from outside
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin has its own gate, so the block draws macro clock power
+only in the cycles in which a macro is accessed. The ports, their timing and
+the protocols do not change, and nothing at the top needs to know of the
+gates. The block's current now follows the access pattern of the line banks
+more closely than in release 1.2: in the workload of requirement 2 the line
+bank macros are clocked in 13,715 of 292,000 bank-cycles instead of 209,638,
+so the block's supply current varies more from cycle to cycle. The drop on
+the supply is still checked with the specification's fixed macro power (1.2 mW
+for each bank, 0.5 mW for the coefficient macro). During scan shift every
+macro clock runs, as before, because the gates' test enable is ``scan_en``.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 47 groups of spare cells for a later metal-only fix. Each
+group has a NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XOR2x1, a
+BUFx2 and a DFFHQNx1, all RVT, and a TIELOx1 whose net ``spare_NN_low`` ties
+every input of the group, the flip-flop's clock and data included. The
+outputs are open. Cells are named ``spare_NN_KIND``, for example
+``spare_12_oai21``. Every cell of the block has a group within 30 um. The
+groups are not in the scan chains. The flip-flop has no scan input and no
+reset, so a fix that needs a register must connect its clock to a nearby leaf
+of the tree and check its hold. The spare gates are RVT x1 cells, so they suit
+fixes of logic off the critical paths. ``make lp-spares`` lists each group's
+place in ``build/lp/check/spares.txt``, and the list of release 1.4 is in
+the run's excerpts (``runs/final-lp``).

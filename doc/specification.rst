@@ -947,11 +947,15 @@ check. Release 1.0's run passed every check but the mutation check. Release
 1.1's figures are in the run record *Blend-mode ECO*. Release 1.3, the speed
 grade of the section "1.1 GHz speed grade", has a 909 ps core clock and
 otherwise the same targets, and its figures come from the whole run of its own
-configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
+configuration (run record *Release 1.3, the 1.1 GHz speed grade*). Release
+1.4, the power and area recovery of the section "Power and area recovery", has
+release 1.2's targets and two goals of its own, and its figures come from the
+whole run of its own configuration (run record *Release 1.4, power and area
+recovery*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 16 18 17 17 17
+   :widths: 13 14 15 14 14 15 15
 
    * - Target
      - Value
@@ -959,15 +963,18 @@ configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
      - Release 1.0
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - core clock ``clk``
      - 1.0 GHz, uncertainty 30 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc`` and ``corners``
      - +30.1 ps worst setup (SS), +17.8 ps worst hold (FF)
      - +28.2 ps worst setup (SS), +17.1 ps worst hold (FF)
      - at 1.1 GHz: +37.6 ps worst setup (SS), +17.9 ps worst hold (FF)
+     - +57.7 ps worst setup (SS), +12.7 ps worst hold (FF)
    * - APB clock ``pclk``
      - 200 MHz, asynchronous, uncertainty 150 ps setup and 8 ps hold
      - sign-off checks ``slack``, ``sdc``, ``crossings`` and ``constrained``
+     - pass
      - pass
      - pass
      - pass
@@ -978,9 +985,11 @@ configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
      - both modes pass ``slack``; scan shift passes through all 8 chains
      - both modes pass ``slack``; scan shift passes through all 8 chains
      - both modes pass ``slack``; scan shift passes through all 8 chains
+     - both modes pass ``slack``; scan shift passes through all 8 chains
    * - port budgets
      - the specification's limits
      - sign-off check ``sdc``
+     - pass
      - pass
      - pass
      - pass
@@ -991,12 +1000,14 @@ configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
      - 45.3% placed
      - 47.2% placed
      - 45.5% placed
+     - 45.5% placed, with 47 spare groups
    * - SLVT share
      - at most 32% of cells
      - the project's SLVT script on the final netlist
      - 2.77%
      - 2.78%
      - 4.59%
+     - 4.20%
    * - static drop on each rail
      - 3%, with 1.2 mW for each bank and 0.5 mW for the coefficient macro
      - sign-off check ``ir``
@@ -1004,6 +1015,7 @@ configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
      - 0.58% (4.06 mV) on the worst rail at 52.8 mW
      - 0.53% (3.74 mV) on the worst rail at 58.8 mW, with 1.32 mW for each
        bank and 0.55 mW for the coefficient macro
+     - 0.50% (3.53 mV) on the worst rail at 38.6 mW
    * - setup slack on each bank's crossbar paths after routing
      - none negative
      - the project's crossbar slack script on the final database, with the
@@ -1012,6 +1024,8 @@ configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
      - at least 49.1 ps on every bank (bank 4 worst), with the views'
        parasitics extracted as sign-off extracts them
      - at least 42.0 ps on every bank (bank 6 worst), likewise
+     - at least 99.9 ps on every bank (bank 4 worst), with the views'
+       parasitics extracted as sign-off extracts them
    * - throughput run of requirement 2
      - at most 4.0 cycles per pixel, every line within 4*W + 64 cycles
      - sign-off goal ``bench_cycles_per_pixel`` from the run
@@ -1020,6 +1034,7 @@ configuration (run record *Release 1.3, the 1.1 GHz speed grade*).
      - 4.0 on the RTL and on the final netlist, goal passed
      - 4.0 on the RTL (also with two layers premultiplied and one opaque) and on the final netlist, goal passed
      - 4.0 on the RTL and on the final netlist at 909 ps, goal passed
+     - 4.0 on the RTL and on the final netlist, goal passed
 
 Verification
 ------------
@@ -1483,3 +1498,85 @@ specification's limits, with the two goals, release 1.2's planted faults and
 three of its own (a bank macro clock that runs with no access, one held off
 at reads and one held off at writes). The clock gate access check runs in the
 gate bench beside the released clock gate check and the owner check.
+
+Results
+~~~~~~~
+
+The table gives release 1.4's figures beside release 1.2's. Release 1.4's come
+from the whole run of its configuration on commit e8f9649 in the project's
+build, and its own checks (``make lp-own-checks``, ``make lp-clock-report``),
+release 1.2's from its recorded run and from the analysis runs named above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.4
+   * - power at the workload, TT (goal at most 42.0 mW)
+     - 52.82 mW
+     - 38.60 mW
+   * - macro clock pins, other macro pins, macro power of the specification
+     - 16.75, 1.10 and 8.90 mW
+     - 2.32, 1.08 and 8.90 mW
+   * - clock tree, registers, other logic
+     - 7.12, 15.15 and 3.80 mW
+     - 7.41, 15.15 and 3.74 mW
+   * - leakage at TT, at SS
+     - 1.09 mW, 1.37 mW
+     - 1.10 mW, 1.44 mW
+   * - cell area (goal at most 11,399 um\ :sup:`2`)
+     - 11,399.3 um\ :sup:`2`
+     - 11,265.4 um\ :sup:`2`, 50.7 of it spare cells
+   * - cells at synthesis, after routing (fill, decap and taps aside)
+     - 60,746, 77,000
+     - 60,790, 75,538
+   * - hold buffers: line bank inputs, coefficient inputs, scan hops, other
+     - 8,401: 1,508, 21, 3,895, 2,977
+     - 5,951: 401, 12, 3,076, 2,462
+   * - spare cells
+     - none
+     - 47 groups, 470 cells, every cell within 27.3 um of a group
+   * - setup at SS, hold at FF, functional mode
+     - +28.2 ps, +17.1 ps
+     - +57.7 ps, +12.7 ps
+   * - setup at SS, hold at FF, shift mode
+     - +827.6 ps, +17.1 ps
+     - +849.3 ps, +12.7 ps
+   * - skew, ``clk`` insertion at SS (registers), ``clk`` buffers and gates
+     - 27.5 ps, 276.2 to 316.3 ps, 608
+     - 26.6 ps, 323.5 to 361.4 ps, 701
+   * - bank macro clocks against their bank's registers at SS
+     - +71 to +105 ps (a buffer at a register leaf)
+     - +64 to +70 ps (gate and one buffer)
+   * - crossbar setup slack by bank, 0 to 6, sign-off's extraction
+     - 120.0, 139.8, 121.2, 182.8, 49.1, 54.6, 141.4 ps
+     - 152.0, 117.1, 116.4, 177.4, 99.9, 137.5, 143.6 ps
+   * - requirement 2 on the final netlist
+     - 4.0 cycles a pixel
+     - 4.0 cycles a pixel
+   * - SLVT share, utilisation placed
+     - 2.78%, 47.2%
+     - 4.20%, 45.5%
+   * - static drop, worst rail
+     - 0.58% (4.06 mV)
+     - 0.50% (3.53 mV)
+   * - DRC, LVS
+     - 0 beyond stock, clean
+     - 0 beyond stock, clean
+
+Release 1.3's drop (0.53%) was lower than release 1.2's at 11% more power
+because release 1.2's worst point is one clock trunk buffer of release 1.0's
+tree at the end of a row beside a macro, where the M1 rail is fed from one
+side only. Release 1.3's tree has no buffer there, and its worst point is the
+coefficient macro's single supply node, which rose with that macro's power.
+Every figure that scales with power rose in release 1.3: the average drop by
+13% and the number of nodes below 0.697 V from 8 to 25.
+
+Two points of the plan were not reached. The tree has 701 ``clk`` buffers and
+gates and 9 to 12 levels to the sinks where about 600 and 7 to 8 were
+expected, because a fresh placement needs one more level at the same slew aim,
+as release 1.3's placement did at 1,000 ps. The macro clock target of +35 ps
+could not be met with one buffer as the step, and the rule kept each macro one
+buffer late, at +64 to +70 ps.
