@@ -103,6 +103,7 @@ gate-check: $(if $(GATE_NETLIST),$(SIM_CELL_DIR)/.done)
 	    +test=$$run +clock_gates +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  grep "clock gate\|BENCH" $$log | head -20; \
 	  test $$status = 0 || { echo "gate-check: FAIL $$run, see $$log"; exit 1; }; \
+	  grep -q "BENCH PASS" $$log || { echo "gate-check: FAIL $$run, the testbench did not pass, see $$log"; exit 1; }; \
 	  for check in $(GATE_CHECKS); do \
 	    grep -q "^$$check: 0 failures" $$log || { echo "gate-check: FAIL $$run, no clean summary from $$check"; exit 1; }; \
 	  done; \
