@@ -871,11 +871,13 @@ LP_GATE_SETTINGS = BENCH_FILES="$(addprefix $(LP_SRC)/,$(BENCH_FILES) $(LP_GATE_
 LP_OWNER_SETTINGS = BENCH_FILES="$(addprefix $(LP_SRC)/,$(BENCH_FILES) $(LP_GATE_FILES) tb/clock_gate_owner_check.sv)" \
   GATE_PROBE=$(LP_SRC)/tb/clock_gate_probe.sv \
   GATE_CHECKS='"clock gate check" "clock gate owner check" "clock gate access check"'
-# The gate bench's runs, with the APB domain reset alone for the coefficient macro's write gate
+# The gate bench's runs, with the APB domain reset alone for the coefficient macro's write gate, unless
+# GATE_RUNS is given on the command line
 LP_GATE_RUNS ?= workload drain core_reset,blend_core_reset sync,blend_commit apb_reset,blend_apb_reset
 .PHONY: lp-gate-check lp-gate-check-netlists
 lp-gate-check: lp-src
-	$(LP_MAKE) $(LP_OWNER_SETTINGS) gate-check GATE_RUNS="$(LP_GATE_RUNS)"
+	$(LP_MAKE) $(LP_OWNER_SETTINGS) gate-check \
+	  GATE_RUNS="$(if $(filter command line,$(origin GATE_RUNS)),$(GATE_RUNS),$(LP_GATE_RUNS))"
 lp-gate-check-netlists: lp-src
 	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=synth GATE_NETLIST=$(LP_BUILD)/synth/jericho_scl.v
 	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=layout GATE_NETLIST=$(LP_BUILD)/eco/jericho_scl.v
