@@ -48,7 +48,70 @@ testbench is listed under "Open".
 Layouts
 -------
 
-LAYOUT_SECTION
+Each layout ran from the same synthesized netlist (60,790 cells, 14,106 registers, nine ICGx2 and eleven
+ICGx1 gates; release 1.2's patched RTL gave 60,754 and the same registers). Timing is the flow's own on
+the router's extraction. Cell area leaves out fill, decap and taps, as sign-off counts it, and the hold
+buffers are counted by ``scripts/hold_buffers.py`` on the final netlist.
+
+=======  ========================================  ==========  ===========  ============  ==========
+Layout   Change                                    Cell area   Hold         Macro input   ECO stage
+                                                   (um2)       buffers      hold buffers  hold (ps)
+=======  ========================================  ==========  ===========  ============  ==========
+1.2      release 1.2 (ECO on release 1.0)          11,399.3    8,401        1,508         n/a
+1        targets +55, +89, +84 ps; hold at 15 ps   11,470.5    7,860        932           +18.1
+2        target +35 ps; hold at 10 ps              11,355.4    6,378        669           +13.4
+3        spare groups over the rows too            11,265.4    5,951        401           +12.9
+=======  ========================================  ==========  ===========  ============  ==========
+
+Layout 1 (commit 63a4e64) took the plan's targets. The macro clock stage found each bank macro clocked
+3 to 9 ps before its bank's registers from its own gate, and one BUFx2 at the pin moved it 62 to 75 ps
+later, so a step of one buffer could not land near +55 ps. The tree stage left 49.7 to 155.5 ps of setup
+at the macro pins, and the area came out 71 um\ :sup:`2` over the goal, most of it in repair buffers.
+Sign-off's ``slack`` passed on it and its power check gave 38.6 mW (``--only placement,power,slack``).
+Layout 2 (commit bcf3b20) lowered every target to +35 ps and the hold margin to 10 ps, the plan's fallback
+for the area. The stage still adds one buffer to each bank, because the gate alone lands more than 20 ps
+short of +35 ps, so every macro is clocked +62 to +78 ps after its registers. Its spare check then found
+120 cells, tree and repair buffers that came after the spares, up to 48.5 um from a group. Layout 3
+(commit 657c5a6, the release's layout) seeds groups over the rows as well, 47 groups in all, and every cell
+is within 27.3 um of one.
+
+The macro clocks of layout 3 at SS, after the tree's repair:
+
+====  ===============  ==============  =============  ============  ===============  ============
+Bank  From the gate    With one        Setup at the   Hold at the   Gate enable      Macro input
+      alone (ps)       buffer (ps)     macro pins     macro pins    setup (ps)       hold buffers
+====  ===============  ==============  =============  ============  ===============  ============
+0     -2.6             +70.2           60.6           25.1          182.4            21
+1     -8.7             +64.0           56.1           22.7          178.4            34
+2     -4.2             +68.1           113.8          15.2          167.1            38
+3     -4.9             +67.7           55.2           24.3          180.3            59
+4     -4.0             +68.3           66.7           22.4          191.9            86
+5     -4.5             +68.9           79.2           21.8          125.1            90
+6     -4.5             +68.3           87.8           24.5          129.2            73
+====  ===============  ==============  =============  ============  ===============  ============
+
+The offsets are late arrivals against the mean of the bank port's registers, as the clock report gives
+them. Clocked from its gate alone each macro would lose about 70 ps of the setup above, which leaves bank
+3 with about -15 ps before repair, so by the plan's rule (the earliest clock that leaves 40 ps at the macro
+pins) one buffer stays on every bank. The macro inputs carry 401 hold buffers against 1,508 in release 1.2.
+The tree has 721 ``clk`` buffers and gates (CTS-0018: 731 buffers at 8 to 10 levels, 345.6 to 354.4 ps
+before repair, on layout 1), against 589 for release 1.0's tree that release 1.2 kept. A fresh placement
+needs the extra level at 1,000 ps too: release 1.3's placement gave 730 buffers at 1,000 ps in the same
+tree run. The plan's forecast of about 600 buffers was not reached.
+
+``make lp-classes`` times path classes on the stages' databases. After placement, with ideal clocks, scan
+flip-flops, clock gates, OCV and uncertainty in, the worst setup is +28.8 ps (a scaler), inside the 5% of
+the period that the plan allows. After the tree it is +19.9 ps.
+
+The tree stage runs ``repair_timing -recover_power`` with a 40 ps, then 15 ps setup margin after its
+repair. It changed no cell in any layout, because the repair before it already sizes every cell for slack
+and area together. It is kept in the stage and recorded as having no effect.
+
+The second layout (``make lp-alt``, commit f1a4b1f) places the same netlist with another global placement
+seed and routes it with another detailed routing seed on four threads. With four threads and the same
+seed the placer put every cell where it did on eight, so the seed is what moves the cells.
+
+ALT_SECTION
 
 Sign-off
 --------

@@ -9,10 +9,11 @@ shadowed at frame start. The block is a flat ASAP7 layout at 1.0 GHz with an L-s
 60,000 standard cells and eight SRAM macros (seven line banks and the coefficient register file).
 Releases 1.1 and 1.2 add a blend mode to each layer (coverage, premultiplied or opaque), made as a
 functional ECO on release 1.0's routed database. Release 1.3 is a 1.1 GHz speed grade of release 1.2,
-synthesized, placed and routed again from the patched RTL on the same outline, pins and macros. Release 1.3
-is the current one.
+synthesized, placed and routed again from the patched RTL on the same outline, pins and macros. Release 1.4
+is release 1.2's block laid out again at 1.0 GHz with each macro's clock gated by access, less power and
+cell area, and spare cells for a metal-only fix. Release 1.4 is the current one.
 
-<img src="doc/layout_1100.png" alt="Layout of the routed 1.1 GHz block" width="420">
+<img src="doc/layout_lp.png" alt="Layout of the routed release 1.4 block, spare cells in red" width="420">
 
 ## Targets and results
 
@@ -20,27 +21,30 @@ Release 1.0's figures come from its final whole run, `make signoff` on a clean c
 recorded in `runs/signoff.csv`. Release 1.2's come from `make signoff` on a clean clone of commit 42a8a65
 placed beside the project's checkout and built from an empty build folder, recorded in the same file under
 `jericho_scl_blend`. Release 1.3's come from `make signoff` on a clean clone of commit 8a5a0d0 in the same
-way, recorded under `jericho_scl_1100` (run record *Release 1.3, the 1.1 GHz speed grade*). Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
+way, recorded under `jericho_scl_1100` (run record *Release 1.3, the 1.1 GHz speed grade*). Release 1.4's
+come from `make signoff` on a clean clone of commit e8f9649, recorded under `jericho_scl_lp` (run record
+*Release 1.4, power and area recovery*). Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
 names the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
 
-| Target | Specification | Release 1.0 | Release 1.2 | Release 1.3 | Where |
-|---|---|---|---|---|---|
+| Target | Specification | Release 1.0 | Release 1.2 | Release 1.3 | Release 1.4 | Where |
+|---|---|---|---|---|---|---|
 | Core clock `clk`, SS 0.63 V 100 C, hold also at FF | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty, 5% OCV | +30.1 ps worst setup (func, SS), +17.8 ps worst hold (FF); clock skew 27.3 ps, clock pin slew 32.2 ps at TT | +28.2 ps worst setup (func, SS, release 1.0's own worst path; the new paths +32.2 ps), +17.1 ps worst hold (FF); clock skew 27.5 ps, clock pin slew 32.2 ps at TT | 1.1 GHz (909 ps), same uncertainties: +37.6 ps worst setup (func, SS, a scaler product), +17.9 ps worst hold (FF); clock skew 39.9 ps, clock pin slew 29.5 ps at TT | sign-off `slack`, `clocks` |
-| Clock insertion delay | recorded for the top's tree | registers 272.7 to 314.1 ps at SS and 162.1 to 193.8 ps at FF, without derates; 7 or 8 levels of LVT buffers and gates | registers 276.2 to 316.3 ps at SS and 165.7 to 199.1 ps at FF, on sign-off's extraction; the same 608 `clk` buffers and gates | registers 314.6 to 366.1 ps at SS and 185.8 to 214.0 ps at FF, on sign-off's extraction; 795 `clk` buffers and gates, 9 to 12 levels | `make views-check`, `make blend-views-check`; `make clock-report`, `make blend-clock-report` |
-| APB clock `pclk` | 200 MHz, asynchronous, 150 ps setup uncertainty | included above; six crossings listed and their structure found | included above; the same six crossings, with the new working and active blend-mode registers | included above; the same six crossings | sign-off `slack`, `crossings` |
-| Modes | functional, and scan shift at 100 MHz | both timed; a pattern passes all 8 chains of the final netlist | both timed (shift: +827.6 ps setup, +17.1 ps hold); a pattern passes all 8 chains of the ECO netlist | both timed (shift: +763.8 ps setup, +17.9 ps hold); a pattern passes all 8 chains of the final netlist | sign-off `slack`; `make scan-shift` |
-| Port budgets | layer streams 400 ps, output 350 ps, sync 550 ps, APB 2.5 ns | SDC meets the specification's limits; port registers within 12.2 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 11.9 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 12.3 ps of the mean clock arrival | sign-off `sdc`, `clocks` |
-| Outline | L shape, notch at the north-east, a quarter of the box; die at most 62,730 um² | 264.0 x 237.6 um box (62,726 um²), 132.0 x 118.8 um notch, nothing in it | unchanged (frozen) | unchanged (ports, pins, pin order and outline frozen against release 1.2) | sign-off `goals`, `frozen`; `make check-floorplan` |
-| Utilization | 46% | 45.3% placed (20,839 of 45,966 um² of the L-shaped core); 11,352 um² of cells after the ECO | 47.2% placed (21,699 of 45,966 um²); 11,399 um² of cells | 45.5% placed (20,911 of 45,966 um²); 11,547 um² of cells | `make check-floorplan`; sign-off `placement` |
-| SLVT share | at most 32% of cells | 2.77% | 2.78% | 4.59% | `make slvt` |
-| Static IR drop, each rail | 3% (1.2 mW a bank, 0.5 mW the coefficient file) | 0.58% (4.06 mV) worst rail at the workload's 52.7 mW | 0.58% (4.06 mV) worst rail at the workload's 52.8 mW | 0.53% (3.74 mV) worst rail at the workload's 58.8 mW, with 1.32 mW a bank and 0.55 mW the coefficient file | sign-off `ir` |
-| Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | 49.1 ps worst (bank 4); banks 0 to 6: 120.0, 139.8, 121.2, 182.8, 49.1, 54.6, 141.4 ps, on sign-off's extraction | 42.0 ps worst (bank 6); banks 0 to 6: 92.4, 115.3, 98.0, 67.8, 44.5, 48.3, 42.0 ps, on sign-off's extraction | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
-| Throughput, requirement 2 | at most 4.0 cycles per pixel | 4.0 on the RTL; 4.0 on the final netlist; every line within 4·W + 64 cycles (worst 2,922 of 2,944) | 4.0 on the RTL, also with two layers premultiplied and one opaque; 4.0 on the ECO netlist in both runs, worst line 2,922 cycles | 4.0 on the RTL; 4.0 on the final netlist at 909 ps in both runs | sign-off `bench` goal; `make netlist-workload` |
-| Vertical downscale | may halve the rate | at most 8 cycles per pixel, 4.0 within each line | the same run, unchanged | the same run, unchanged | bench run `vdown` |
-| Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | 61,482 cells at synthesis at 909 ps (limit 120,000); 78,752 after routing, fill and taps aside | sign-off `size` |
-| DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
-| Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | 58.8 mW at 1.1 GHz (macros 29.1, clock 8.9, leakage 1.1) | sign-off `power` |
-| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 28 of 30 (93%) with the clock gate check's extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 4 of 4 planted faults caught | 28 of 30 (93%) with the extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 5 of 5 planted faults caught | sign-off `mutants`, `faults`; run records *Mutation runs*, *Clock gate check* |
+| Clock insertion delay | recorded for the top's tree | registers 272.7 to 314.1 ps at SS and 162.1 to 193.8 ps at FF, without derates; 7 or 8 levels of LVT buffers and gates | registers 276.2 to 316.3 ps at SS and 165.7 to 199.1 ps at FF, on sign-off's extraction; the same 608 `clk` buffers and gates | registers 314.6 to 366.1 ps at SS and 185.8 to 214.0 ps at FF, on sign-off's extraction; 795 `clk` buffers and gates, 9 to 12 levels | registers 323.5 to 361.4 ps at SS and 188.0 to 216.5 ps at FF, on sign-off's extraction; 701 `clk` buffers and gates, 9 to 12 levels; bank macros +64 to +70 ps after their registers | `make views-check`, `make blend-views-check`; `make clock-report`, `make blend-clock-report` |
+| APB clock `pclk` | 200 MHz, asynchronous, 150 ps setup uncertainty | included above; six crossings listed and their structure found | included above; the same six crossings, with the new working and active blend-mode registers | included above; the same six crossings | included above; the same six crossings | sign-off `slack`, `crossings` |
+| Modes | functional, and scan shift at 100 MHz | both timed; a pattern passes all 8 chains of the final netlist | both timed (shift: +827.6 ps setup, +17.1 ps hold); a pattern passes all 8 chains of the ECO netlist | both timed (shift: +763.8 ps setup, +17.9 ps hold); a pattern passes all 8 chains of the final netlist | both timed (shift: +849.3 ps setup, +12.7 ps hold); a pattern passes all 8 chains of the final netlist | sign-off `slack`; `make scan-shift` |
+| Port budgets | layer streams 400 ps, output 350 ps, sync 550 ps, APB 2.5 ns | SDC meets the specification's limits; port registers within 12.2 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 11.9 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 12.3 ps of the mean clock arrival | SDC meets the specification's limits; port registers within 14.6 ps of the mean clock arrival | sign-off `sdc`, `clocks` |
+| Outline | L shape, notch at the north-east, a quarter of the box; die at most 62,730 um² | 264.0 x 237.6 um box (62,726 um²), 132.0 x 118.8 um notch, nothing in it | unchanged (frozen) | unchanged (ports, pins, pin order and outline frozen against release 1.2) | unchanged (ports, pins, pin order and outline frozen against release 1.2) | sign-off `goals`, `frozen`; `make check-floorplan` |
+| Utilization | 46% | 45.3% placed (20,839 of 45,966 um² of the L-shaped core); 11,352 um² of cells after the ECO | 47.2% placed (21,699 of 45,966 um²); 11,399 um² of cells | 45.5% placed (20,911 of 45,966 um²); 11,547 um² of cells | 45.5% placed (20,914 of 45,966 um²); 11,265 um² of cells with 47 spare groups (goal at most 11,399) | `make check-floorplan`; sign-off `placement` |
+| SLVT share | at most 32% of cells | 2.77% | 2.78% | 4.59% | 4.20% | `make slvt` |
+| Static IR drop, each rail | 3% (1.2 mW a bank, 0.5 mW the coefficient file) | 0.58% (4.06 mV) worst rail at the workload's 52.7 mW | 0.58% (4.06 mV) worst rail at the workload's 52.8 mW | 0.53% (3.74 mV) worst rail at the workload's 58.8 mW, with 1.32 mW a bank and 0.55 mW the coefficient file | 0.50% (3.53 mV) worst rail at the workload's 38.6 mW (goal at most 42.0 mW) | sign-off `ir` |
+| Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | 49.1 ps worst (bank 4); banks 0 to 6: 120.0, 139.8, 121.2, 182.8, 49.1, 54.6, 141.4 ps, on sign-off's extraction | 42.0 ps worst (bank 6); banks 0 to 6: 92.4, 115.3, 98.0, 67.8, 44.5, 48.3, 42.0 ps, on sign-off's extraction | 99.9 ps worst (bank 4); banks 0 to 6: 152.0, 117.1, 116.4, 177.4, 99.9, 137.5, 143.6 ps, on sign-off's extraction | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
+| Throughput, requirement 2 | at most 4.0 cycles per pixel | 4.0 on the RTL; 4.0 on the final netlist; every line within 4·W + 64 cycles (worst 2,922 of 2,944) | 4.0 on the RTL, also with two layers premultiplied and one opaque; 4.0 on the ECO netlist in both runs, worst line 2,922 cycles | 4.0 on the RTL; 4.0 on the final netlist at 909 ps in both runs | 4.0 on the RTL; 4.0 on the final netlist in both runs | sign-off `bench` goal; `make netlist-workload` |
+| Vertical downscale | may halve the rate | at most 8 cycles per pixel, 4.0 within each line | the same run, unchanged | the same run, unchanged | the same run, unchanged | bench run `vdown` |
+| Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | 61,482 cells at synthesis at 909 ps (limit 120,000); 78,752 after routing, fill and taps aside | 60,790 cells at synthesis; 75,538 after routing, fill and taps aside | sign-off `size` |
+| DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
+| Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | 58.8 mW at 1.1 GHz (macros 29.1, clock 8.9, leakage 1.1) | 38.6 mW (macros 12.3, of them 8.9 the specification's fixed macro power; clock 7.4, leakage 1.1); goal at most 42.0 mW | sign-off `power` |
+| Cell area | recorded (release 1.4: at most 11,399 um²) | 11,351.7 um² | 11,399.3 um² | 11,546.5 um² | 11,265.4 um², 50.7 um² of it spare cells | sign-off `placement`, `goals` |
+| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 28 of 30 (93%) with the clock gate check's extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 4 of 4 planted faults caught | 28 of 30 (93%) with the extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 5 of 5 planted faults caught | 27 of 30 (90%) with the extra bench; RELEASE_MUTANTS by the main bench; 16 of 20 (80%); 8 of 8 planted faults caught | sign-off `mutants`, `faults`; run records *Mutation runs*, *Clock gate check* |
 
 ## What is closed and what is open
 
@@ -259,6 +263,40 @@ The picture at the top, generated by `make grade-picture`, shows the placed and 
 south row and the coefficient file in the south-west corner, as in release 1.0, and the logic spread over
 the west arm and along the bank row.
 
+## Release 1.4
+
+Release 1.4 recovers power and area on release 1.2's block at 1.0 GHz: the same function, registers, ports,
+outline, pins, pin order, macro positions and power grid, laid out again from the RTL with each macro's
+clock gated by access and with spare cells for a later metal-only fix (*Jericho-SCL Specification*,
+section "Power and area recovery"). `make lp` applies release 1.2's patches and `eco/rtl_lp.patch` to a copy
+of the sources under `build/lp/`, synthesizes it at the slow corner and runs the whole flow there with
+`flow/config_lp.mk`. `signoff/jericho_scl_lp.toml` signs it off under the specification's locked limits
+with two goals of its own, at most 42.0 mW at the workload and at most 11,399 um² of cell area, and plants
+release 1.2's five faults and three of its own for the macro clock gates.
+
+The plan was checked from the requirements and its own section, and its ten findings are rows P1 to P10 of
+*Jericho-SCL Design Review*. Three layouts decided it (run record *Release 1.4, power and area recovery*):
+the first missed the area goal by 71 um², the second met it with hold repaired at 10 ps, and the third
+spread the spare groups over the rows as well, so that no cell is more than 30 um from one.
+
+| Figure | Release 1.2 | Release 1.4 |
+|---|---|---|
+| Power at the workload, TT (goal at most 42.0 mW) | 52.8 mW | 38.6 mW |
+| Macro clock pins | 16.75 mW | 2.32 mW |
+| Cell area (goal at most 11,399 um²) | 11,399.3 um² | 11,265.4 um², spare cells in |
+| Hold buffers (line bank macro inputs) | 8,401 (1,508) | 5,951 (401) |
+| Setup at SS, hold at FF | +28.2 ps, +17.1 ps | +57.7 ps, +12.7 ps |
+| Crossbar slack, worst bank | 49.1 ps (bank 4) | 99.9 ps (bank 4) |
+| Static drop, worst rail | 0.58% | 0.50% |
+| Leakage at TT, at SS | 1.09 mW, 1.37 mW | 1.10 mW, 1.44 mW |
+| Spare cells | none | 47 groups of 10 cells, every cell within 27.3 um of one |
+
+RELEASE_RUN
+
+The picture at the top, generated by `make lp-picture`, shows release 1.4's placed and routed block with
+the 470 spare cells in red: the seven banks in the south row and the coefficient file in the south-west
+corner, as in release 1.0, and the spare groups spread over the logic and the rows.
+
 ## Using the repository
 
 You need the tools listed in [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
@@ -268,9 +306,9 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, and the speed grade configuration's lock, design and bench checks on its own patched copy. |
-| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, and the 1.1 GHz speed grade (release 1.3) with its views and picture. A stage runs again only when its inputs' content changes. |
-| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` alone with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the three runs. |
+| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, the speed grade configuration's lock, design and bench checks on its own patched copy, and release 1.4's likewise. |
+| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, the 1.1 GHz speed grade (release 1.3) and release 1.4, each with its views and picture. A stage runs again only when its inputs' content changes. |
+| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` and `signoff/jericho_scl_lp.toml` side by side with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the four runs. |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist, and SDC for each mode in `build/views/`. |
 | `make views-check` | Reads each view back (LEF, GDS, Liberty against the routed block, netlist with SPEF and SDC against `runs/signoff.csv`) into `build/views/readback/`. |
 | `make clock-report` | Clock insertion delay, skew, levels and buffer counts of the routed block at each corner. |
@@ -294,6 +332,13 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make grade-own-checks`, `make grade-selftests` | The own checks on the grade's files (the workload runs on its netlist at 909 ps, the clock gate check with its owner half on the RTL and the gate half on both netlists), and their self-tests. |
 | `make signoff-grade-release` | The release bars on the grade's configuration, into `build/signoff/jericho_scl_1100_release/`. |
 | `make grade-excerpts` | Short excerpts of the grade's last whole run into `runs/final-1100/`. |
+| `make lp` | Release 1.4: its patched copy, synthesis at 1,000 ps and the whole flow with the spare groups, the macro clock stage and the ECO stage, into `build/lp/`; `make lp-synth`, `lp-place`, `lp-cts` and `lp-route` stop at a stage. |
+| `make lp-classes CLASSES_STAGE=place` | Release 1.4's worst setup and hold slack by path class on its database after `place`, `cts`, `route` or `eco`. |
+| `make lp-views`, `make lp-views-check`, `make lp-clock-report` | Release 1.4's hand-off views in `build/lp/views/`, their read-back against its record, and its clock report. |
+| `make lp-own-checks`, `make lp-selftests` | The own checks on release 1.4's files, with the clock gate, owner and access checks on the RTL (`make lp-gate-check`) and the gate and access checks on both netlists, and the spare cover check (`make lp-spares`); and their self-tests. |
+| `make lp-alt` | A second layout of release 1.4's netlist with another placement and routing seed on four threads, into `build/lp-alt/`; `signoff run signoff/jericho_scl_lp.toml -D layout=lp-alt` judges it. |
+| `make lp-picture`, `make lp-excerpts` | Release 1.4's layout picture with its spare cells marked, and short excerpts of its last whole run into `runs/final-lp/`. |
+| `make signoff-lp-release` | The release bars on release 1.4's configuration, into `build/signoff/jericho_scl_lp_release/`. |
 | `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0, 1.2 and 1.3 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
@@ -302,12 +347,12 @@ the run records in [runs/](runs/README.rst), and the open items in `signoff/pend
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of every unit, one module a file; `rtl/models/` has the macros' simulation models |
-| `tb/` | the self-checking top-level testbench, and the owner half of the clock gate check that the speed grade's gate bench adds |
+| `tb/` | the self-checking top-level testbench, the owner half of the clock gate check that the speed grade's gate bench adds, and release 1.4's macro clock access check |
 | `model/` | the bit-exact reference model and the generator of the bench cases |
 | `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, and the planted blend faults |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout view |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard), the views' extraction, and the speed grade's settings (`config_1100.mk`) |
-| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack), the views' read-back, the clock report, the slack by path class, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.2 and 1.3, the specification's limits and the open items |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard), the views' extraction, the speed grade's settings (`config_1100.mk`), and release 1.4's settings, spare groups and macro clock stage |
+| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack, spare cover), the power by group, leakage at a corner, hold buffers by class, clock levels, the views' read-back, the clock report, the slack by path class, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.2, 1.3 and 1.4, the specification's limits and the open items |
 | `tools/` | everything that names the four tools of the flow, with their versions |
-| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), and the design files of both patched copies |
+| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), release 1.4's RTL patch, and the design files of the patched copies |
