@@ -1577,6 +1577,13 @@ Every figure that scales with power rose in release 1.3: the average drop by
 Two points of the plan were not reached. The tree has 701 ``clk`` buffers and
 gates and 9 to 12 levels to the sinks where about 600 and 7 to 8 were
 expected, because a fresh placement needs one more level at the same slew aim,
-as release 1.3's placement did at 1,000 ps. The macro clock target of +35 ps
-could not be met with one buffer as the step, and the rule kept each macro one
-buffer late, at +64 to +70 ps.
+as release 1.3's placement did at 1,000 ps. The first layout took the targets of the plan
+(+55, +89 and +84 ps). It left 49.7 ps or more of setup at every bank's macro
+pins, so the second lowered every target to +35 ps. That target could not be
+met with one buffer as the step: from its gate alone each macro is clocked 3
+to 9 ps before its bank's registers, which would leave bank 3 about -15 ps at
+its macro pins before repair, and one buffer moves it to +64 to +70 ps. The
+rule of 40 ps of setup therefore kept one buffer on every bank. The recovery
+step after the tree (at a 40 ps, then a 15 ps margin) changed no cell, because
+the repair before it already sizes every cell for slack and area together, so
+leakage at SS rose by 5% with the faster cells that the repair chose.

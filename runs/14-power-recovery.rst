@@ -111,7 +111,24 @@ The second layout (``make lp-alt``, commit f1a4b1f) places the same netlist with
 seed and routes it with another detailed routing seed on four threads. With four threads and the same
 seed the placer put every cell where it did on eight, so the seed is what moves the cells.
 
-ALT_SECTION
+Sign-off's ``placement`` and ``slack`` checks on the second layout (``signoff run
+signoff/jericho_scl_lp.toml -D layout=lp-alt --only placement,slack``), beside the release's layout:
+
+=======================================  ==============  ==============
+Figure                                   Layout 3        Second layout
+=======================================  ==============  ==============
+setup at SS, functional mode             +57.7 ps        +33.4 ps
+hold at FF, both modes                   +12.7 ps        +13.1 ps
+setup at SS, shift mode                  +849.3 ps       +854.3 ps
+cell area                                11,265.4 um2    11,145.5 um2
+cells after routing (fill, taps aside)   75,538          73,585
+spare groups, worst distance             47, 27.3 um     46, 28.0 um
+=======================================  ==============  ==============
+
+Both layouts close timing and the area goal, with 24.3 ps between their worst setup paths and 120 um\ :sup:`2`
+between their areas, so the closure does not rest on one placement. Its macro clock stage left four banks
+on their gates alone, where the gate landed within 20 ps of the +35 ps target, and put one buffer on the
+other three. Power, IR drop and the physical checks were not run on the second layout.
 
 Sign-off
 --------
@@ -121,4 +138,24 @@ SIGNOFF_SECTION
 Open
 ----
 
-OPEN_SECTION
+- The mutation check at a release: RELEASE_MUTANTS_TEXT
+- The macro clock target of +35 ps was not met. One BUFx2 at the pin moves a macro's clock by about
+  70 ps, so each bank is either on its gate alone or one buffer late. A smaller step (a stronger buffer, or
+  a buffer placed at the gate) was not tried.
+- The tree has 701 ``clk`` buffers and gates at 9 to 12 levels to the sinks, where the plan expected about
+  600 and 7 to 8. Release 1.3's placement needed the same extra level at 1,000 ps. What in a fresh placement
+  costs the level was not found.
+- The recovery step after the tree changed no cell. Leakage at SS rose from 1.37 to 1.44 mW (the cells'
+  share from 0.34 to 0.41 mW, with the SLVT share at 4.20% against 2.78%), because the repair took faster
+  cells for setup. A swap of LVT and SLVT cells to RVT on paths with slack, by script on the routed
+  database, was not tried.
+- The testbench's output checker compares pixels with ``!=``, so an unknown pixel passes in four-state
+  simulation. A macro clock held off at every write passes the main testbench with 5,040 of 5,760 workload
+  beats unknown, and only the access check catches it. The testbench is locked.
+- The gate bench never raises ``scan_en``, so the gates' test enable is not checked in simulation. Sign-off
+  times the shift mode, and the scan shift runs on the final netlist.
+- No metal-only fix was tried on the spares (review row P6). The spare flip-flop has no scan input or
+  reset, and its clock must be taken from a nearby leaf.
+- Hold at sign-off is +12.7 ps, against +17.1 ps in release 1.2, after the hold margin went from 15 to
+  10 ps for the area goal.
+- Power and IR drop rest on the macros' single Liberty view and the specification's fixed macro power.
