@@ -1277,6 +1277,12 @@ up to the check's 52.82 mW. Sign-off adds the specification's macro power
      - leakage 1.09 mW at TT and 1.37 mW at SS, of which 1.03 mW is the
        macros' single view
 
+By instance, the eight macros lead (without the specification's macro power):
+the coefficient macro with 3.40 mW and each line bank with 2.06 to 2.07 mW.
+The largest standard cells are the BUFx12 clock buffers at up to 0.024 mW
+each. The check's per-instance table (``power/instances.tsv`` of the run)
+gives every instance.
+
 The macro clock pins take 16.75 mW, a third of the total, because the kit's
 Liberty charges every edge whether or not the chip enable is high. The workload
 accesses the line banks in 6.5% of the cycles that they are clocked and the
