@@ -99,9 +99,25 @@ before repair, on layout 1), against 589 for release 1.0's tree that release 1.2
 needs the extra level at 1,000 ps too: release 1.3's placement gave 730 buffers at 1,000 ps in the same
 tree run. The plan's forecast of about 600 buffers was not reached.
 
-``make lp-classes`` times path classes on the stages' databases. After placement, with ideal clocks, scan
-flip-flops, clock gates, OCV and uncertainty in, the worst setup is +28.8 ps (a scaler), inside the 5% of
-the period that the plan allows. After the tree it is +19.9 ps.
+``make lp-classes`` times path classes on layout 3's databases at SS for setup and FF for hold, with
+ideal clocks and placement parasitics after placement, the built tree after it and the router's extraction
+after routing. After placement, with scan flip-flops, clock gates, OCV and uncertainty in, the worst setup
+is +29.8 ps (a scaler), inside the 5% of the period that the plan allows. The last column is sign-off's.
+
+==========================  =========  =========  ==========  =========  ==========
+Class, setup slack (ps)     Placed     Tree       Routed      ECO stage  Sign-off
+==========================  =========  =========  ==========  =========  ==========
+whole block                 +29.8      +21.2      +46.1       +46.0      +57.7
+blender                     +57.8      +37.4      +46.1       +46.0
+scalers                     +29.8      +21.2      +56.7       +56.6
+bank writes (macro pins)    +127.1     +55.2      +99.0       +99.0
+bank reads                  +582.5     +495.7     +509.0      +509.0
+crossbar, worst bank        +97.6      +55.2      +99.0       +99.0      +99.9
+hold, whole block           -5.3       +10.2      +8.8        +12.9      +12.7
+==========================  =========  =========  ==========  =========  ==========
+
+The crossbar's sign-off column is the crossbar slack script on the views' parasitics (bank 4). Sign-off
+reports the whole block only.
 
 The tree stage runs ``repair_timing -recover_power`` with a 40 ps, then 15 ps setup margin after its
 repair. It changed no cell in any layout, because the repair before it already sizes every cell for slack
