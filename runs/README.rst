@@ -38,6 +38,16 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 13      de51af2  61,490  release      +37.6     0         +17.9      n/a                    0    FAIL, mutants
 13      8a5a0d0  61,490  sign-off     +37.6     0         +17.9      n/a                    0    PASS, clean clone
 13      8a5a0d0  61,490  release      +37.6     0         +17.9      n/a                    0    FAIL, mutants
+14      50c748d  60,790  synthesis    n/a       n/a       n/a        n/a                    n/a  est. +1, 9 ICGx2
+14      63a4e64  60,790  ECO, routed  0         0         +18.1      n/a                    0    11,471 um2 cells
+14      63a4e64  60,790  sign-off     pass      0         pass       n/a                    n/a  38.6 mW, partial
+14      bcf3b20  60,790  ECO, routed  0         0         +13.4      n/a                    0    11,355 um2 cells
+14      657c5a6  60,790  placement    +29.8     n/a       -5.3       n/a                    n/a  ideal clocks
+14      657c5a6  60,790  tree         +21.2     n/a       +10.2      n/a                    n/a  701 tree cells
+14      657c5a6  60,790  ECO, routed  +46.0     0         +12.9      n/a                    0    11,265 um2 cells
+14      657c5a6  60,790  sign-off     +57.7     0         +12.7      n/a                    0    FAIL, no record
+14      f1a4b1f  60,790  sign-off     +33.4     0         +13.1      n/a                    n/a  second layout
+CLONE_ROWS
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -65,8 +75,11 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
   and the held-off bank gate that it catches
 - 13-speed-grade.rst: release 1.3, the 1.1 GHz speed grade built again from the patched RTL, its path classes
   from release 1.2's database at 909 ps to sign-off, and its figures beside release 1.2's
+- 14-power-recovery.rst: release 1.4, the macro clocks gated by access, the macro clock arrival, spare
+  cells, the hold margin for the area goal, the second layout, and its figures beside release 1.2's
 - release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF from the release build of
-  release 1.3, written by ``make release-checksums``
+  release 1.4 (those of releases 1.0 to 1.3 equal the release 1.3 build's), written by ``make release-checksums``
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
 - final-blend/: excerpts of the blend-mode ECO's last whole run's reports (release 1.2), written by ``make blend-excerpts``
 - final-1100/: excerpts of the speed grade's last whole run's reports (release 1.3), written by ``make grade-excerpts``
+- final-lp/: excerpts of release 1.4's last whole run's reports and its spare groups, written by ``make lp-excerpts``
