@@ -8,8 +8,8 @@ BLEND_SYNTH_LIBS = $(SYNTH_LIBS)
 $(BLEND_SYNTH_DIR)/inputs.sha256: $(BLEND_SRC)/inputs.sha256 synth-always
 	@mkdir -p $(@D)
 	@{ gatesyn --version; echo "NUM_BANKS=$(NUM_BANKS)"; sha256sum $(BLEND_SYNTH_RTL) $(BLEND_SRC)/constraints/*.sdc \
-	  tools/synth.tcl /opt/signoff/sdc.tcl $(SYNTH_LIB_SOURCES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "blend synthesis inputs changed"; fi
+	  tools/synth.tcl /opt/signoff/sdc.tcl $(SYNTH_LIB_SOURCES); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "blend synthesis inputs changed"; fi
 
 $(BLEND_SYNTH_DIR)/jericho_scl.v: $(BLEND_SYNTH_DIR)/inputs.sha256 $(SYNTH_LIBS)
 	@echo "synthesis: gatesyn on the patched RTL, NUM_BANKS=$(NUM_BANKS)"

@@ -29,13 +29,13 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl /opt/s
 
 $(SYNTH_DIR)/inputs.sha256: synth-always
 	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "NUM_BANKS=$(NUM_BANKS)"; sha256sum $(SYNTH_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
+	@{ gatesyn --version; echo "NUM_BANKS=$(NUM_BANKS)"; sha256sum $(SYNTH_INPUTS); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "synthesis inputs changed"; fi
 
 $(EQUIV_DIR)/rtl.sha256: synth-always
 	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "NUM_BANKS=$(NUM_BANKS)"; sha256sum $(SYNTH_RTL) $(SYNTH_MACRO_LIBS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ gatesyn --version; echo "NUM_BANKS=$(NUM_BANKS)"; sha256sum $(SYNTH_RTL) $(SYNTH_MACRO_LIBS); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 .PHONY: synth-always
 synth-always:
