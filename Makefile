@@ -56,8 +56,8 @@ VIEWS_INPUTS = $(COMMON_INPUTS) $(VIEWS_SOURCE)/jericho_scl.odb flow/views.tcl f
 # A stamp is rewritten only when the digest of its inputs changes
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@sha256sum $(1) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(STAMPS)/floorplan.sum: $(NETLIST) $(NETLIST_SDC) FORCE
