@@ -41,3 +41,17 @@ jericho_scl_blend,setup_slack_ns,0.028164
 jericho_scl_blend,synth_cells,60746
 jericho_scl_blend,timed_endpoints,58632
 jericho_scl_blend,wire_length_um,637190
+jericho_scl_lp,bench_cycles_per_pixel,4
+jericho_scl_lp,cell_area_um2,11265.4
+jericho_scl_lp,core_area_um2,61636.3
+jericho_scl_lp,die_area_um2,62726.4
+jericho_scl_lp,excepted_endpoints,2468
+jericho_scl_lp,exceptions,18
+jericho_scl_lp,hold_slack_ns,0.012678
+jericho_scl_lp,max_delays_ns,6
+jericho_scl_lp,period_ns,1
+jericho_scl_lp,power_mw,38.597
+jericho_scl_lp,setup_slack_ns,0.05767
+jericho_scl_lp,synth_cells,60782
+jericho_scl_lp,timed_endpoints,58650
+jericho_scl_lp,wire_length_um,634866
