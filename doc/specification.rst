@@ -1509,9 +1509,10 @@ Results
 ~~~~~~~
 
 The table gives release 1.4's figures beside release 1.2's. Release 1.4's come
-from the whole run of its configuration on commit e8f9649 in the project's
-build, and its own checks (``make lp-own-checks``, ``make lp-clock-report``),
-release 1.2's from its recorded run and from the analysis runs named above.
+from the whole run of its configuration in a clean clone of commit e8f9649,
+which gave ``SIGNOFF PASS`` with both goals met, and from its own checks
+(``make lp-own-checks``, ``make lp-clock-report``). Release 1.2's come from
+its recorded run and from the analysis runs named above.
 
 .. list-table::
    :header-rows: 1

@@ -149,12 +149,77 @@ other three. Power, IR drop and the physical checks were not run on the second l
 Sign-off
 --------
 
-SIGNOFF_SECTION
+A clone of commit e8f9649 beside the project's checkout ran ``make signoff`` from an empty build folder.
+It rebuilt all four releases, compared releases 1.0 to 1.3 with ``runs/release_checksums.txt`` (nine of nine
+files equal), ran releases 1.0 and 1.2 side by side and then release 1.3 and release 1.4 side by side with
+``--record``, and the own checks of the four. Release 1.4's DEF, netlist and SPEF came out byte for byte as
+in the project's build, and their checksums were added to ``runs/release_checksums.txt``. The own checks of
+release 1.2 stopped once on a race between two checks that rewrote the same synthesis stamp side by side;
+they were run again in the same clone at the same commit and passed, and the stamps now go through a
+temporary file of their own process (commits c556fca and 576dfa9). The excerpts of the four runs were then
+written in the clone, and those of releases 1.0 to 1.3 came out unchanged.
+
+======================================================  =================  ==================================
+Run                                                     Verdict            Checks
+======================================================  =================  ==================================
+release 1.0, ``signoff/jericho_scl.toml``                ``SIGNOFF OPEN``   28 passed, mutation check open
+release 1.2, ``signoff/jericho_scl_blend.toml``          ``SIGNOFF PASS``   31 passed
+release 1.3, ``signoff/jericho_scl_1100.toml``           ``SIGNOFF PASS``   30 passed
+release 1.4, ``signoff/jericho_scl_lp.toml``, recorded   ``SIGNOFF PASS``   30 passed
+release 1.4, ``--release``                               ``SIGNOFF FAIL``    30 passed, mutation check fails
+own checks of the four releases                          all passed         see below
+======================================================  =================  ==================================
+
+Release 1.4's whole run passed every check that applied: lock (2 of 2), the bench (16 of 16, 4.0 cycles a
+pixel), coverage, the mutation check (27 of 30 and 16 of 20 with the gate bench), gate-level simulation of
+both netlists (24 of 24), equivalence and the RTL proof, crossings, ``frozen`` against release 1.2's final
+DEF (ports, pins, pin order and outline, 4 of 4 unchanged), placement, grid, routing, power, IR drop, DRC,
+LVS, every timing check in both modes at all three corners, and the goals (4 of 4: 4.0 cycles a pixel,
+62,726 um\ :sup:`2` of die, 38.597 mW, 11,265 um\ :sup:`2` of cells). All eight planted faults were
+caught: release 1.2's bank clock forced on and held off by the clock gate check, the new idle and
+write-held macro clocks by the access check, and the clamp, opaque, premultiplied and read-held faults by
+the testbench.
+
+::
+
+    SIGNOFF PASS jericho_scl_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+    figures: power_mw=38.597 cell_area_um2=11265 setup_slack_ns=0.05767 hold_slack_ns=0.012678
+
+Release 1.4's own checks in the clone: the floorplan check (45.5% placed, all 8 chains complete, 47 spare
+flip-flops outside them), SLVT share 4.20%, the crossbar slack of every bank (99.9 ps or more), the
+workload and blend workload on the final netlist (4.0 cycles a pixel), scan shift through every chain,
+the four-state reset check, the gate check on the RTL (gate, owner and access checks, five runs) and on the
+synthesis and final netlists (gate and access checks), the spare cover check, the clock report and the
+read-back of every view.
+
+The figures beside release 1.2's are in *Jericho-SCL Specification*, section "Power and area recovery",
+subsection "Results". The power at the workload by group, by ``scripts/power_groups.py`` on the run:
+
+=========================================  ============  ============
+Group                                      Release 1.2   Release 1.4
+=========================================  ============  ============
+line bank clock pins                       13.52 mW      0.88 mW
+coefficient macro clock pins               3.23 mW       1.44 mW
+macros, other pins                         1.10 mW       1.08 mW
+macro power of the specification           8.90 mW       8.90 mW
+clock tree                                 7.12 mW       7.41 mW
+registers                                  15.15 mW      15.15 mW
+other logic                                3.80 mW       3.74 mW
+total                                      52.82 mW      38.60 mW
+=========================================  ============  ============
 
 Open
 ----
 
-- The mutation check at a release: RELEASE_MUTANTS_TEXT
+- The mutation check at a release (``make signoff-lp-release`` in the clone): the main bench alone counts
+  there and catches 24 of 30 mutants over all modules of the patched RTL, against a bar of 26, and the
+  release run fails on that check alone (30 checks passed, the record 16 of 16 and the faults 8 of 8 among
+  them). Mutants 0, 17 and 27 keep a clock gate running and are caught by the gate bench, which does not
+  count at a release. Mutants 9 (``frame_ctrl``'s fill request without its reset), 21 (a frame start that
+  no longer clears a layer's vertical ``row_done``) and 23 (a bank arrival register that a new request may
+  overwrite while it waits) survive every bench. The row ``lp-release-mutants`` of ``signoff/pending``
+  holds the item; the testbench is locked, and release 1.2's row gives the three attempts made on the same
+  item.
 - The macro clock target of +35 ps was not met. One BUFx2 at the pin moves a macro's clock by about
   70 ps, so each bank is either on its gate alone or one buffer late. A smaller step (a stronger buffer, or
   a buffer placed at the gate) was not tried.

@@ -47,7 +47,8 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 14      657c5a6  60,790  ECO, routed  +46.0     0         +12.9      n/a                    0    11,265 um2 cells
 14      657c5a6  60,790  sign-off     +57.7     0         +12.7      n/a                    0    FAIL, no record
 14      f1a4b1f  60,790  sign-off     +33.4     0         +13.1      n/a                    n/a  second layout
-CLONE_ROWS
+14      e8f9649  60,790  sign-off     +57.7     0         +12.7      n/a                    0    PASS, clean clone
+14      e8f9649  60,790  release      +57.7     0         +12.7      n/a                    0    FAIL, mutants
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,

@@ -44,16 +44,17 @@ names the run or check that measured it, and the run records in [runs/](runs/REA
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
 | Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | 58.8 mW at 1.1 GHz (macros 29.1, clock 8.9, leakage 1.1) | 38.6 mW (macros 12.3, of them 8.9 the specification's fixed macro power; clock 7.4, leakage 1.1); goal at most 42.0 mW | sign-off `power` |
 | Cell area | recorded (release 1.4: at most 11,399 um²) | 11,351.7 um² | 11,399.3 um² | 11,546.5 um² | 11,265.4 um², 50.7 um² of it spare cells | sign-off `placement`, `goals` |
-| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 28 of 30 (93%) with the clock gate check's extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 4 of 4 planted faults caught | 28 of 30 (93%) with the extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 5 of 5 planted faults caught | 27 of 30 (90%) with the extra bench; RELEASE_MUTANTS by the main bench; 16 of 20 (80%); 8 of 8 planted faults caught | sign-off `mutants`, `faults`; run records *Mutation runs*, *Clock gate check* |
+| Mutation check | 85% of 30 over all modules, 70% of 20 in control logic | 24 of 30 (80%, open), 16 of 20 (80%) | 28 of 30 (93%) with the clock gate check's extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 4 of 4 planted faults caught | 28 of 30 (93%) with the extra bench, 25 of 30 (83%) by the main bench, which alone counts at a release; 16 of 20 (80%); 5 of 5 planted faults caught | 27 of 30 (90%) with the extra bench; 24 of 30 (80%) by the main bench; 16 of 20 (80%); 8 of 8 planted faults caught | sign-off `mutants`, `faults`; run records *Mutation runs*, *Clock gate check* |
 
 ## What is closed and what is open
 
-The block is **not signed off**: only `SIGNOFF PASS` at the release bars would sign it off, and the release
-run fails on one check. Release 1.3's configuration, `signoff/jericho_scl_1100.toml`, gives `SIGNOFF PASS`
-in its whole run at 909 ps (30 checks passed, none open), and its `--release` run fails only on the
-mutation check, with release 1.2's miss, since the RTL and testbench are release 1.2's. Release 1.2's own
-configuration, `signoff/jericho_scl_blend.toml`, gives
-`SIGNOFF PASS` in its whole run (31 checks passed in release 1.3's build, none open), with every check that applied: the function
+The block is **not signed off**: only `SIGNOFF PASS` at the release bars would sign it off, and each
+release run fails on the mutation check. Release 1.4's configuration, `signoff/jericho_scl_lp.toml`, gives
+`SIGNOFF PASS` in its whole run from a clean clone of commit e8f9649 (30 checks passed, none open, record written), with both of its goals met (38.6 mW at the workload against at most 42.0, and
+11,265.4 um² of cells against at most 11,399), and its `--release` run fails only on the mutation check (24 of 30 by the main bench, bar 26; the record check 16 of 16 and the faults 8 of 8 among the 30 checks that passed). Release 1.3's
+configuration, `signoff/jericho_scl_1100.toml`, gives `SIGNOFF PASS` in its whole run (30 checks passed) in the same clone at 909 ps. Release 1.2's own
+configuration, `signoff/jericho_scl_blend.toml`, gives `SIGNOFF PASS` in its whole run (31 checks passed in
+release 1.4's build, none open), with every check that applied: the function
 against the reference model (12 bench runs on the RTL and on both netlists, from random and all-ones
 starts), coverage, the mutation check with the clock gate check's extra bench, equivalence and the RTL
 proof, crossings, the frozen comparison with release 1.0, every timing check in both modes at all three
@@ -61,14 +62,14 @@ corners, the clock tree, electrical limits, placement, grid, routing, IR drop, p
 check, the goals on the change's size and the four planted faults. Its `--release` run fails only on the
 mutation check, because at a release only the main bench counts, and it catches 25 of 30 mutants against
 a bar of 26. Release 1.0's configuration stays as released, `SIGNOFF OPEN` on its mutation check. The
-project's own checks pass for all three releases: the floorplan, SLVT share, crossbar slack, throughput on the
-final netlist, scan shift, the four-state reset check, the clock gate check on the RTL and both netlists,
-and the read-back of every hand-off view.
+project's own checks pass for all four releases: the floorplan, SLVT share, crossbar slack, throughput on the
+final netlist, scan shift, the four-state reset check, the clock gate checks on the RTL and both netlists,
+release 1.4's spare cover, and the read-back of every hand-off view.
 
 Open, with reasons in `signoff/pending` and the run records:
 
 - The mutation check at a release: the main bench catches 25 of 30 mutants over all modules in releases 1.2
-  and 1.3 (24 of 30 in release 1.0), against a bar of 26. Three survivors only keep a clock gate running where no
+  and 1.3 (24 of 30 in release 1.0, 24 of 30 in release 1.4 in release 1.4), against a bar of 26. Three survivors only keep a clock gate running where no
   register behind it changes, so no port shows them. The clock gate check catches all three, but sign-off
   refuses a main bench that reaches inside the design, and an extra bench does not count at a release
   (run record *Clock gate check*). Two more need an arbitration loss or a one-cycle core reset on the cycle
@@ -77,7 +78,15 @@ Open, with reasons in `signoff/pending` and the run records:
   wires around it and is that release's worst path at +28.2 ps, against +30.1 ps in release 1.0. Its cells
   are locked. Release 1.3, laid out again, has +37.6 ps at 909 ps.
 - Release 1.3's margin against the flow's settings is not known: it was laid out once, by release 1.0's
-  settings.
+  settings. Release 1.4 was laid out a second time with another placement and routing seed, which closed
+  with +33.4 ps of setup and +13.1 ps of hold.
+- Release 1.4: the macro clock target of +35 ps was not met (one buffer moves a macro by about 70 ps, so
+  every bank is clocked +64 to +70 ps after its registers), the tree has 701 `clk` buffers and gates where
+  about 600 were planned, the recovery step after the tree changed no cell and leakage at SS rose from 1.37
+  to 1.44 mW, no metal-only fix was tried on the spares, and hold at sign-off is +12.7 ps after the hold
+  margin went to 10 ps for the area goal (run record *Release 1.4, power and area recovery*).
+- The testbench's output checker lets an unknown pixel pass in four-state simulation, so a macro clock held
+  off at every write passes it. Release 1.4's access check catches that fault; the testbench is locked.
 - The block is about 20% over the planned 50,000 cells at the fewest banks that requirement 2 allows; the two
   filters are larger than planned (run record *First synthesis and the bank count*).
 - The M8 and M9 mesh stands only over the macros; over the core, the M1 and M2 rails stack straight to the M9
@@ -291,7 +300,32 @@ spread the spare groups over the rows as well, so that no cell is more than 30 u
 | Leakage at TT, at SS | 1.09 mW, 1.37 mW | 1.10 mW, 1.44 mW |
 | Spare cells | none | 47 groups of 10 cells, every cell within 27.3 um of one |
 
-RELEASE_RUN
+A clone of commit e8f9649 beside the project's checkout ran `make signoff` from an empty build folder, and
+then `make signoff-lp-release` on the same build. It built all four releases again: releases 1.0 to 1.3
+came out byte for byte as recorded, release 1.4 byte for byte as in the project's build, and its checksums
+joined the others in `runs/release_checksums.txt`. Release 1.2's own checks stopped once on a race between
+two checks that rewrote the same synthesis stamp side by side; they ran again in the same clone at the same
+commit and passed, and the stamps now go through a temporary file of each process (commits c556fca and
+576dfa9).
+
+| Run | Verdict | Checks |
+|---|---|---|
+| release 1.0, `signoff/jericho_scl.toml` | `SIGNOFF OPEN` | 28 passed, lock and record among them; mutation check open, as released |
+| release 1.2, `signoff/jericho_scl_blend.toml` | `SIGNOFF PASS` | 31 passed, lock, frozen (7 of 7), goals, faults (4 of 4) and record (16 of 16) among them |
+| release 1.3, `signoff/jericho_scl_1100.toml` | `SIGNOFF PASS` | 30 passed |
+| release 1.4, `signoff/jericho_scl_lp.toml`, recorded | `SIGNOFF PASS` | 30 passed: lock, frozen (4 of 4), goals (4 of 4, power and cell area among them), mutants (27 of 30 and 16 of 20 with the gate bench) and faults (8 of 8) among them |
+| release 1.4, `--release` | `SIGNOFF FAIL` | 30 passed, record (16 of 16) and faults (8 of 8) among them; the mutation check fails at 24 of 30 by the main bench, bar 26 |
+| own checks of the four releases | all passed | floorplan and scan targets, SLVT share, crossbar slack, the workloads on the final netlists, scan shift, four-state reset check, clock gate checks, release 1.4's access check and spare cover, clock reports and the read-back of every view |
+
+Open items of release 1.4, the first as the row `lp-release-mutants` of `signoff/pending`:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutation check at a release | 24 of 30 by the main bench (80%), bar 85%; 27 of 30 with the gate bench | three survivors only keep a clock gate running, which the gate bench catches and the main bench may not see; three more survive every bench, and the testbench is locked |
+| Macro clock target | +64 to +70 ps against a target of +35 ps | one buffer moves a macro's clock by about 70 ps; a finer step was not tried |
+| Clock tree | 701 `clk` buffers and gates, 9 to 12 levels | a fresh placement needs one more level than release 1.0's, as release 1.3's did |
+| Leakage at SS | 1.44 mW against 1.37 mW | the recovery step after the tree changed no cell, and the repair took faster cells for setup |
+| Spare cells | not tried in a fix | no metal-only fix was made on the final database; the spare flip-flop has no scan or reset |
 
 The picture at the top, generated by `make lp-picture`, shows release 1.4's placed and routed block with
 the 470 spare cells in red: the seven banks in the south row and the coefficient file in the south-west
