@@ -1093,8 +1093,8 @@ incrementally. Release 1.1 is signed off with a separate configuration under
 the same limits.
 
 The figures in the sections "Size and NUM_BANKS" and "Verification" are
-those of release 1.0, and the section "Targets" gives releases 1.0, 1.2 and
-the current release 1.3.
+those of release 1.0, and the section "Targets" gives releases 1.0, 1.2, 1.3
+and the current release 1.4.
 
 Release 1.2
 -----------
