@@ -226,10 +226,16 @@ Open
 - The tree has 701 ``clk`` buffers and gates at 9 to 12 levels to the sinks, where the plan expected about
   600 and 7 to 8. Release 1.3's placement needed the same extra level at 1,000 ps. What in a fresh placement
   costs the level was not found.
-- The recovery step after the tree changed no cell. Leakage at SS rose from 1.37 to 1.44 mW (the cells'
-  share from 0.34 to 0.41 mW, with the SLVT share at 4.20% against 2.78%), because the repair took faster
-  cells for setup. A swap of LVT and SLVT cells to RVT on paths with slack, by script on the routed
-  database, was not tried.
+- The recovery step after the tree changed no cell, and the same command on the routed database changed
+  none either, in a scratch session. Leakage at SS rose from 1.37 to 1.44 mW (the cells' share from 0.34
+  to 0.41 mW, with the SLVT share at 4.20% against 2.78%), because the repair took faster cells for setup.
+  A scripted swap after the release run (``scripts/vt_recovery_trial.tcl`` on the release's routed
+  database, in a scratch session, setup floor 40 ps and hold floor 12 ps on the router's extraction) moved
+  6,587 of 9,044 LVT and SLVT cells to their RVT twins, which have the same footprint, for 46.0 to 40.1 ps
+  of worst setup and 12.9 to 13.0 ps of hold. By ``scripts/leakage_corner.tcl`` on its netlist, leakage
+  fell from 1.44 to 1.26 mW at SS and from 1.09 to 1.06 mW at TT, and the SLVT share to 2.98%. It was not
+  applied to release 1.4, because it changes the released database after its release run; it needs a new
+  GDS and a whole sign-off run.
 - The testbench's output checker compares pixels with ``!=``, so an unknown pixel passes in four-state
   simulation. A macro clock held off at every write passes the main testbench with 5,040 of 5,760 workload
   beats unknown, and only the access check catches it. The testbench is locked.
