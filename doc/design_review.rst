@@ -468,7 +468,9 @@ corrected.
      - tree stage log; sign-off ``slack``
      - the recovery step changed no cell in any layout, because the repair
        before it sizes every cell for slack and area together. Sign-off passed
-       in every mode and corner.
+       in every mode and corner. A scripted swap to RVT on the routed
+       database, tried after the release run and not applied, cut leakage at
+       SS from 1.44 to 1.26 mW with 40 ps of setup kept.
    * - P8
      - The scan mode of the new gates was not given.
      - medium
