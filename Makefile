@@ -881,3 +881,31 @@ lp-gate-check: lp-src
 lp-gate-check-netlists: lp-src
 	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=synth GATE_NETLIST=$(LP_BUILD)/synth/jericho_scl.v
 	$(LP_MAKE) $(LP_GATE_SETTINGS) gate-check GATE_RUNS=workload GATE_NAME=layout GATE_NETLIST=$(LP_BUILD)/eco/jericho_scl.v
+
+# Release 1.5: a read-only revision register, made by a metal-only change on release 1.4's final routed
+# database with its spare cells. The copy of the sources takes release 1.4's patches and the revision's RTL and
+# testbench patches; its synthesis is the reference for equivalence and is not placed.
+REV_BUILD = $(BUILD)/revision
+REV_SRC = $(REV_BUILD)/blend/src
+REV_PATCHES = $(LP_PATCHES) eco/rtl_revision.patch eco/bench_revision.patch
+REV_CONFIG = signoff/jericho_scl_revision.toml
+REV_CHECK_DIR = $(REV_BUILD)/check
+REV_SETTINGS = BUILD=$(REV_BUILD) BLEND_PATCHES="$(REV_PATCHES)" FLOW_CONFIG=flow/config_lp.mk \
+  SYNTH_RTL="$(addprefix $(REV_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(REV_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(REV_BUILD)/equiv \
+  VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(REV_SRC)/constraints RECORD_NAME=jericho_scl_revision \
+  SIGNOFF_CONFIG=$(REV_CONFIG) RTL_FILES="$(addprefix $(REV_SRC)/,$(RTL_FILES))" \
+  BENCH_FILES="$(addprefix $(REV_SRC)/,$(LP_BENCH))"
+REV_MAKE = $(MAKE) --no-print-directory $(REV_SETTINGS)
+REV_FAULTS = $(patsubst tests/cases/faults/%,$(REV_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch \
+  tests/cases/faults/lp_*.patch tests/cases/faults/rev_*.patch))
+
+.PHONY: revision-src revision-synth
+revision-src: $(REV_FAULTS)
+	$(REV_MAKE) blend-src
+
+# Planted faults, pointed at the patched copy of this build
+$(REV_BUILD)/faults/%.patch: tests/cases/faults/%.patch
+	@mkdir -p $(@D)
+	sed 's|build/blend/src/|$(REV_SRC)/|g' $< > $@
+revision-synth: revision-src
+	$(REV_MAKE) synth
