@@ -894,7 +894,7 @@ REV_SETTINGS = BUILD=$(REV_BUILD) BLEND_PATCHES="$(REV_PATCHES)" FLOW_CONFIG=flo
   SYNTH_RTL="$(addprefix $(REV_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(REV_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(REV_BUILD)/equiv \
   VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(REV_SRC)/constraints RECORD_NAME=jericho_scl_revision \
   SIGNOFF_CONFIG=$(REV_CONFIG) RTL_FILES="$(addprefix $(REV_SRC)/,$(RTL_FILES))" \
-  BENCH_FILES="$(addprefix $(REV_SRC)/,$(LP_BENCH))"
+  BENCH_FILES="$(addprefix $(REV_SRC)/,$(LP_BENCH))" REV_START=$(LP_LAYOUT)
 REV_MAKE = $(MAKE) --no-print-directory $(REV_SETTINGS)
 REV_FAULTS = $(patsubst tests/cases/faults/%,$(REV_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch \
   tests/cases/faults/lp_*.patch tests/cases/faults/rev_*.patch))
@@ -909,3 +909,51 @@ $(REV_BUILD)/faults/%.patch: tests/cases/faults/%.patch
 	sed 's|build/blend/src/|$(REV_SRC)/|g' $< > $@
 revision-synth: revision-src
 	$(REV_MAKE) synth
+
+# The metal-only change on release 1.4's final database, a database after each step: the cells are rewired,
+# the changed nets are routed alone with every other wire fixed, and their wiring is copied into the
+# rewired DEF, whose other lines stay as they were
+REV_RESULTS = $(FLOW_WORK)/results/asap7/jericho_scl/revision
+REV_LAYOUT = $(BUILD)/layout
+REV_TOOL = $(OPENROAD_EXE) -no_init -threads 4 -exit
+REV_LEFS = REVISION_LEFS="$(LAYOUT_LEFS)"
+
+$(STAMPS)/revision_edit.sum: FORCE
+	$(call stamp,$(REV_START)/jericho_scl.odb flow/revision_edit.tcl)
+$(REV_RESULTS)/1_edit.odb $(REV_RESULTS)/1_edit.def $(REV_RESULTS)/nets.txt &: $(STAMPS)/revision_edit.sum
+	@mkdir -p $(REV_RESULTS)
+	REVISION_INPUT=$(REV_START)/jericho_scl.odb REVISION_NETS=$(REV_RESULTS)/nets.txt \
+	  REVISION_EDIT_ODB=$(REV_RESULTS)/1_edit.odb REVISION_EDIT_DEF=$(REV_RESULTS)/1_edit.def \
+	  $(REV_TOOL) flow/revision_edit.tcl > $(REV_RESULTS)/1_edit.log 2>&1 || { tail $(REV_RESULTS)/1_edit.log; exit 1; }
+	@grep "^revision:" $(REV_RESULTS)/1_edit.log | tail -1
+
+$(STAMPS)/revision_route.sum: $(REV_RESULTS)/1_edit.def FORCE
+	$(call stamp,$(REV_RESULTS)/1_edit.def $(REV_RESULTS)/nets.txt flow/revision_route.tcl scripts/revision_splice.py)
+$(REV_RESULTS)/2_route.def: $(STAMPS)/revision_route.sum
+	$(REV_LEFS) REVISION_EDIT_DEF=$(REV_RESULTS)/1_edit.def REVISION_NETS=$(REV_RESULTS)/nets.txt \
+	  REVISION_ROUTE_DEF=$(REV_RESULTS)/2_scratch.def \
+	  $(REV_TOOL) flow/revision_route.tcl > $(REV_RESULTS)/2_route.log 2>&1 || { tail $(REV_RESULTS)/2_route.log; exit 1; }
+	python3 scripts/revision_splice.py --edit $(REV_RESULTS)/1_edit.def --routed $(REV_RESULTS)/2_scratch.def \
+	  --nets $(REV_RESULTS)/nets.txt --out $@
+
+$(STAMPS)/revision_final.sum: $(REV_RESULTS)/2_route.def FORCE
+	$(call stamp,$(REV_RESULTS)/2_route.def $(REV_START)/jericho_scl.sdc flow/revision_final.tcl flow/extract.tcl)
+$(addprefix $(REV_LAYOUT)/jericho_scl.,odb def v sdc spef gds) &: $(STAMPS)/revision_final.sum
+	@mkdir -p $(REV_LAYOUT)
+	cp $(REV_RESULTS)/2_route.def $(REV_RESULTS)/6_final.def
+	cp $(REV_START)/jericho_scl.sdc $(REV_RESULTS)/6_final.sdc
+	$(REV_LEFS) REVISION_DEF=$(REV_RESULTS)/6_final.def REVISION_ODB=$(REV_RESULTS)/6_final.odb \
+	  REVISION_VERILOG=$(REV_RESULTS)/6_final.v \
+	  $(REV_TOOL) flow/revision_final.tcl > $(REV_RESULTS)/6_final.log 2>&1 || { tail $(REV_RESULTS)/6_final.log; exit 1; }
+	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(REV_RESULTS)/6_final.def EXTRACT_SPEF=$(REV_RESULTS)/6_final.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(EXTRACT_EXE) -no_init -threads 4 -exit flow/extract.tcl > $(REV_RESULTS)/extract.log 2>&1 || \
+	  { tail $(REV_RESULTS)/extract.log; exit 1; }
+	@mkdir -p $(FLOW_WORK)/logs/asap7/jericho_scl/revision
+	$(ORFS) FLOW_VARIANT=revision do-gds
+	for kind in odb def v sdc spef gds; do cp $(REV_RESULTS)/6_final.$$kind $(REV_LAYOUT)/jericho_scl.$$kind; done
+
+.PHONY: revision revision-layout
+revision-layout: $(REV_LAYOUT)/jericho_scl.gds
+revision: revision-synth lp
+	$(REV_MAKE) revision-layout

@@ -1594,3 +1594,165 @@ rule of 40 ps of setup therefore kept one buffer on every bank. The recovery
 step after the tree (at a 40 ps, then a 15 ps margin) changed no cell, because
 the repair before it already sizes every cell for slack and area together, so
 leakage at SS rose by 5% with the faster cells that the repair chose.
+
+Metal-only revision
+-------------------
+
+Release 1.5 adds a read-only ``REVISION`` register at offset 0x01C to release
+1.4. It reads 0x0000_0105 (major release 1 in bits 15:8, minor release 5 in
+bits 7:0), a write to it is ignored with ``pslverr`` low, and neither reset
+changes what it reads. The change is made in the metal layers of release 1.4's
+final routed database with release 1.4's spare cells, as a fix after the base
+layers are fabricated would be. Every cell of release 1.4, fill and taps
+included, keeps its master, its place and its Vt, and every target of the
+section "Targets" stays as it is. The build is ``make revision`` in
+``build/revision``.
+
+RTL change
+~~~~~~~~~~
+
+``eco/rtl_revision.patch`` is applied after ``eco/rtl.patch`` and
+``eco/rtl_lp.patch``. It adds word 7 of the low register block to the read
+decode of ``apb_regs`` with the constant ``{16'd0, 8'd1, 8'd5}``. ``prdata`` is
+already a register loaded at the end of the setup phase, so the constant needs
+no storage of its own: bits 0, 2 and 8 of ``prdata`` load a 1 when the captured
+address is 0x01C, and every other bit loads 0 there as before. Writes need no
+change, because no write decode or error term has ever matched word 7. A reset
+clears ``prdata`` as before, and the first read after it captures the constant.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+Release 1.4's final netlist already holds the terms that the new function
+needs. ``scripts/revision_taps.py`` evaluates every net in the fan-in of the
+``prdata`` registers over all values of ``paddr``, ``psel``, ``penable``,
+``pwrite``, ``test_mode`` and the APB reset registers, and finds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Net
+     - Driver
+     - Function
+   * - ``_050165_``
+     - ``_097551_`` (INVx1)
+     - setup-phase capture of the low block (``capture`` and ``low_block``)
+   * - ``_028634_``
+     - ``_077095_`` (OR4x1)
+     - low exactly when ``paddr[6:2]`` is 7
+   * - ``_056345_``
+     - ``_103337_`` (OA332x1)
+     - complement of ``prdata[0]``'s next state
+   * - ``_056408_``
+     - ``_103395_`` (AO32x1)
+     - ``prdata[2]``'s next state, on its D pin
+   * - ``_056698_``
+     - ``_103677_`` (INVx1)
+     - ``prdata[8]``'s next state, on its D pin
+
+The select for word 7 is ``_050165_`` and not ``_028634_``. Because release
+1.4 reads 0 at word 7, each old next state is 0 whenever the select is 1 (the script checks
+this over the same inputs with random register contents), so an XOR with the
+select gives the same result as an OR. The other complement of the capture
+term, ``_050164_``, has wiring on M5, so it is not tapped.
+
+The change uses four spare cells from the two groups nearest the ``prdata``
+registers (group 03 at about (24, 143) um and group 07 at about (61, 142) um,
+18 and 21 um from the registers) and one freed cell. ``prdata[0]``'s old
+inverter ``_103338_`` (INVx1) is released when its D pin moves to the spare
+OAI21, and it serves as the select's inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 32 28
+
+   * - Cell
+     - Kind
+     - Inputs
+     - Output net
+   * - ``_103338_``
+     - INVx1, freed
+     - A: ``_050165_``
+     - ``revision_capture_n``
+   * - ``spare_03_nor2``
+     - NOR2x1
+     - A: ``revision_capture_n``, B: ``_028634_``
+     - ``revision_select``
+   * - ``spare_03_oai21``
+     - OAI21x1
+     - A1: ``revision_capture_n``, A2: ``_028634_``, B: ``_056345_``
+     - ``_056346_`` (``prdata[0]`` D)
+   * - ``spare_03_xor2``
+     - XOR2x1
+     - A: ``_056408_``, B: ``revision_select``
+     - ``revision_prdata_2`` (``prdata[2]`` D)
+   * - ``spare_07_xor2``
+     - XOR2x1
+     - A: ``_056698_``, B: ``revision_select``
+     - ``revision_prdata_8`` (``prdata[8]`` D)
+
+Nine spare inputs leave their tie nets: seven of ``spare_03_low`` (NOR2 A and
+B, OAI21 A1, A2 and B, XOR2 A and B) and two of ``spare_07_low``. Each of them
+is driven by its new net, so no input floats, and the other cells of both
+groups stay tied. 45 groups stay complete, groups 03 and 07 keep 7 and 9 of
+their 10 cells for later fixes, and ``make revision-spares`` checks the cover
+again.
+
+Twelve nets change and must be rerouted: the four new nets, the five tapped or
+rewired nets of the table above plus ``_056346_``, and the two tie nets. This
+is the estimate that the configuration's ``nets_rerouted`` goal holds.
+
+Layers
+~~~~~~
+
+Only M1 to M4 and the vias V1 to V3 may change, the masks that a metal-only
+revision of this block would pay for. Every changed net's old wiring lies on
+M1 to M4, and its new wiring is routed on M2 to M4 with M1 for pin access.
+The base layers (wells, implants, gate, active and V0), V4, M5 to M9, V5 to V9
+and the pad layer stay as in release 1.4, and the configuration's ``[frozen]``
+table lists every routing layer and via from V4 up.
+
+The router would move wires of unchanged nets if it were run on the whole
+database. The ECO stage therefore rewires the cells in release 1.4's database,
+routes the twelve nets in a session of their own in which the wiring of every
+other net is fixed as an obstruction, and copies only their wiring into
+release 1.4's DEF, whose other lines stay unchanged.
+
+Timing
+~~~~~~
+
+The figures come from release 1.4's database with sign-off's parasitics, one
+corner a session, in functional mode. The ``prdata`` registers' hold
+requirement at FF is about 123 ps after the clock edge at the source. The
+tapped terms arrive no earlier than 202 ps (``_028634_``) and 229 ps
+(``_050165_``) at FF, behind the existing hold buffers of the APB inputs, and
+the old next states arrive at 162 to 170 ps, so the shortest new path (from a
+``prdata`` register through its own next-state logic and a spare cell) has
+about 50 ps of hold slack, and no delay cell is needed. At SS the tapped terms
+arrive by 3.16 ns against a required time of about 5.0 ns, so about 1.4 ns of
+setup remains after two more cells and 40 um of wire. Scan shift mode times
+the same paths at a 10 ns ``pclk`` and needs nothing more. The new loads raise
+the slew on ``_028634_`` (128 ps at SS) by a few picoseconds, well under the
+320 ps limit. The ECO stage reports each new path's setup and hold at all
+three corners in both modes.
+
+Scan and equivalence
+~~~~~~~~~~~~~~~~~~~~
+
+The three ``prdata`` registers stay in their chains, with scan input and scan
+enable as they were and only the functional D changed, so scan shift is not
+touched. Sign-off's ``equiv`` check compares the final netlist with the
+synthesis of the patched RTL (``build/revision/synth``), which is built for that
+purpose and never placed, and its ``rtl`` check compares it with the patched
+RTL. Register names are unchanged.
+
+What a metal-only fix cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop has no reset and no scan, and it has no place on the clock
+tree, so new state that must reset or be tested cannot be added this way. A
+spare gate is an RVT cell of drive 1, and up to about 30 um from the logic that
+it serves, so a new path of the 1.0 GHz domain of more than a gate or two
+would miss timing. Each group has one cell of each kind, and no cell can be
+resized, moved or swapped to another Vt.

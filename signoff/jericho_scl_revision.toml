@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/revision/synth/jericho_scl.v"
-def = "build/revision/eco/jericho_scl.def"
-gds = "build/revision/eco/jericho_scl.gds"
+def = "build/revision/layout/jericho_scl.def"
+gds = "build/revision/layout/jericho_scl.gds"
 
 # Release 1.4's cells, fill and taps keep their masters and places; only the plan's routing layers change
 [frozen]
