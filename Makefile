@@ -957,3 +957,35 @@ $(addprefix $(REV_LAYOUT)/jericho_scl.,odb def v sdc spef gds) &: $(STAMPS)/revi
 revision-layout: $(REV_LAYOUT)/jericho_scl.gds
 revision: revision-synth lp
 	$(REV_MAKE) revision-layout
+
+# Tap points of the revision register in release 1.4's final netlist, and a run on word 6, whose register
+# reads non-zero, that must fail the check of the old next states
+REV_TAPS = python3 scripts/revision_taps.py --netlist $(LP_LAYOUT)/jericho_scl.v --def $(LP_LAYOUT)/jericho_scl.def \
+  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+.PHONY: revision-taps revision-taps-selftest
+revision-taps: lp
+	@mkdir -p $(REV_CHECK_DIR)
+	$(REV_TAPS) > $(REV_CHECK_DIR)/taps.txt || { cat $(REV_CHECK_DIR)/taps.txt; exit 1; }
+	@cat $(REV_CHECK_DIR)/taps.txt
+revision-taps-selftest: lp
+	@mkdir -p $(REV_CHECK_DIR)
+	@if $(REV_TAPS) --word 6 --seeds 3 > $(REV_CHECK_DIR)/taps_selftest.txt; then \
+	  echo "revision-taps-selftest: FAIL, word 6 passed the check"; exit 1; fi
+	@grep -q "FAIL" $(REV_CHECK_DIR)/taps_selftest.txt && echo "revision-taps-selftest: pass, word 6 fails the check"
+
+# Setup and hold of the revision register's new paths, one corner a session, on the new layout's parasitics
+REV_PATHS_DIR = $(REV_BUILD)/check
+.PHONY: revision-paths
+revision-paths: revision
+	@mkdir -p $(REV_PATHS_DIR)
+	for corner in slow fast; do \
+	  PATHS_INPUT=$(abspath $(REV_BUILD)/layout/jericho_scl.odb) PATHS_SPEF=$(abspath $(REV_BUILD)/layout/jericho_scl.spef) \
+	    PATHS_SDC_DIR=$(abspath $(REV_SRC)/constraints) \
+	    $(REV_MAKE) -s ORFS_RUN=1 revision-paths-run CORNERS=$$corner > $(REV_PATHS_DIR)/paths_$$corner.log 2>&1 || \
+	    { tail -20 $(REV_PATHS_DIR)/paths_$$corner.log; exit 1; }; \
+	done
+	grep -h "^Revision paths:" $(REV_PATHS_DIR)/paths_slow.log $(REV_PATHS_DIR)/paths_fast.log > $(REV_PATHS_DIR)/paths.txt
+	@test $$(grep -c "through" $(REV_PATHS_DIR)/paths.txt) = 40 || { echo "revision-paths: expected 40 path lines"; exit 1; }
+	@cat $(REV_PATHS_DIR)/paths.txt
+revision-paths-run:
+	$(ORFS) FLOW_VARIANT=revision RUN_LOG_NAME_STEM=paths_$(CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/revision_paths.tcl run

@@ -505,3 +505,121 @@ corrected.
      - passed. Sign-off's ``frozen`` check holds 4 of 4 items. The second
        layout with another placement seed also closed (run record *Release
        1.4, power and area recovery*).
+
+Release 1.5
+-----------
+
+The plan of release 1.5 (*Jericho-SCL Specification*, section "Metal-only
+revision", as first written) was checked from the requirements and that
+section alone. The rows V1 to V11 are its findings. A first trial of the
+rewiring and routing stages ran while the check was under way. The section was
+then corrected, and the ECO stage was run again from a clean build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - V1
+     - Bits 2 and 8 rely on the old next state being 0 whenever the select is
+       1, shown only with random register contents. A write to 0x01C after a
+       read that left a bit at 1 could load 0 if the capture held ``prdata``
+       on writes.
+     - high
+     - The capture term has no ``pwrite`` in it, and ``prdata`` loads the
+       read value in the setup phase of every access, writes included, as the
+       RTL does. The XOR stays, and the full proof decides it.
+     - sign-off ``equiv`` (every register's next state proved against the
+       synthesis of the patched RTL) and ``rtl``; ``make revision-taps`` over
+       all 524,288 control values with 20 register draws, and its self-test on
+       word 6
+     - not yet run
+   * - V2
+     - With the APB reset held and an access in its setup phase at 0x01C, the
+       new bits load 1, against "a reset clears ``prdata``".
+     - medium
+     - The RTL gives the setup-phase capture priority over the reset, so
+       release 1.4 already loads the read value there. The section now says
+       so, and the netlist follows the RTL.
+     - sign-off ``equiv`` and ``rtl``; the testbench's read in the first APB
+       access after each reset
+     - not yet run
+   * - V3
+     - The plan names no testbench or model change, so a wrong constant or a
+       write that changes the register could pass.
+     - medium
+     - The bench patch reads ``REVISION`` after each reset alone, in
+       mid-traffic and in the first access after each reset, writes and reads
+       it again, and reads 0x018 and 0x020. Two planted faults (a wrong bit,
+       a write that changes it) must fail the main bench.
+     - sign-off ``bench``, ``faults`` and ``mutants``
+     - not yet run
+   * - V4
+     - Only the new paths are timed, on release 1.4's parasitics, while the
+       new wires couple to their neighbours.
+     - medium
+     - The whole configuration is run on the new database with parasitics
+       extracted from it, every path, both modes, all corners.
+     - sign-off ``slack``, ``electrical``, ``parasitics``
+     - not yet run
+   * - V5
+     - ``[frozen]`` lists only V4 and above, and the layers of the changed nets'
+       old wiring are stated, not checked.
+     - medium
+     - The table keeps placement and base layers as well (every cell, fill and
+       tap with its master and place) and the clock tree. The splice script
+       fails on new wiring outside M1 to M4, and ``make revision-taps`` lists
+       the layers of each tapped net's old wiring.
+     - sign-off ``frozen``; the splice step's log
+     - not yet run
+   * - V6
+     - The worst new path has three added cells and about 76 um of wire, not
+       two cells and 40 um, and the required time leaves out the uncertainty
+       and the setup time.
+     - low
+     - The section gives the longer path, and the ECO stage reports it.
+     - ``make revision-paths`` at SS; sign-off ``slack``
+     - not yet run
+   * - V7
+     - A slower shift clock does not help hold, and the new paths' hold in
+       shift mode is not shown.
+     - low
+     - The new paths' hold is reported at FF in both modes after the ECO.
+     - ``make revision-paths``; sign-off ``slack`` in mode ``shift``
+     - not yet run
+   * - V8
+     - It is not said how equivalence treats scan, or how the netlist is
+       written.
+     - low
+     - Scan enable and test mode are held at 0 by the configuration's
+       ``[[inserted]]`` table, as in release 1.4. The netlist is written from
+       the database that the spliced DEF gives, register names unchanged.
+     - sign-off ``equiv``
+     - not yet run
+   * - V9
+     - The slew of the long new nets (``revision_select`` from an x1 NOR2 over
+       about 37 um) and antenna, DRC and LVS of the new wiring are not covered.
+     - low
+     - Sign-off's checks run on the new database and GDS.
+     - sign-off ``electrical``, ``routing``, ``antenna``, ``drc``, ``lvs``
+     - not yet run
+   * - V10
+     - "All values of ``paddr``" and the other inputs may be too many to sweep.
+     - low
+     - The sweep covers 19 inputs (12 of ``paddr``, ``psel``, ``penable``,
+       ``pwrite``, ``test_mode`` and the three APB reset registers), 524,288
+       values, in a few seconds.
+     - ``make revision-taps``
+     - not yet run
+   * - V11
+     - "The select for word 7 is ``_050165_`` and not ``_028634_``" reads as a
+       contradiction, and the number of groups is not given.
+     - low
+     - The section is reworded and gives 47 groups.
+     - this section
+     - corrected

@@ -1617,16 +1617,20 @@ decode of ``apb_regs`` with the constant ``{16'd0, 8'd1, 8'd5}``. ``prdata`` is
 already a register loaded at the end of the setup phase, so the constant needs
 no storage of its own: bits 0, 2 and 8 of ``prdata`` load a 1 when the captured
 address is 0x01C, and every other bit loads 0 there as before. Writes need no
-change, because no write decode or error term has ever matched word 7. A reset
-clears ``prdata`` as before, and the first read after it captures the constant.
+change, because no write decode or error term has ever matched word 7.
+``prdata`` loads the read value in the setup phase of every access, writes
+included, and that load takes priority over a reset, as in release 1.4. A reset
+with no access in its setup phase clears ``prdata``, and the first read after
+it captures the constant.
 
 Netlist change
 ~~~~~~~~~~~~~~
 
 Release 1.4's final netlist already holds the terms that the new function
-needs. ``scripts/revision_taps.py`` evaluates every net in the fan-in of the
-``prdata`` registers over all values of ``paddr``, ``psel``, ``penable``,
-``pwrite``, ``test_mode`` and the APB reset registers, and finds:
+needs. ``scripts/revision_taps.py`` (``make revision-taps``) evaluates every
+net in the fan-in of the ``prdata`` registers from the cells' Liberty functions
+over all 524,288 values of 19 inputs (``paddr``, ``psel``, ``penable``,
+``pwrite``, ``test_mode`` and the three APB reset registers), and finds:
 
 .. list-table::
    :header-rows: 1
@@ -1651,14 +1655,15 @@ needs. ``scripts/revision_taps.py`` evaluates every net in the fan-in of the
      - ``_103677_`` (INVx1)
      - ``prdata[8]``'s next state, on its D pin
 
-The select for word 7 is ``_050165_`` and not ``_028634_``. Because release
-1.4 reads 0 at word 7, each old next state is 0 whenever the select is 1 (the script checks
-this over the same inputs with random register contents), so an XOR with the
-select gives the same result as an OR. The other complement of the capture
+The select of word 7 is therefore ``_050165_`` AND NOT ``_028634_``. Because
+release 1.4 reads 0 at word 7, each old next state is 0 whenever the select is
+1, so an XOR with the select gives the same result as an OR. The script checks
+this over the same inputs with 20 draws of the other registers' contents, and
+sign-off's equivalence proof decides it. The other polarity of the capture
 term, ``_050164_``, has wiring on M5, so it is not tapped.
 
-The change uses four spare cells from the two groups nearest the ``prdata``
-registers (group 03 at about (24, 143) um and group 07 at about (61, 142) um,
+The change uses four spare cells from the two of the 47 groups nearest the
+``prdata`` registers (group 03 at about (24, 143) um and group 07 at about (61, 142) um,
 18 and 21 um from the registers) and one freed cell. ``prdata[0]``'s old
 inverter ``_103338_`` (INVx1) is released when its D pin moves to the spare
 OAI21, and it serves as the select's inverter.
@@ -1730,12 +1735,16 @@ tapped terms arrive no earlier than 202 ps (``_028634_``) and 229 ps
 the old next states arrive at 162 to 170 ps, so the shortest new path (from a
 ``prdata`` register through its own next-state logic and a spare cell) has
 about 50 ps of hold slack, and no delay cell is needed. At SS the tapped terms
-arrive by 3.16 ns against a required time of about 5.0 ns, so about 1.4 ns of
-setup remains after two more cells and 40 um of wire. Scan shift mode times
-the same paths at a 10 ns ``pclk`` and needs nothing more. The new loads raise
+arrive by 3.16 ns against a required time of about 4.85 ns (5.0 ns plus the
+clock latency, less 150 ps of uncertainty and the setup time). The longest new
+path (``_050165_``, the freed inverter, the NOR2 in group 03 and the XOR2 in
+group 07 to ``prdata[8]``) adds three cells and about 76 um of wire, so more
+than 1.5 ns of setup remains. Scan shift mode has the same input budgets and
+clock tree, so its hold is about that of functional mode, and the ECO stage
+reports it. The new loads raise
 the slew on ``_028634_`` (128 ps at SS) by a few picoseconds, well under the
-320 ps limit. The ECO stage reports each new path's setup and hold at all
-three corners in both modes.
+320 ps limit. ``make revision-paths`` reports each new path's setup and hold
+at SS, TT and FF in both modes on parasitics extracted from the new layout.
 
 Scan and equivalence
 ~~~~~~~~~~~~~~~~~~~~
