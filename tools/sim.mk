@@ -109,3 +109,30 @@ gate-check: $(if $(GATE_NETLIST),$(SIM_CELL_DIR)/.done)
 	  done; \
 	done
 	@echo "gate-check: PASS $(GATE_NAME)"
+
+# The main testbench's runs in four-state simulation, on the RTL or on a netlist. Each run must end in BENCH PASS
+# with the simulator's exit status 0.
+BENCH_RUNS ?= workload
+BENCH_PLUSARGS ?=
+BENCH_NETLIST ?=
+BENCH_NAME ?= rtl
+BENCH_THREADS ?= 1
+BENCH_DESIGN = $(if $(BENCH_NETLIST),$(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(BENCH_NETLIST) -nospecify,$(RTL_FILES) $(MACRO_MODELS) $(ICG_MODELS))
+
+.PHONY: bench-runs
+bench-runs: $(if $(BENCH_NETLIST),$(SIM_CELL_DIR)/.done)
+	@mkdir -p $(SIM_DIR)/bench_$(BENCH_NAME)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(SIM_DIR)/bench_$(BENCH_NAME)/$$run.log; \
+	  $(SIM) $(BENCH_DESIGN) $(BENCH_FILES) --top jericho_scl_tb --seed 1 --threads $(BENCH_THREADS) --build-threads 1 \
+	    +test=$$run $(BENCH_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  if test $$status = 0 && tail -1 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench-runs: $(BENCH_NAME) $$run PASS, $$(grep '^four-state check' $$log | tail -1)"; \
+	  else \
+	    echo "bench-runs: $(BENCH_NAME) $$run FAIL (exit $$status), $$(grep -m1 'BENCH FAIL' $$log), see $$log"; \
+	    grep -m4 "^ERROR" $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed = 0 || { echo "bench-runs: FAIL $(BENCH_NAME), $$failed of $(words $(BENCH_RUNS)) runs failed"; exit 1; }
+	@echo "bench-runs: PASS $(BENCH_NAME), $(words $(BENCH_RUNS)) runs"
