@@ -909,3 +909,36 @@ $(REV_BUILD)/faults/%.patch: tests/cases/faults/%.patch
 	sed 's|build/blend/src/|$(REV_SRC)/|g' $< > $@
 revision-synth: revision-src
 	$(REV_MAKE) synth
+
+# Release 1.5's gate bench: release 1.4's clock gate, owner and access checks on the revision's patched copy,
+# for the planted faults that its configuration runs through this target
+.PHONY: revision-gate-check
+revision-gate-check: revision-src
+	$(REV_MAKE) BENCH_FILES="$(addprefix $(REV_SRC)/,$(BENCH_FILES) $(LP_GATE_FILES) tb/clock_gate_owner_check.sv)" \
+	  GATE_PROBE=$(REV_SRC)/tb/clock_gate_probe.sv \
+	  GATE_CHECKS='"clock gate check" "clock gate owner check" "clock gate access check"' gate-check \
+	  GATE_RUNS="$(if $(filter command line,$(origin GATE_RUNS)),$(GATE_RUNS),$(LP_GATE_RUNS))"
+
+# Four-state runs of release 1.5's main testbench: the runs of its design file on the revision's RTL, and
+# the same testbench on release 1.4's RTL and on a final netlist of release 1.4 (LP_RECORD_NETLIST), where
+# +revision=0 expects the unmapped offset's 0 in place of REVISION
+REV_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace('+test=', '') for run in \
+  json.load(open('eco/design_revision.json'))['bench']['plusargs']))")
+LP_RECORD_BUILD = $(BUILD)/lp-record
+LP_RECORD_SRC = $(LP_RECORD_BUILD)/blend/src
+LP_RECORD_NETLIST ?= $(LP_BUILD)/eco/jericho_scl.v
+LP_RECORD_PLUSARGS ?= +revision=0
+LP_RECORD_SETTINGS = BUILD=$(LP_RECORD_BUILD) SIM_DIR=$(LP_RECORD_BUILD)/sim BENCH_PLUSARGS="$(LP_RECORD_PLUSARGS)" \
+  RTL_FILES="$(addprefix $(LP_RECORD_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(LP_RECORD_SRC)/,$(LP_BENCH))"
+
+.PHONY: revision-bench-x lp-record-src lp-record-bench-x lp-record-netlist-x
+revision-bench-x: revision-src
+	$(REV_MAKE) SIM_DIR=$(REV_BUILD)/sim bench-runs BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(REV_BENCH_RUNS))"
+lp-record-src:
+	$(MAKE) --no-print-directory BUILD=$(LP_RECORD_BUILD) BLEND_PATCHES="$(LP_PATCHES) eco/bench_revision.patch" blend-src
+lp-record-bench-x: lp-record-src
+	$(MAKE) --no-print-directory $(LP_RECORD_SETTINGS) bench-runs \
+	  BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(REV_BENCH_RUNS))"
+lp-record-netlist-x: lp-record-src
+	$(MAKE) --no-print-directory $(LP_RECORD_SETTINGS) bench-runs BENCH_NAME=netlist BENCH_NETLIST=$(LP_RECORD_NETLIST) \
+	  BENCH_THREADS=4 BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(REV_BENCH_RUNS))"
