@@ -174,9 +174,25 @@ says = "bank 4 macro clock runs with no access"
 patch = "build/revision/faults/lp_bank_clock_held.patch"
 fails = "bench"
 
-# A line bank macro's clock held off at writes. The main bench's checker lets unknown pixels pass in four-state
-# simulation, so the access check stands for it.
+# A line bank macro's clock held off at writes, whose unknown pixels the main bench now fails
 [[fault]]
 patch = "build/revision/faults/lp_bank_write_held.patch"
-command = "make revision-gate-check GATE_RUNS=workload"
-says = "bank 4 macro clock stopped at an access"
+fails = "bench"
+
+# The bench check starts its memories at zero, so the fault above fails it on wrong pixels. In four-state
+# simulation the output checker must report the unknown pixels themselves.
+[[fault]]
+name = "lp_bank_write_held_unknown"
+patch = "build/revision/faults/lp_bank_write_held.patch"
+command = "make revision-bench-x BENCH_RUNS=workload"
+says = "5040 of them unknown outputs"
+
+# REVISION with bit 16 set
+[[fault]]
+patch = "build/revision/faults/rev_bit_wrong.patch"
+fails = "bench"
+
+# REVISION's minor release in a register that a write updates
+[[fault]]
+patch = "build/revision/faults/rev_write_changes.patch"
+fails = "bench"
