@@ -1022,3 +1022,19 @@ lp-record-bench-x: lp-record-src
 lp-record-netlist-x: lp-record-src
 	$(MAKE) --no-print-directory $(LP_RECORD_SETTINGS) bench-runs BENCH_NAME=netlist BENCH_NETLIST=$(LP_RECORD_NETLIST) \
 	  BENCH_THREADS=4 BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(REV_BENCH_RUNS))"
+
+# Spare groups after the revision: the used cells off their ties, every other spare on its tie, and the
+# cover of the free cells. Without the list of used cells the check must fail.
+REV_USED_SPARES = spare_03_nor2,spare_03_oai21,spare_03_xor2,spare_07_xor2
+.PHONY: revision-spares revision-spares-selftest
+revision-spares: revision
+	@mkdir -p $(REV_CHECK_DIR)
+	python3 scripts/spare_cover.py $(REV_BUILD)/layout/jericho_scl.def --radius $(SPARE_RADIUS_UM) \
+	  --used $(REV_USED_SPARES) --report $(REV_CHECK_DIR)/spares.txt
+revision-spares-selftest: revision
+	@mkdir -p $(REV_CHECK_DIR)
+	@if python3 scripts/spare_cover.py $(REV_BUILD)/layout/jericho_scl.def --radius $(SPARE_RADIUS_UM) \
+	    > $(REV_CHECK_DIR)/spares_selftest.log 2>&1; then \
+	  echo "revision-spares-selftest: FAIL the check passed the used spares without their list"; exit 1; \
+	else grep -m2 "FAIL" $(REV_CHECK_DIR)/spares_selftest.log; \
+	  echo "revision-spares-selftest: PASS the check rejected the used spares without their list"; fi

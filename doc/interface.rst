@@ -333,6 +333,11 @@ output for it is not specified.
      - RW*
      - 0xE4
      - z-order of the layers
+   * - 0x01C
+     - ``REVISION``
+     - RO
+     - 0x0000_0105
+     - release of the block, a constant from release 1.5 on
    * - 0x100 + 0x20*n
      - ``LAYER_CTRL(n)``
      - RW*
@@ -448,6 +453,15 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
      - order
      - Four 2-bit layer numbers, the bottom one in bits 1:0 and the top one in
        bits 7:6.
+   * - ``REVISION``
+     - 15:8
+     - ``MAJOR``
+     - Major release, 1.
+   * - ``REVISION``
+     - 7:0
+     - ``MINOR``
+     - Minor release, 5. Bits 31:16 read 0, and neither reset changes the
+       register.
    * - ``LAYER_CTRL(n)``
      - 0
      - ``ENABLE``

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--radius", type=float, default=30.0)
     parser.add_argument("--report")
     parser.add_argument("--drop-every", type=int, default=0, help="drop every Nth group, for the self-test")
+    parser.add_argument("--used", default="", help="spare cells that a metal-only fix has wired in, comma-separated")
     args = parser.parse_args()
 
     print(f"spare_cover: reading {args.def_file}")
@@ -93,14 +94,22 @@ def main():
             if KINDS.get(kind) != master:
                 problems.append(f"group {index} {kind} is a {master}")
 
-    # Every spare pin may sit only on its group's tie net
+    # Every free spare pin may sit only on its group's tie net, and no used one on a tie net
+    used = {name for name in args.used.split(",") if name}
+    for name in sorted(used - set(components)):
+        problems.append(f"used spare {name} is not in the layout")
+    used_pins = defaultdict(list)
     for net, pins in nets.items():
         spare_pins = [(inst, pin) for inst, pin in pins if SPARE.match(inst)]
         if not spare_pins:
             continue
         tie_net = re.match(r"^spare_(\d+)_low$", net)
         for inst, pin in spare_pins:
-            if not tie_net or SPARE.match(inst).group(1) != tie_net.group(1):
+            if inst in used:
+                used_pins[inst].append(f"{pin} {net}")
+                if tie_net and pin != "H" and pin != "L":
+                    problems.append(f"used spare {inst}/{pin} is still on tie net {net}")
+            elif not tie_net or SPARE.match(inst).group(1) != tie_net.group(1):
                 problems.append(f"{inst}/{pin} is on net {net}")
         if tie_net and any(not SPARE.match(inst) for inst, _ in pins):
             problems.append(f"tie net {net} reaches a cell that is not a spare")
@@ -109,7 +118,10 @@ def main():
     kept = {index: cells for index, cells in groups.items()
             if not (args.drop_every and index % args.drop_every == 0)}
     centres = []
-    for cells in kept.values():
+    for index, cells in kept.items():
+        cells = {kind: cell for kind, cell in cells.items() if f"spare_{index:02d}_{kind}" not in used}
+        if not cells:
+            continue
         xs = [x for _, x, _ in cells.values()]
         ys = [y for _, _, y in cells.values()]
         centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
@@ -133,13 +145,16 @@ def main():
     lines = [f"Spare groups: {len(groups)} ({len(kept)} counted), {sum(kinds.values())} cells",
              "Kinds: " + ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS),
              "Masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())),
+             "Free after the fixes: " + ", ".join(
+                 f"{kind} {kinds[kind] - sum(1 for name in used if name.endswith('_' + kind))}" for kind in KINDS),
              f"Logic cells: {len(logic)}, worst distance to a group {worst:.1f} um at "
              f"({worst_at[0]:.1f}, {worst_at[1]:.1f}), {beyond} beyond {args.radius:.0f} um"]
     for index, cells in sorted(groups.items()):
         xs = [x for _, x, _ in cells.values()]
         ys = [y for _, _, y in cells.values()]
         lines.append(f"group {index:02d} at ({min(xs):.1f}, {min(ys):.1f}) to ({max(xs):.1f}, {max(ys):.1f})")
-    for line in lines[:4]:
+    lines[5:5] = [f"used {name}: {', '.join(sorted(used_pins[name]))}" for name in sorted(used)]
+    for line in lines[:5 + len(used)]:
         print(line)
     if args.report:
         with open(args.report, "w") as stream:

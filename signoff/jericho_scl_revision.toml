@@ -9,12 +9,16 @@ synth = "build/revision/synth/jericho_scl.v"
 def = "build/revision/layout/jericho_scl.def"
 gds = "build/revision/layout/jericho_scl.gds"
 
-# Release 1.4's cells, fill and taps keep their masters and places; only the plan's routing layers change
+# Release 1.4's ports, pins, outline, cells, fill, taps and clock tree stay, and only M1 to M4 and V1 to V3
+# may change, the masks that a metal-only revision of this block pays for. Every layer above them is held:
+# V4 (the M4 to M5 cuts of the signal and clock wiring and the grid), M5 and M6 (signal and clock wiring and
+# the grid's straps), V5 and V6 (their cuts), M7 (long signal wiring and the top straps), V7, M8, V8, M9 and
+# V9 and Pad (unused by signals, held so that no change reaches them)
 [frozen]
 start = "build/lp/eco/jericho_scl.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only revision: the base layers and every mask above M4 stay as in release 1.4"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.5 is a metal-only revision of release 1.4's layout"
 
 [[mode]]
 name = "func"
@@ -42,6 +46,29 @@ reason = "scan flip-flops are swapped in after the floorplan and the eight chain
 workload = "test=workload"
 
 # Power at the workload and cell area with the spare cells, against release 1.2's 52.8 mW and 11,399.3 um2
+# A metal-only change: no cell added, removed, moved or resized, and no more nets rerouted than the plan's
+# twelve
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
+# Release 1.4's goals
 [[goal]]
 figure = "power_mw"
 max = 42.0
