@@ -36,7 +36,8 @@ DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
   check-floorplan check-floorplan-selftest clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: final eco views picture blend blend-views blend-picture grade grade-views grade-picture lp lp-views lp-picture
+all: final eco views picture blend blend-views blend-picture grade grade-views grade-picture lp lp-views lp-picture \
+  revision revision-views revision-picture
 
 synth: $(NETLIST) $(NETLIST_SDC)
 $(NETLIST_SDC): $(NETLIST)
@@ -362,8 +363,9 @@ own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 signoff: all blend-frozen-check release-checksums-check
 	$(MAKE) -j 2 signoff-release signoff-blend
 	$(MAKE) -j 2 signoff-grade signoff-lp
-	$(MAKE) -k -j 4 signoff-checks-release signoff-checks-blend signoff-checks-grade signoff-checks-lp
-	$(MAKE) excerpts blend-excerpts grade-excerpts lp-excerpts
+	$(MAKE) -j 2 signoff-revision signoff-checks-release
+	$(MAKE) -k -j 4 signoff-checks-blend signoff-checks-grade signoff-checks-lp signoff-checks-revision
+	$(MAKE) excerpts blend-excerpts grade-excerpts lp-excerpts revision-excerpts
 
 .PHONY: signoff-checks-release signoff-checks-blend signoff-checks-grade signoff-checks-lp
 signoff-checks-release:
@@ -393,7 +395,7 @@ signoff-blend-release:
 
 # Continuous integration: the README's test command
 ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest ci-flow check-floorplan-selftest \
-  equiv-placed ci-early ci-blend ci-grade ci-lp
+  equiv-placed ci-early ci-blend ci-grade ci-lp ci-revision
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
@@ -894,7 +896,9 @@ REV_SETTINGS = BUILD=$(REV_BUILD) BLEND_PATCHES="$(REV_PATCHES)" FLOW_CONFIG=flo
   SYNTH_RTL="$(addprefix $(REV_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(REV_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(REV_BUILD)/equiv \
   VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(REV_SRC)/constraints RECORD_NAME=jericho_scl_revision \
   SIGNOFF_CONFIG=$(REV_CONFIG) RTL_FILES="$(addprefix $(REV_SRC)/,$(RTL_FILES))" \
-  BENCH_FILES="$(addprefix $(REV_SRC)/,$(LP_BENCH))" REV_START=$(LP_LAYOUT)
+  BENCH_FILES="$(addprefix $(REV_SRC)/,$(LP_BENCH))" REV_START=$(LP_LAYOUT) VIEWS_SOURCE=$(REV_BUILD)/layout \
+  VIEWS_VARIANT=views FINAL_NETLIST=$(REV_BUILD)/layout/jericho_scl.v \
+  SCAN_LOG=$(LP_BUILD)/flow/logs/asap7/jericho_scl/base/3_1_place_gp_skip_io.log
 REV_MAKE = $(MAKE) --no-print-directory $(REV_SETTINGS)
 REV_FAULTS = $(patsubst tests/cases/faults/%,$(REV_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch \
   tests/cases/faults/lp_*.patch tests/cases/faults/rev_*.patch))
@@ -934,7 +938,8 @@ $(REV_RESULTS)/2_route.def: $(STAMPS)/revision_route.sum
 	  REVISION_ROUTE_DEF=$(REV_RESULTS)/2_scratch.def \
 	  $(REV_TOOL) flow/revision_route.tcl > $(REV_RESULTS)/2_route.log 2>&1 || { tail $(REV_RESULTS)/2_route.log; exit 1; }
 	python3 scripts/revision_splice.py --edit $(REV_RESULTS)/1_edit.def --routed $(REV_RESULTS)/2_scratch.def \
-	  --nets $(REV_RESULTS)/nets.txt --out $@
+	  --nets $(REV_RESULTS)/nets.txt --out $@ > $(REV_RESULTS)/splice.log || { cat $(REV_RESULTS)/splice.log; exit 1; }
+	@tail -1 $(REV_RESULTS)/splice.log
 
 $(STAMPS)/revision_final.sum: $(REV_RESULTS)/2_route.def FORCE
 	$(call stamp,$(REV_RESULTS)/2_route.def $(REV_START)/jericho_scl.sdc flow/revision_final.tcl flow/extract.tcl)
@@ -1038,3 +1043,61 @@ revision-spares-selftest: revision
 	  echo "revision-spares-selftest: FAIL the check passed the used spares without their list"; exit 1; \
 	else grep -m2 "FAIL" $(REV_CHECK_DIR)/spares_selftest.log; \
 	  echo "revision-spares-selftest: PASS the check rejected the used spares without their list"; fi
+
+# Views, own checks and self-tests of release 1.5. The placement is release 1.4's, which sign-off's frozen
+# check holds cell by cell, so the floorplan check is not run again; the scan chains are release 1.4's too.
+.PHONY: revision-views revision-views-check revision-clock-report revision-own-checks revision-selftests
+revision-views: revision
+	$(REV_MAKE) views
+revision-views-check: revision-views
+	$(REV_MAKE) views-check
+revision-clock-report: revision-views
+	$(REV_MAKE) clock-report
+revision-own-checks: revision-views
+	$(REV_MAKE) -k slvt bank-slack scan-shift xcheck
+	$(REV_MAKE) netlist-workload WORKLOAD_TEST=workload
+	$(REV_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
+	$(MAKE) --no-print-directory revision-taps revision-spares revision-paths revision-bench-x
+revision-selftests: revision-views
+	$(REV_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest
+	$(MAKE) --no-print-directory revision-taps-selftest revision-spares-selftest
+
+# Sign-off of release 1.5, its release bars, and its continuous integration
+.PHONY: ci-revision signoff-revision signoff-revision-release signoff-checks-revision
+ci-revision: revision-src
+	signoff run $(REV_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-revision -j 4
+signoff-revision:
+	signoff run $(REV_CONFIG) -j 7 --record
+signoff-revision-release:
+	signoff run $(REV_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_revision_release
+signoff-checks-revision:
+	$(MAKE) -k revision-own-checks revision-clock-report revision-views-check
+
+# Layout pictures of release 1.5 with the used cells and the changed nets, whole and around the change
+REV_USED_CELLS = _103338_,$(REV_USED_SPARES)
+revision-picture: revision scripts/picture_revision.py
+	$(READBACK_PYTHON) scripts/picture_revision.py $(REV_BUILD)/layout/jericho_scl.def \
+	  $(REV_BUILD)/flow/results/asap7/jericho_scl/revision/nets.txt $(REV_USED_CELLS) \
+	  $(REV_BUILD)/jericho_scl.png $(REV_BUILD)/jericho_scl_zoom.png 10,118,72,160 \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	cmp -s $(REV_BUILD)/jericho_scl.png doc/layout_revision.png || cp $(REV_BUILD)/jericho_scl.png doc/layout_revision.png
+	cmp -s $(REV_BUILD)/jericho_scl_zoom.png doc/layout_revision_zoom.png || \
+	  cp $(REV_BUILD)/jericho_scl_zoom.png doc/layout_revision_zoom.png
+
+# Short excerpts of release 1.5's last whole run and of its own checks into runs/final-revision. No full
+# global route ran, and the scan chains are release 1.4's.
+REV_STAGE_LOGS = $(REV_BUILD)/flow/results/asap7/jericho_scl/revision
+revision-excerpts:
+	python3 scripts/excerpts.py --signoff $(BUILD)/signoff/jericho_scl_revision --check $(REV_CHECK_DIR) \
+	  --logs $(LP_BUILD)/flow/logs/asap7/jericho_scl/base --grt-log none --out runs/final-revision
+	{ echo "# Generated by make revision-spares (scripts/spare_cover.py) from the final DEF"; \
+	  head -5 $(REV_CHECK_DIR)/spares.txt; grep "^used" $(REV_CHECK_DIR)/spares.txt; } > runs/final-revision/spares.txt
+	{ echo "# Generated by make revision-paths (scripts/revision_paths.tcl) on the final layout's parasitics"; \
+	  cat $(REV_CHECK_DIR)/paths.txt; } > runs/final-revision/paths.txt
+	{ echo "# Generated by make revision-taps (scripts/revision_taps.py) on release 1.4's final netlist and DEF"; \
+	  cat $(REV_CHECK_DIR)/taps.txt; } > runs/final-revision/taps.txt
+	{ echo "# Generated by make revision from the rewiring and splice steps' logs"; \
+	  grep -h "^revision:\|^splice:" $(REV_STAGE_LOGS)/1_edit.log $(REV_STAGE_LOGS)/2_route.log; \
+	  grep -h "^splice:" $(REV_STAGE_LOGS)/splice.log; \
+	  sed -n '/Complete detail routing/,/^$$/p' $(REV_STAGE_LOGS)/2_route.log; } > runs/final-revision/changes.txt
