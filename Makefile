@@ -1016,9 +1016,12 @@ LP_RECORD_PLUSARGS ?= +revision=0
 LP_RECORD_SETTINGS = BUILD=$(LP_RECORD_BUILD) SIM_DIR=$(LP_RECORD_BUILD)/sim BENCH_PLUSARGS="$(LP_RECORD_PLUSARGS)" \
   RTL_FILES="$(addprefix $(LP_RECORD_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(LP_RECORD_SRC)/,$(LP_BENCH))"
 
-.PHONY: revision-bench-x lp-record-src lp-record-bench-x lp-record-netlist-x
+.PHONY: revision-bench-x revision-netlist-x lp-record-src lp-record-bench-x lp-record-netlist-x
 revision-bench-x: revision-src
 	$(REV_MAKE) SIM_DIR=$(REV_BUILD)/sim bench-runs BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(REV_BENCH_RUNS))"
+revision-netlist-x: revision
+	$(REV_MAKE) SIM_DIR=$(REV_BUILD)/sim bench-runs BENCH_NAME=netlist BENCH_NETLIST=$(REV_BUILD)/layout/jericho_scl.v \
+	  BENCH_THREADS=4 BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(REV_BENCH_RUNS))"
 lp-record-src:
 	$(MAKE) --no-print-directory BUILD=$(LP_RECORD_BUILD) BLEND_PATCHES="$(LP_PATCHES) eco/bench_revision.patch" blend-src
 lp-record-bench-x: lp-record-src
@@ -1057,7 +1060,7 @@ revision-own-checks: revision-views
 	$(REV_MAKE) -k slvt bank-slack scan-shift xcheck
 	$(REV_MAKE) netlist-workload WORKLOAD_TEST=workload
 	$(REV_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
-	$(MAKE) --no-print-directory revision-taps revision-spares revision-paths revision-bench-x
+	$(MAKE) --no-print-directory revision-taps revision-spares revision-paths revision-bench-x revision-netlist-x
 revision-selftests: revision-views
 	$(REV_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest
 	$(MAKE) --no-print-directory revision-taps-selftest revision-spares-selftest
