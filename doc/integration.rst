@@ -980,3 +980,50 @@ of the tree and check its hold. The spare gates are RVT x1 cells, so they suit
 fixes of logic off the critical paths. ``make lp-spares`` lists each group's
 place in ``build/lp/check/spares.txt``, and the list of release 1.4 is in
 the run's excerpts (``runs/final-lp``).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with a read-only ``REVISION`` register at offset
+0x01C, which reads 0x0000_0105 (*Jericho-SCL Interface*, section
+"Registers"). Releases 1.0 to 1.4 read 0 at that offset, since it was
+unmapped there, so software can tell release 1.5 and later apart from the
+earlier releases by a read of 0x01C. A write to 0x01C is ignored with
+``pslverr`` = 0, as before.
+
+The register was made in the metal layers of release 1.4's final layout, with
+release 1.4's spare cells. Every cell of release 1.4, fill and taps included,
+keeps its master, its place and its Vt, and only M1 to M4 and the vias V1 to
+V3 change, along twelve nets in the APB register block near (20 to 62, 130 to
+152) um. The ports, pins, pin order, outline, power grid, clock tree and scan
+chains are release 1.4's. ``make revision-views`` writes the views into
+``build/revision/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - abstract (LEF)
+     - 724 pins, obstructions over M1 to M9
+     - the same pins and obstructions, shape for shape. The file lists the
+       supply pins first, because the database is read from the spliced DEF.
+   * - clock insertion and skew at SS and FF
+     - release 1.4's clock report
+     - the same report, figure for figure
+   * - worst setup in the functional mode at SS, worst hold at FF
+     - +57.7 ps, +12.7 ps
+     - +57.7 ps, +12.7 ps
+   * - power at the workload, TT
+     - 38.6 mW
+     - 38.6 mW
+   * - spare cell groups
+     - 47 complete groups
+     - 45 complete groups. Group 03 has used its NOR2, OAI21 and XOR2, and
+       group 07 its XOR2.
+
+A top that took release 1.4's views can take release 1.5's without a change
+of floorplan, pins or clock balance. The spare cells that remain are listed in
+``runs/final-revision/spares.txt``.
