@@ -55,3 +55,17 @@ jericho_scl_lp,setup_slack_ns,0.05767
 jericho_scl_lp,synth_cells,60782
 jericho_scl_lp,timed_endpoints,58650
 jericho_scl_lp,wire_length_um,634866
+jericho_scl_revision,bench_cycles_per_pixel,4
+jericho_scl_revision,cell_area_um2,11265.4
+jericho_scl_revision,core_area_um2,61636.3
+jericho_scl_revision,die_area_um2,62726.4
+jericho_scl_revision,excepted_endpoints,2468
+jericho_scl_revision,exceptions,18
+jericho_scl_revision,hold_slack_ns,0.012678
+jericho_scl_revision,max_delays_ns,6
+jericho_scl_revision,period_ns,1
+jericho_scl_revision,power_mw,38.5748
+jericho_scl_revision,setup_slack_ns,0.05767
+jericho_scl_revision,synth_cells,60709
+jericho_scl_revision,timed_endpoints,58650
+jericho_scl_revision,wire_length_um,635097
