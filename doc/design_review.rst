@@ -538,7 +538,9 @@ then corrected, and the ECO stage was run again from a clean build folder.
        synthesis of the patched RTL) and ``rtl``; ``make revision-taps`` over
        all 524,288 control values with 20 register draws, and its self-test on
        word 6
-     - not yet run
+     - passed. ``equiv`` (6 of 6) and ``rtl`` (7 of 7) passed in the whole run,
+       and ``make revision-taps`` found no clash in 20 draws. Its self-test on
+       word 6 fails, as it must.
    * - V2
      - With the APB reset held and an access in its setup phase at 0x01C, the
        new bits load 1, against "a reset clears ``prdata``".
@@ -548,7 +550,8 @@ then corrected, and the ECO stage was run again from a clean build folder.
        so, and the netlist follows the RTL.
      - sign-off ``equiv`` and ``rtl``; the testbench's read in the first APB
        access after each reset
-     - not yet run
+     - passed. ``equiv`` and ``rtl`` passed, and the testbench's 33 reads of
+       ``REVISION`` as the first access after a reset returned 0x0000_0105.
    * - V3
      - The plan names no testbench or model change, so a wrong constant or a
        write that changes the register could pass.
@@ -558,7 +561,9 @@ then corrected, and the ECO stage was run again from a clean build folder.
        it again, and reads 0x018 and 0x020. Two planted faults (a wrong bit,
        a write that changes it) must fail the main bench.
      - sign-off ``bench``, ``faults`` and ``mutants``
-     - not yet run
+     - passed. ``bench`` 16 of 16, ``faults`` 11 of 11 (both new faults among
+       them). ``mutants`` 28 of 30 in the whole run, 25 of 30 by the main bench
+       at a release (open, ``revision-release-mutants``).
    * - V4
      - Only the new paths are timed, on release 1.4's parasitics, while the
        new wires couple to their neighbours.
@@ -566,7 +571,8 @@ then corrected, and the ECO stage was run again from a clean build folder.
      - The whole configuration is run on the new database with parasitics
        extracted from it, every path, both modes, all corners.
      - sign-off ``slack``, ``electrical``, ``parasitics``
-     - not yet run
+     - passed. ``slack`` 36 of 36 in both modes at SS, TT and FF (+57.7 ps
+       setup, +12.7 ps hold), ``electrical`` 13 of 13, ``parasitics`` 3 of 3.
    * - V5
      - ``[frozen]`` lists only V4 and above, and the layers of the changed nets'
        old wiring are stated, not checked.
@@ -576,7 +582,8 @@ then corrected, and the ECO stage was run again from a clean build folder.
        fails on new wiring outside M1 to M4, and ``make revision-taps`` lists
        the layers of each tapped net's old wiring.
      - sign-off ``frozen``; the splice step's log
-     - not yet run
+     - passed. ``frozen`` 19 of 19 (0 cells added, removed, moved or resized,
+       12 nets rerouted). The splice step put every changed net on M1 to M4.
    * - V6
      - The worst new path has three added cells and about 76 um of wire, not
        two cells and 40 um, and the required time leaves out the uncertainty
@@ -584,14 +591,15 @@ then corrected, and the ECO stage was run again from a clean build folder.
      - low
      - The section gives the longer path, and the ECO stage reports it.
      - ``make revision-paths`` at SS; sign-off ``slack``
-     - not yet run
+     - passed. The least setup of a new path at SS is +1,359.3 ps, and the path
+       through group 07 has +1,420.1 ps.
    * - V7
      - A slower shift clock does not help hold, and the new paths' hold in
        shift mode is not shown.
      - low
      - The new paths' hold is reported at FF in both modes after the ECO.
      - ``make revision-paths``; sign-off ``slack`` in mode ``shift``
-     - not yet run
+     - passed. The least hold of a new path at FF is +72.3 ps in both modes.
    * - V8
      - It is not said how equivalence treats scan, or how the netlist is
        written.
@@ -600,14 +608,17 @@ then corrected, and the ECO stage was run again from a clean build folder.
        ``[[inserted]]`` table, as in release 1.4. The netlist is written from
        the database that the spliced DEF gives, register names unchanged.
      - sign-off ``equiv``
-     - not yet run
+     - passed. ``equiv`` noted that it compared with ``scan_en`` and
+       ``test_mode`` at 0, and ``make revision-own-checks`` shifted all 8
+       chains of the final netlist.
    * - V9
      - The slew of the long new nets (``revision_select`` from an x1 NOR2 over
        about 37 um) and antenna, DRC and LVS of the new wiring are not covered.
      - low
      - Sign-off's checks run on the new database and GDS.
      - sign-off ``electrical``, ``routing``, ``antenna``, ``drc``, ``lvs``
-     - not yet run
+     - passed. ``electrical``, ``routing``, ``drc`` and ``lvs`` passed.
+       ``antenna`` does not apply, because the kit has no antenna rules.
    * - V10
      - "All values of ``paddr``" and the other inputs may be too many to sweep.
      - low
@@ -615,7 +626,7 @@ then corrected, and the ECO stage was run again from a clean build folder.
        ``pwrite``, ``test_mode`` and the three APB reset registers), 524,288
        values, in a few seconds.
      - ``make revision-taps``
-     - not yet run
+     - passed. The sweep took about 6 s.
    * - V11
      - "The select for word 7 is ``_050165_`` and not ``_028634_``" reads as a
        contradiction, and the number of groups is not given.

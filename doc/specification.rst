@@ -1765,3 +1765,72 @@ spare gate is an RVT cell of drive 1, and up to about 30 um from the logic that
 it serves, so a new path of the 1.0 GHz domain of more than a gate or two
 would miss timing. Each group has one cell of each kind, and no cell can be
 resized, moved or swapped to another Vt.
+
+Results
+~~~~~~~
+
+The table gives release 1.5's figures beside release 1.4's. Release 1.5's come
+from the whole run of its configuration (``make signoff-revision``, recorded
+in ``runs/signoff.csv``), which gave ``SIGNOFF PASS`` with every goal met, and
+from its own checks (``make signoff-checks-revision``). Release 1.4's come
+from its recorded run in the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - cells added, removed, moved or resized
+     - (laid out again)
+     - 0, 0, 0 and 0
+   * - nets rerouted (goal at most 12)
+     - (laid out again)
+     - 12, wire +25.0 um on M2, +61.4 on M3, +144.7 on M4
+   * - layers that changed against release 1.4
+     - none
+     - M1 to M4 and V1 to V3; V4 to V9, M5 to M9 and Pad held
+   * - worst setup, func at SS, TT and FF
+     - +57.7, +240.9 and +287.3 ps
+     - +57.7, +240.0 and +287.3 ps
+   * - worst hold, func at SS, TT and FF
+     - +32.5, +19.8 and +12.7 ps
+     - +32.5, +19.8 and +12.7 ps
+   * - worst setup and hold, shift at SS and FF
+     - +849.3 and +12.7 ps
+     - +849.3 and +12.7 ps
+   * - new paths, least setup at SS and hold at FF
+     - none
+     - +1,359.3 ps (XOR2 of group 03 to ``prdata[2]``) and +72.3 ps (OAI21 of
+       group 03 to ``prdata[0]``), the same in both modes
+   * - crossbar setup, worst bank
+     - 99.9 ps (bank 4)
+     - 99.9 ps (bank 4), every bank as in release 1.4
+   * - requirement 2 on the final netlist
+     - 4.0 cycles per pixel
+     - 4.0 cycles per pixel
+   * - power at the workload, TT
+     - 38.60 mW over 41,707 ns
+     - 38.57 mW over 41,747 ns, the workload with the new reads
+   * - cell area
+     - 11,265.4 um\ :sup:`2`
+     - 11,265.4 um\ :sup:`2`
+   * - static drop, worst rail
+     - 0.50%
+     - 0.50%
+   * - DRC and LVS
+     - no marker beyond the stock rules, LVS clean
+     - no marker beyond the stock rules, LVS clean
+   * - spare groups
+     - 47 complete, worst cover 27.3 um
+     - 45 complete, 466 free cells, worst cover 27.3 um
+   * - mutation check, whole run and at a release
+     - 27 and 24 of 30
+     - 28 and 25 of 30 (bar 26)
+
+The changed paths are APB reads at 5 ns, so the block's worst paths, its clock
+tree and its power are those of release 1.4, and the figures differ only in the
+last digit or not at all. The mutation check still misses the bar at a release
+by one mutant. The stricter testbench found no unknown output on release 1.4's
+RTL or final netlist, or on release 1.5's.

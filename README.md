@@ -11,9 +11,11 @@ Releases 1.1 and 1.2 add a blend mode to each layer (coverage, premultiplied or 
 functional ECO on release 1.0's routed database. Release 1.3 is a 1.1 GHz speed grade of release 1.2,
 synthesized, placed and routed again from the patched RTL on the same outline, pins and macros. Release 1.4
 is release 1.2's block laid out again at 1.0 GHz with each macro's clock gated by access, less power and
-cell area, and spare cells for a metal-only fix. Release 1.4 is the current one.
+cell area, and spare cells for a metal-only fix. Release 1.5 adds a read-only `REVISION` register to
+release 1.4 by a change in the metal layers alone, wired from release 1.4's spare cells on its final routed
+database. Release 1.5 is the current one.
 
-<img src="doc/layout_lp.png" alt="Layout of the routed release 1.4 block, spare cells in red" width="420">
+<img src="doc/layout_revision.png" alt="Layout of the routed release 1.5 block, the used cells in red and the changed nets by layer" width="420">
 
 ## Targets and results
 
@@ -23,7 +25,8 @@ placed beside the project's checkout and built from an empty build folder, recor
 `jericho_scl_blend`. Release 1.3's come from `make signoff` on a clean clone of commit 8a5a0d0 in the same
 way, recorded under `jericho_scl_1100` (run record *Release 1.3, the 1.1 GHz speed grade*). Release 1.4's
 come from `make signoff` on a clean clone of commit e8f9649, recorded under `jericho_scl_lp` (run record
-*Release 1.4, power and area recovery*). Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
+*Release 1.4, power and area recovery*). Release 1.5 keeps every target and figure of release 1.4 but those
+that its section below gives. Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
 names the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
 
 | Target | Specification | Release 1.0 | Release 1.2 | Release 1.3 | Release 1.4 | Where |
@@ -40,7 +43,7 @@ names the run or check that measured it, and the run records in [runs/](runs/REA
 | Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | 49.1 ps worst (bank 4); banks 0 to 6: 120.0, 139.8, 121.2, 182.8, 49.1, 54.6, 141.4 ps, on sign-off's extraction | 42.0 ps worst (bank 6); banks 0 to 6: 92.4, 115.3, 98.0, 67.8, 44.5, 48.3, 42.0 ps, on sign-off's extraction | 99.9 ps worst (bank 4); banks 0 to 6: 152.0, 117.1, 116.4, 177.4, 99.9, 137.5, 143.6 ps, on sign-off's extraction | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
 | Throughput, requirement 2 | at most 4.0 cycles per pixel | 4.0 on the RTL; 4.0 on the final netlist; every line within 4·W + 64 cycles (worst 2,922 of 2,944) | 4.0 on the RTL, also with two layers premultiplied and one opaque; 4.0 on the ECO netlist in both runs, worst line 2,922 cycles | 4.0 on the RTL; 4.0 on the final netlist at 909 ps in both runs | 4.0 on the RTL; 4.0 on the final netlist in both runs | sign-off `bench` goal; `make netlist-workload` |
 | Vertical downscale | may halve the rate | at most 8 cycles per pixel, 4.0 within each line | the same run, unchanged | the same run, unchanged | the same run, unchanged | bench run `vdown` |
-| Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | 61,482 cells at synthesis at 909 ps (limit 120,000); 78,752 after routing, fill and taps aside | 60,790 cells at synthesis; 75,538 after routing, fill and taps aside | sign-off `size` |
+| Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | 61,482 cells at synthesis at 909 ps (limit 120,000); 78,752 after routing, fill and taps aside | 60,782 cells at synthesis; 75,538 after routing, fill and taps aside | sign-off `size` |
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
 | Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | 58.8 mW at 1.1 GHz (macros 29.1, clock 8.9, leakage 1.1) | 38.6 mW (macros 12.3, of them 8.9 the specification's fixed macro power; clock 7.4, leakage 1.1); goal at most 42.0 mW | sign-off `power` |
 | Cell area | recorded (release 1.4: at most 11,399 um²) | 11,351.7 um² | 11,399.3 um² | 11,546.5 um² | 11,265.4 um², 50.7 um² of it spare cells | sign-off `placement`, `goals` |
@@ -49,7 +52,11 @@ names the run or check that measured it, and the run records in [runs/](runs/REA
 ## What is closed and what is open
 
 The block is **not signed off**: only `SIGNOFF PASS` at the release bars would sign it off, and each
-release run fails on the mutation check. Release 1.4's configuration, `signoff/jericho_scl_lp.toml`, gives
+release run fails on the mutation check. Release 1.5's configuration, `signoff/jericho_scl_revision.toml`,
+gives `SIGNOFF PASS` in its whole run (30 checks passed, the frozen check on release 1.4's final DEF with
+its base layers and every layer from V4 up among them, and all nine goals met: no cell added, removed, moved
+or resized, 12 nets rerouted against the plan's 12, and release 1.4's power and area goals), and its
+`--release` run fails only on the mutation check (25 of 30 by the main bench, bar 26). Release 1.4's configuration, `signoff/jericho_scl_lp.toml`, gives
 `SIGNOFF PASS` in its whole run from a clean clone of commit e8f9649 (30 checks passed, none open, record written), with both of its goals met (38.6 mW at the workload against at most 42.0, and
 11,265.4 um² of cells against at most 11,399), and its `--release` run fails only on the mutation check (24 of 30 by the main bench, bar 26; the record check 16 of 16 and the faults 8 of 8 among the 30 checks that passed). Release 1.3's
 configuration, `signoff/jericho_scl_1100.toml`, gives `SIGNOFF PASS` in its whole run (30 checks passed) in the same clone at 909 ps. Release 1.2's own
@@ -69,7 +76,7 @@ release 1.4's spare cover, and the read-back of every hand-off view.
 Open, with reasons in `signoff/pending` and the run records:
 
 - The mutation check at a release: the main bench catches 25 of 30 mutants over all modules in releases 1.2
-  and 1.3 (24 of 30 in release 1.0, 24 of 30 in release 1.4 in release 1.4), against a bar of 26. Three survivors only keep a clock gate running where no
+  and 1.3 (24 of 30 in releases 1.0 and 1.4, 25 of 30 in release 1.5), against a bar of 26. Three survivors only keep a clock gate running where no
   register behind it changes, so no port shows them. The clock gate check catches all three, but sign-off
   refuses a main bench that reaches inside the design, and an extra bench does not count at a release
   (run record *Clock gate check*). Two more need an arbitration loss or a one-cycle core reset on the cycle
@@ -326,11 +333,60 @@ Open items of release 1.4, the first as the row `lp-release-mutants` of `signoff
 | Macro clock target | +64 to +70 ps against a target of +35 ps | one buffer moves a macro's clock by about 70 ps; a finer step was not tried |
 | Clock tree | 701 `clk` buffers and gates, 9 to 12 levels | a fresh placement needs one more level than release 1.0's, as release 1.3's did |
 | Leakage at SS | 1.44 mW against 1.37 mW | the recovery step after the tree changed no cell, and the repair took faster cells for setup; a scripted swap to RVT on the routed database, tried after the release run, gives 1.26 mW with 40 ps of setup kept but is not in the release |
-| Spare cells | not tried in a fix | no metal-only fix was made on the final database; the spare flip-flop has no scan or reset |
+| Spare cells | not tried in a fix | no metal-only fix was made on release 1.4's final database, and the spare flip-flop has no scan or reset; release 1.5 is the first fix on them |
 
-The picture at the top, generated by `make lp-picture`, shows release 1.4's placed and routed block with
+The picture `doc/layout_lp.png`, generated by `make lp-picture`, shows release 1.4's placed and routed block with
 the 470 spare cells in red: the seven banks in the south row and the coefficient file in the south-west
 corner, as in release 1.0, and the spare groups spread over the logic and the rows.
+
+## Release 1.5
+
+Release 1.5 adds a read-only `REVISION` register at offset 0x01C, which reads 0x0000_0105 (major release 1,
+minor release 5), to release 1.4 by a change in the metal layers of release 1.4's final routed database
+(*Jericho-SCL Specification*, section "Metal-only revision"). Every cell of release 1.4, fill and taps
+included, keeps its master, its place and its Vt, and only M1 to M4 and the vias V1 to V3 change. `make
+revision` applies `eco/rtl_revision.patch` after release 1.4's patches to a copy of the sources in
+`build/revision/`, synthesizes it as the reference for the equivalence check, and runs three scripted
+steps on release 1.4's database: the rewiring of four spare cells (group 03's NOR2, OAI21 and XOR2, group
+07's XOR2) and of the inverter that the OAI21 frees, the routing of the twelve changed nets alone with every
+other wire fixed, and the copy of their wiring into release 1.4's DEF. `eco/bench_revision.patch` adds the
+register's reads to the testbench and makes its output checker compare in four states.
+`signoff/jericho_scl_revision.toml` signs it off under the specification's locked limits, with a `[frozen]`
+table on release 1.4's final DEF, goals on the size of the change and release 1.4's goals, and release
+1.4's planted faults with two of its own. The plan's eleven review findings are rows V1 to V11 of
+*Jericho-SCL Design Review*, and the run record *Release 1.5, metal-only revision register* gives the
+figures.
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Cells added, removed, moved or resized | (laid out again) | 0, 0, 0, 0 |
+| Nets rerouted (goal at most 12) | (laid out again) | 12; +25.0 um on M2, +61.4 on M3, +144.7 on M4 |
+| Setup at SS, hold at FF (func; shift) | +57.7 ps, +12.7 ps; +849.3 ps, +12.7 ps | the same |
+| New paths: least setup at SS, hold at FF | none | +1,359.3 ps, +72.3 ps |
+| Crossbar slack, worst bank | 99.9 ps (bank 4) | 99.9 ps (bank 4) |
+| Power at the workload, TT | 38.60 mW | 38.57 mW, the workload with the new reads |
+| Cell area, static drop | 11,265.4 um², 0.50% | 11,265.4 um², 0.50% |
+| Spare groups complete | 47 | 45 (466 free cells, every cell within 27.3 um of a group) |
+| Testbench in four states, 12 runs | release 1.4's RTL and final netlist: no unknown output | release 1.5's RTL and final netlist: no unknown output |
+| Mutation check, whole run and at a release | 27 and 24 of 30 | 28 and 25 of 30 (bar 26) |
+
+| Run | Verdict | Checks |
+|---|---|---|
+| release 1.5, `signoff/jericho_scl_revision.toml`, recorded | `SIGNOFF PASS` | 30 passed: lock, frozen (19 of 19), equiv, rtl, goals (9 of 9), mutants (28 of 30 with the gate bench) and faults (11 of 11) among them |
+| release 1.5, `--release` | to be run | |
+| own checks of release 1.5 | all passed | tap query and its self-test, spare cover with the used cells, new paths at SS and FF, wire by layer, the workloads on the final netlist, scan shift, four-state reset check, four-state testbench runs on the RTL and the final netlist, clock reports and the read-back of every view |
+
+Open items of release 1.5, the first as the row `revision-release-mutants` of `signoff/pending`:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutation check at a release | 25 of 30 by the main bench (83%), bar 85% | three survivors only keep a clock gate running, which the gate bench catches; two (a fill request without its reset and a bank arrival register that a new request may overwrite) survive every bench; none lies in the changed logic |
+| Four-state check in sign-off | not applied there | sign-off's bench runs in two states, so the four-state check acts in the project's own runs and in one planted fault |
+| XOR for OR on two bits | proved, not structural | rests on word 7's old read value being 0, which sign-off's equivalence proof confirms for this release |
+
+The picture at the top, generated by `make revision-picture`, shows release 1.5's block with the five used
+cells in red and the twelve changed nets by layer (M2 green, M3 blue, M4 orange);
+`doc/layout_revision_zoom.png` shows the change around the APB registers.
 
 ## Using the repository
 
@@ -341,9 +397,9 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, the speed grade configuration's lock, design and bench checks on its own patched copy, and release 1.4's likewise. |
-| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, the 1.1 GHz speed grade (release 1.3) and release 1.4, each with its views and picture. A stage runs again only when its inputs' content changes. |
-| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` and `signoff/jericho_scl_lp.toml` side by side with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the four runs. |
+| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, the speed grade configuration's lock, design and bench checks on its own patched copy, release 1.4's likewise, and release 1.5's. |
+| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, the 1.1 GHz speed grade (release 1.3), release 1.4 and release 1.5's metal-only change, each with its views and picture. A stage runs again only when its inputs' content changes. |
+| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` and `signoff/jericho_scl_lp.toml` side by side with `--record`, then `signoff/jericho_scl_revision.toml` with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the five runs. |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist, and SDC for each mode in `build/views/`. |
 | `make views-check` | Reads each view back (LEF, GDS, Liberty against the routed block, netlist with SPEF and SDC against `runs/signoff.csv`) into `build/views/readback/`. |
 | `make clock-report` | Clock insertion delay, skew, levels and buffer counts of the routed block at each corner. |
@@ -374,7 +430,12 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make lp-alt` | A second layout of release 1.4's netlist with another placement and routing seed on four threads, into `build/lp-alt/`; `signoff run signoff/jericho_scl_lp.toml -D layout=lp-alt` judges it. |
 | `make lp-picture`, `make lp-excerpts` | Release 1.4's layout picture with its spare cells marked, and short excerpts of its last whole run into `runs/final-lp/`. |
 | `make signoff-lp-release` | The release bars on release 1.4's configuration, into `build/signoff/jericho_scl_lp_release/`. |
-| `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0, 1.2 and 1.3 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
+| `make revision` | Release 1.5: its patched copy and the synthesis that equivalence takes, then the rewiring, the routing of the changed nets alone and the splice on release 1.4's final database, into `build/revision/layout/`, with a database after each step in `build/revision/flow/results/`. |
+| `make revision-views`, `make revision-views-check`, `make revision-clock-report` | Release 1.5's hand-off views in `build/revision/views/`, their read-back against its record, and its clock report. |
+| `make revision-own-checks`, `make revision-selftests` | The own checks on release 1.5's files: the tap query (`make revision-taps`), the spare cover with the used cells (`make revision-spares`), the new paths at SS and FF (`make revision-paths`), the wire by layer (`make revision-wire`), the workloads and scan shift on the final netlist, and the four-state testbench runs on the RTL and the final netlist (`make revision-bench-x`, `make revision-netlist-x`); and their self-tests. |
+| `make lp-record-bench-x`, `make lp-record-netlist-x` | Release 1.5's testbench in four states on release 1.4's RTL and final netlist, expecting 0 at 0x01C (`+revision=0`). |
+| `make revision-picture`, `make revision-excerpts`, `make signoff-revision-release` | Release 1.5's layout pictures, short excerpts of its last whole run and checks into `runs/final-revision/`, and the release bars on its configuration into `build/signoff/jericho_scl_revision_release/`. |
+| `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0 to 1.5 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
 the run records in [runs/](runs/README.rst), and the open items in `signoff/pending`.
@@ -382,12 +443,12 @@ the run records in [runs/](runs/README.rst), and the open items in `signoff/pend
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of every unit, one module a file; `rtl/models/` has the macros' simulation models |
-| `tb/` | the self-checking top-level testbench, the owner half of the clock gate check that the speed grade's gate bench adds, and release 1.4's macro clock access check |
+| `tb/` | the self-checking top-level testbench, the owner half of the clock gate check that the speed grade's gate bench adds, and release 1.4's macro clock access check (release 1.5's testbench change is a patch in `eco/`) |
 | `model/` | the bit-exact reference model and the generator of the bench cases |
-| `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, and the planted blend faults |
+| `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, and the planted faults of releases 1.2, 1.4 and 1.5 |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout view |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard), the views' extraction, the speed grade's settings (`config_1100.mk`), and release 1.4's settings, spare groups and macro clock stage |
-| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack, spare cover), the power by group, leakage at a corner, hold buffers by class, clock levels, the views' read-back, the clock report, the slack by path class, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.2, 1.3 and 1.4, the specification's limits and the open items |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard), the views' extraction, the speed grade's settings (`config_1100.mk`), release 1.4's settings, spare groups and macro clock stage, and release 1.5's rewiring, routing and final steps |
+| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack, spare cover), the power by group, leakage at a corner, hold buffers by class, clock levels, the views' read-back, the clock report, the slack by path class, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture, and release 1.5's tap query, splice, wire count, new paths and picture |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.2, 1.3, 1.4 and 1.5, the specification's limits and the open items |
 | `tools/` | everything that names the four tools of the flow, with their versions |
-| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), release 1.4's RTL patch, and the design files of the patched copies |
+| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), release 1.4's RTL patch, release 1.5's RTL and testbench patches, and the design files of the patched copies |
