@@ -1744,7 +1744,8 @@ clock tree, so its hold is about that of functional mode, and the ECO stage
 reports it. The new loads raise
 the slew on ``_028634_`` (128 ps at SS) by a few picoseconds, well under the
 320 ps limit. ``make revision-paths`` reports each new path's setup and hold
-at SS, TT and FF in both modes on parasitics extracted from the new layout.
+at SS and FF in both modes on parasitics extracted from the new layout, and
+sign-off times every path at SS, TT and FF.
 
 Scan and equivalence
 ~~~~~~~~~~~~~~~~~~~~
@@ -1797,9 +1798,12 @@ from its recorded run in the same build.
    * - worst hold, func at SS, TT and FF
      - +32.5, +19.8 and +12.7 ps
      - +32.5, +19.8 and +12.7 ps
-   * - worst setup and hold, shift at SS and FF
-     - +849.3 and +12.7 ps
-     - +849.3 and +12.7 ps
+   * - worst setup, shift at SS, TT and FF
+     - +849.3, +903.4 and +930.4 ps
+     - +849.3, +903.4 and +930.4 ps
+   * - worst hold, shift at SS, TT and FF
+     - +32.5, +19.8 and +12.7 ps
+     - +32.5, +19.8 and +12.7 ps
    * - new paths, least setup at SS and hold at FF
      - none
      - +1,359.3 ps (XOR2 of group 03 to ``prdata[2]``) and +72.3 ps (OAI21 of
