@@ -943,18 +943,15 @@ $(REV_RESULTS)/2_route.def: $(STAMPS)/revision_route.sum
 	@tail -1 $(REV_RESULTS)/splice.log
 
 $(STAMPS)/revision_final.sum: $(REV_RESULTS)/2_route.def FORCE
-	$(call stamp,$(REV_RESULTS)/2_route.def $(REV_START)/jericho_scl.sdc flow/revision_final.tcl flow/extract.tcl)
+	$(call stamp,$(REV_RESULTS)/2_route.def $(REV_START)/jericho_scl.sdc flow/revision_final.tcl flow/layer_rc.tcl)
 $(addprefix $(REV_LAYOUT)/jericho_scl.,odb def v sdc spef gds) &: $(STAMPS)/revision_final.sum
 	@mkdir -p $(REV_LAYOUT)
 	cp $(REV_RESULTS)/2_route.def $(REV_RESULTS)/6_final.def
 	cp $(REV_START)/jericho_scl.sdc $(REV_RESULTS)/6_final.sdc
 	$(REV_LEFS) REVISION_DEF=$(REV_RESULTS)/6_final.def REVISION_ODB=$(REV_RESULTS)/6_final.odb \
-	  REVISION_VERILOG=$(REV_RESULTS)/6_final.v \
-	  $(REV_TOOL) flow/revision_final.tcl > $(REV_RESULTS)/6_final.log 2>&1 || { tail $(REV_RESULTS)/6_final.log; exit 1; }
-	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(REV_RESULTS)/6_final.def EXTRACT_SPEF=$(REV_RESULTS)/6_final.spef \
+	  REVISION_VERILOG=$(REV_RESULTS)/6_final.v REVISION_SPEF=$(REV_RESULTS)/6_final.spef \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  $(EXTRACT_EXE) -no_init -threads 4 -exit flow/extract.tcl > $(REV_RESULTS)/extract.log 2>&1 || \
-	  { tail $(REV_RESULTS)/extract.log; exit 1; }
+	  $(REV_TOOL) flow/revision_final.tcl > $(REV_RESULTS)/6_final.log 2>&1 || { tail $(REV_RESULTS)/6_final.log; exit 1; }
 	@mkdir -p $(FLOW_WORK)/logs/asap7/jericho_scl/revision
 	$(ORFS) FLOW_VARIANT=revision do-gds
 	for kind in odb def v sdc spef gds; do cp $(REV_RESULTS)/6_final.$$kind $(REV_LAYOUT)/jericho_scl.$$kind; done
@@ -982,10 +979,11 @@ revision-taps-selftest: lp
 # Setup and hold of the revision register's new paths, one corner a session, on the new layout's parasitics
 REV_PATHS_DIR = $(REV_BUILD)/check
 .PHONY: revision-paths
-revision-paths: revision
+revision-paths: revision-views
 	@mkdir -p $(REV_PATHS_DIR)
 	for corner in slow fast; do \
-	  PATHS_INPUT=$(abspath $(REV_BUILD)/layout/jericho_scl.odb) PATHS_SPEF=$(abspath $(REV_BUILD)/layout/jericho_scl.spef) \
+	  PATHS_INPUT=$(abspath $(REV_BUILD)/layout/jericho_scl.odb) \
+	    PATHS_SPEF=$(abspath $(REV_BUILD)/views/jericho_scl.extracted.spef) \
 	    PATHS_SDC_DIR=$(abspath $(REV_SRC)/constraints) \
 	    $(REV_MAKE) -s ORFS_RUN=1 revision-paths-run CORNERS=$$corner > $(REV_PATHS_DIR)/paths_$$corner.log 2>&1 || \
 	    { tail -20 $(REV_PATHS_DIR)/paths_$$corner.log; exit 1; }; \
