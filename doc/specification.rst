@@ -951,7 +951,9 @@ configuration (run record *Release 1.3, the 1.1 GHz speed grade*). Release
 1.4, the power and area recovery of the section "Power and area recovery", has
 release 1.2's targets and two goals of its own, and its figures come from the
 whole run of its own configuration (run record *Release 1.4, power and area
-recovery*).
+recovery*). Release 1.5, the metal-only revision of the section "Metal-only
+revision", has release 1.4's targets and goals, and goals of its own on the
+size of the change, and its figures are in that section's results.
 
 .. list-table::
    :header-rows: 1
@@ -1094,7 +1096,8 @@ the same limits.
 
 The figures in the sections "Size and NUM_BANKS" and "Verification" are
 those of release 1.0, and the section "Targets" gives releases 1.0, 1.2, 1.3
-and the current release 1.4.
+and 1.4. The current release 1.5 keeps release 1.4's figures but those that
+the section "Metal-only revision" gives.
 
 Release 1.2
 -----------
