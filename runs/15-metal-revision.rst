@@ -58,7 +58,7 @@ of the plan differ from release 1.4's DEF, which sign-off's ``frozen`` check cou
 Results
 -------
 
-The whole run of ``signoff/jericho_scl_revision.toml`` on commit 61fceae's build gave ``SIGNOFF PASS``
+The whole run of ``signoff/jericho_scl_revision.toml`` on the project's build at commit 61fceae gave ``SIGNOFF PASS``
 (30 checks passed, antenna, rebuilt views and hardened levels not applicable, record written), with every
 goal met:
 
@@ -98,6 +98,29 @@ rest from sign-off. The workload runs 40 ns longer than release 1.4's because th
 on APB reads. The views read back within tolerance, and the abstract has release 1.4's 724 pins and
 obstructions shape for shape; only the order of the pins in the file differs, because the database is read
 from the spliced DEF. The clock reports at SS and FF equal release 1.4's.
+
+Release build
+-------------
+
+A clone of commit b16f23f beside the project's checkout ran ``make signoff`` from an empty build folder and
+then ``make signoff-revision-release``. All five releases were built again, and the final DEF, netlist and
+SPEF of each equal ``runs/release_checksums.txt`` (15 of 15). Release 1.0's configuration gave ``SIGNOFF
+OPEN`` on its mutation check, as released, releases 1.2, 1.3 and 1.4 ``SIGNOFF PASS`` (31, 30 and 30
+checks), and release 1.5 ``SIGNOFF PASS`` (30 checks). Every release's own checks, clock reports and
+views' read-back passed. The release run failed on the mutation check alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 567 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL jericho_scl_revision (not signed off): 30 passed; failed: mutants
+
+A first clone, of commit 61fceae, failed the checksum comparison on release 1.5's SPEF alone: the DEF and
+netlist were equal, but the extractor that wrote the SPEF puts the time of the run into its ``*DATE``
+line. The final step now writes the layout's SPEF with the router's extractor, as release 1.4's final
+stage does, and two builds give the same file. The hand-off views still take their parasitics from the
+extractor that sign-off uses.
 
 Testbench
 ---------

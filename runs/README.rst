@@ -52,6 +52,10 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 15      6a0442d  60,709  metal ECO    n/a       n/a       n/a        n/a                    0    12 nets, trial
 15      6a0442d  60,709  sign-off     +57.7     0         +12.7      n/a                    0    partial, 22 pass
 15      61fceae  60,709  sign-off     +57.7     0         +12.7      n/a                    0    PASS, 0 cells
+15      61fceae  60,709  release      +57.7     0         +12.7      n/a                    0    FAIL, mutants
+15      61fceae  60,709  clean clone  n/a       n/a       n/a        n/a                    n/a  SPEF checksum
+15      b16f23f  60,709  sign-off     +57.7     0         +12.7      n/a                    0    PASS, clean clone
+15      b16f23f  60,709  release      +57.7     0         +12.7      n/a                    0    FAIL, mutants
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -83,8 +87,9 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
   cells, the hold margin for the area goal, the second layout, and its figures beside release 1.2's
 - 15-metal-revision.rst: release 1.5, the revision register wired from spare cells on release 1.4's routed
   database with only the changed nets routed, the four-state testbench, and its figures beside release 1.4's
-- release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF from the release build of
-  release 1.4 (those of releases 1.0 to 1.3 equal the release 1.3 build's), written by ``make release-checksums``
+- release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF, written by ``make
+  release-checksums`` (releases 1.0 to 1.4 from the release build of release 1.4, release 1.5 from the
+  project's build, which the release build of commit b16f23f equals)
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
 - final-blend/: excerpts of the blend-mode ECO's last whole run's reports (release 1.2), written by ``make blend-excerpts``
 - final-1100/: excerpts of the speed grade's last whole run's reports (release 1.3), written by ``make grade-excerpts``

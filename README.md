@@ -25,7 +25,7 @@ placed beside the project's checkout and built from an empty build folder, recor
 `jericho_scl_blend`. Release 1.3's come from `make signoff` on a clean clone of commit 8a5a0d0 in the same
 way, recorded under `jericho_scl_1100` (run record *Release 1.3, the 1.1 GHz speed grade*). Release 1.4's
 come from `make signoff` on a clean clone of commit e8f9649, recorded under `jericho_scl_lp` (run record
-*Release 1.4, power and area recovery*). Release 1.5 keeps every target and figure of release 1.4 but those
+*Release 1.4, power and area recovery*). Release 1.5 (from `make signoff` on a clean clone of commit b16f23f, recorded under `jericho_scl_revision`) keeps every target and figure of release 1.4 but those
 that its section below gives. Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
 names the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
 
@@ -53,7 +53,7 @@ names the run or check that measured it, and the run records in [runs/](runs/REA
 
 The block is **not signed off**: only `SIGNOFF PASS` at the release bars would sign it off, and each
 release run fails on the mutation check. Release 1.5's configuration, `signoff/jericho_scl_revision.toml`,
-gives `SIGNOFF PASS` in its whole run (30 checks passed, the frozen check on release 1.4's final DEF with
+gives `SIGNOFF PASS` in its whole run from a clean clone of commit b16f23f (30 checks passed, the frozen check on release 1.4's final DEF with
 its base layers and every layer from V4 up among them, and all nine goals met: no cell added, removed, moved
 or resized, 12 nets rerouted against the plan's 12, and release 1.4's power and area goals), and its
 `--release` run fails only on the mutation check (25 of 30 by the main bench, bar 26). Release 1.4's configuration, `signoff/jericho_scl_lp.toml`, gives
@@ -357,6 +357,15 @@ table on release 1.4's final DEF, goals on the size of the change and release 1.
 *Jericho-SCL Design Review*, and the run record *Release 1.5, metal-only revision register* gives the
 figures.
 
+A clone of commit b16f23f beside the project's checkout ran `make signoff` from an empty build folder, and
+then `make signoff-revision-release` on the same build. It built all five releases again, and the final
+DEF, netlist and SPEF of each came out byte for byte as recorded in `runs/release_checksums.txt`. A first
+clone, of commit 61fceae, failed that comparison on release 1.5's SPEF alone, because the extractor that
+wrote it puts the time of the run into the file. The final step now writes the layout's SPEF with the
+router's extractor, as release 1.4's final stage does. CI (`.ci/run` with an empty `HOME`) passed in 6 min
+13 s at commit 68c0ec6, with release 1.5's lock, design and bench checks in it, while the release build ran
+beside it.
+
 | Figure | Release 1.4 | Release 1.5 |
 |---|---|---|
 | Cells added, removed, moved or resized | (laid out again) | 0, 0, 0, 0 |
@@ -372,9 +381,13 @@ figures.
 
 | Run | Verdict | Checks |
 |---|---|---|
+| release 1.0, `signoff/jericho_scl.toml` | `SIGNOFF OPEN` | 28 passed; mutation check open, as released |
+| release 1.2, `signoff/jericho_scl_blend.toml` | `SIGNOFF PASS` | 31 passed |
+| release 1.3, `signoff/jericho_scl_1100.toml` | `SIGNOFF PASS` | 30 passed |
+| release 1.4, `signoff/jericho_scl_lp.toml` | `SIGNOFF PASS` | 30 passed |
 | release 1.5, `signoff/jericho_scl_revision.toml`, recorded | `SIGNOFF PASS` | 30 passed: lock, frozen (19 of 19), equiv, rtl, goals (9 of 9), mutants (28 of 30 with the gate bench) and faults (11 of 11) among them |
-| release 1.5, `--release` | to be run | |
-| own checks of release 1.5 | all passed | tap query and its self-test, spare cover with the used cells, new paths at SS and FF, wire by layer, the workloads on the final netlist, scan shift, four-state reset check, four-state testbench runs on the RTL and the final netlist, clock reports and the read-back of every view |
+| release 1.5, `--release` | `SIGNOFF FAIL` | 30 passed, record (16 of 16), frozen, goals and faults among them; the mutation check fails at 25 of 30 by the main bench, bar 26 |
+| own checks of the five releases | all passed | tap query and its self-test, spare cover with the used cells, new paths at SS and FF, wire by layer, the workloads on the final netlist, scan shift, four-state reset check, four-state testbench runs on the RTL and the final netlist, clock reports and the read-back of every view |
 
 Open items of release 1.5, the first as the row `revision-release-mutants` of `signoff/pending`:
 
