@@ -1776,7 +1776,8 @@ Results
 The table gives release 1.5's figures beside release 1.4's. Release 1.5's come
 from the whole run of its configuration (``make signoff-revision``, recorded
 in ``runs/signoff.csv``), which gave ``SIGNOFF PASS`` with every goal met, and
-from its own checks (``make signoff-checks-revision``). Release 1.4's come
+from its own checks (``make signoff-checks-revision``). The whole run in a clean
+clone of commit b16f23f gave the same verdict and the same figures. Release 1.4's come
 from its recorded run in the same build.
 
 .. list-table::
