@@ -364,7 +364,7 @@ clone, of commit 61fceae, failed that comparison on release 1.5's SPEF alone, be
 wrote it puts the time of the run into the file. The final step now writes the layout's SPEF with the
 router's extractor, as release 1.4's final stage does. CI (`.ci/run` with an empty `HOME`) passed in 6 min
 13 s at commit 68c0ec6, with release 1.5's lock, design and bench checks in it, while the release build ran
-beside it.
+beside it, and in 6 min 37 s at commit c6127df.
 
 | Figure | Release 1.4 | Release 1.5 |
 |---|---|---|
