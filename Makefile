@@ -1111,3 +1111,38 @@ revision-wire: revision
 	@mkdir -p $(REV_CHECK_DIR)
 	python3 scripts/revision_wire.py $(LP_LAYOUT)/jericho_scl.def $(REV_BUILD)/layout/jericho_scl.def > $(REV_CHECK_DIR)/wire.txt
 	@cat $(REV_CHECK_DIR)/wire.txt
+
+# Release 2.0: the eight-bank derivative, release 1.5's function at NUM_BANKS 8 with eight line bank macros and
+# the coefficient macro, laid out anew on an outline derived from its netlist, in a build folder of its own.
+# The copy of the sources takes release 1.5's patches and the derivative's RTL and testbench patches.
+B8_BUILD = $(BUILD)/8bank
+B8_SRC = $(B8_BUILD)/blend/src
+B8_PATCHES = $(LP_PATCHES) eco/rtl_revision.patch eco/bench_revision.patch eco/rtl_8bank.patch
+B8_CONFIG = signoff/jericho_scl_8bank.toml
+B8_CHECK_DIR = $(B8_BUILD)/check
+# The derivative's RTL holds the macro clock gate in a file of its own
+B8_RTL_LIST = rtl/scl_pkg.sv $(sort $(filter-out rtl/scl_pkg.sv,$(wildcard rtl/*.sv)) rtl/macro_clock_gate.sv)
+B8_SETTINGS = BUILD=$(B8_BUILD) BLEND_PATCHES="$(B8_PATCHES)" FLOW_CONFIG=flow/config_8bank.mk NUM_BANKS=8 \
+  SYNTH_RTL="$(addprefix $(B8_SRC)/,$(B8_RTL_LIST))" SYNTH_SDC=$(B8_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(B8_BUILD)/equiv \
+  VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(B8_SRC)/constraints RECORD_NAME=jericho_scl_8bank SIGNOFF_CONFIG=$(B8_CONFIG) \
+  RTL_FILES="$(addprefix $(B8_SRC)/,$(B8_RTL_LIST))" BENCH_FILES="$(addprefix $(B8_SRC)/,$(LP_BENCH))" \
+  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS)" CTS_EXTRA_INPUTS="$(LP_CTS_INPUTS)"
+B8_MAKE = $(MAKE) --no-print-directory $(B8_SETTINGS)
+
+.PHONY: 8bank 8bank-src 8bank-synth 8bank-floorplan 8bank-place 8bank-cts 8bank-route 8bank-final
+8bank-src:
+	$(B8_MAKE) blend-src
+8bank-synth: 8bank-src
+	$(B8_MAKE) synth
+8bank-floorplan: 8bank-synth
+	$(B8_MAKE) floorplan
+8bank-place: 8bank-synth
+	$(B8_MAKE) place
+8bank-cts: 8bank-synth
+	$(B8_MAKE) cts
+8bank-route: 8bank-synth
+	$(B8_MAKE) route
+8bank-final: 8bank-synth
+	$(B8_MAKE) final
+8bank: 8bank-synth
+	$(B8_MAKE) eco
