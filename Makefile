@@ -1146,3 +1146,12 @@ B8_MAKE = $(MAKE) --no-print-directory $(B8_SETTINGS)
 	$(B8_MAKE) final
 8bank: 8bank-synth
 	$(B8_MAKE) eco
+
+# Outline that the floorplan's script derives from the derivative's synthesis netlist, by query alone
+.PHONY: 8bank-outline
+8bank-outline: 8bank-synth
+	@mkdir -p $(B8_CHECK_DIR)
+	QUERY_LEFS="$(LAYOUT_LEFS)" QUERY_NETLIST=$(B8_BUILD)/synth/jericho_scl.v \
+	  $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/outline_query.tcl > $(B8_CHECK_DIR)/outline.log 2>&1 || \
+	  { tail $(B8_CHECK_DIR)/outline.log; exit 1; }
+	@grep "^Outline:" $(B8_CHECK_DIR)/outline.log | tee $(B8_CHECK_DIR)/outline.txt
