@@ -1117,7 +1117,7 @@ revision-wire: revision
 # The copy of the sources takes release 1.5's patches and the derivative's RTL and testbench patches.
 B8_BUILD = $(BUILD)/8bank
 B8_SRC = $(B8_BUILD)/blend/src
-B8_PATCHES = $(LP_PATCHES) eco/rtl_revision.patch eco/bench_revision.patch eco/rtl_8bank.patch
+B8_PATCHES = $(LP_PATCHES) eco/rtl_revision.patch eco/bench_revision.patch eco/rtl_8bank.patch eco/bench_8bank.patch
 B8_CONFIG = signoff/jericho_scl_8bank.toml
 B8_CHECK_DIR = $(B8_BUILD)/check
 # The derivative's RTL holds the macro clock gate in a file of its own
@@ -1155,3 +1155,4 @@ B8_MAKE = $(MAKE) --no-print-directory $(B8_SETTINGS)
 	  $(OPENROAD_EXE) -no_init -threads 4 -exit scripts/outline_query.tcl > $(B8_CHECK_DIR)/outline.log 2>&1 || \
 	  { tail $(B8_CHECK_DIR)/outline.log; exit 1; }
 	@grep "^Outline:" $(B8_CHECK_DIR)/outline.log | tee $(B8_CHECK_DIR)/outline.txt
+
