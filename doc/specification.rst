@@ -1842,3 +1842,156 @@ tree and its power are those of release 1.4, and the figures differ only in the
 last digit or not at all. The mutation check still misses the bar at a release
 by one mutant. The stricter testbench found no unknown output on release 1.4's
 RTL or final netlist, or on release 1.5's.
+
+
+Eight-bank derivative
+---------------------
+
+Release 2.0 is release 1.5's function at ``NUM_BANKS`` = 8, with eight line
+bank macros and the coefficient macro, nine macros in all. It is laid out
+anew on an L-shaped outline sized for it. Every target of the section
+"Targets" stays as it is, and the derivative's limits are release 1.0's with a
+cell ceiling of 124,000. Releases 1.0 to 1.5 are still built as released. The
+build applies release 1.5's patches and ``eco/rtl_8bank.patch`` to a copy of
+the sources and runs synthesis and the whole layout flow in ``build/8bank``
+(``make 8bank``).
+
+Function
+~~~~~~~~
+
+The allocation rule of the section "Bank allocation" is unchanged, with eight
+banks in the pool. A four-tap window takes three banks and a bilinear window
+one, so eight banks hold two four-tap and two bilinear windows at once
+(3 + 3 + 1 + 1 = 8), which is what scaling all four layers vertically needs.
+A third four-tap window still cannot get its banks. With three four-tap
+layers and a bilinear one enabled, layers are served in order 0 to 3, the
+third four-tap window is dropped with ``DROPPED[n]`` and ``irq``, and a
+bilinear layer after it still gets the eighth bank. The workload of
+requirement 2 owns seven banks, and bank 7 stays unowned there.
+
+``REVISION`` at 0x01C reads 0x0000_0200, major 2 for the derivative and minor
+0. Releases 1.0 to 1.4 read 0 at that offset and release 1.5 reads
+0x0000_0105 (*Jericho-SCL Integration Notes*, section "Release 2.0").
+
+``eco/rtl_8bank.patch`` is applied after ``eco/rtl.patch``,
+``eco/rtl_lp.patch`` and ``eco/rtl_revision.patch``. It sets ``NUM_BANKS`` to
+8 at the top, sets the ``REVISION`` constant, and moves ``macro_clock_gate``
+into a file of its own, so that every file holds one module. The gate's logic
+is unchanged.
+
+Size
+~~~~
+
+Each bank costs about 1,300 cells (section "Size and NUM_BANKS"), so the plan
+was release 1.4's 60,782 cells plus about 1,300, about 62,000. The first
+synthesis of the derivative (``make 8bank-synth``, commit 77f8a0b) counts
+62,524 cells, the nine macros included, and 14,364 registers. Release 1.4's
+synthesis under the same settings counts 60,790 cells and 14,106 registers, so
+the eighth bank adds 1,734 cells and 258 registers. That is 434 cells more
+than the estimate, because each layer's tap return and the allocator grow with
+the bank count as well as the bank port. The plan's size is 62,500 cells at
+synthesis, and the cell ceiling of 124,000 leaves ample room. ``NUM_BANKS`` is
+set by the derivative's function, not by the size rule of 7 to 9.
+
+The macros take 8 x 16.72 x 84.0 + 8.36 x 33.6 = 11,516.7 um\ :sup:`2`.
+
+Outline
+~~~~~~~
+
+The outline is release 1.0's L with its north-east quarter cut out. The width
+stays 264 um, because the bank row's four pair places, which release 1.0
+reserved, are all filled at eight banks. The height comes from the
+derivative's netlist by the rule of the section "Core area".
+``make 8bank-outline`` runs the floorplan's outline script on the synthesis
+netlist without making a floorplan, and measures 9,236 um\ :sup:`2` of cells,
+1,044 um\ :sup:`2` for the scan twins of 14,321 chained flops (0.0729 um\ :sup:`2`
+each) and 11,517 um\ :sup:`2` of macros. The core then needs
+
+(9,236 + 1,044) x 1.08 + 11,517 = 22,619 um\ :sup:`2` / 0.455 = 49,713 um\ :sup:`2`.
+
+With W = 264 um, 0.75 x W x H - 2.16 x H - 2.16 x 261.84 = 49,713 gives
+H = 256.73 um. Rounded up to the 2.16 um step, H = 257.04 um, so the notch
+starts at (132.00, 128.52), and its south edge in the core (127.44 um) is the
+top of row 468. The box is 264.00 x 257.04 = 67,858.6 um\ :sup:`2`, and the
+L-shaped core has 261.84 x 254.88 - 132.00 x 128.52 = 49,773 um\ :sup:`2`.
+The outline is derived again from the netlist at RTL freeze, and its box area
+becomes the derivative's outline goal.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Place
+   * - coefficient macro
+     - south-west corner at (2.0, 2.16), mirrored so that its pins face east
+   * - line banks 0 to 7
+     - south row at y 8.64, four full mirrored pairs from x 58.0 (bank 0) to
+       243.0 (bank 7), each pair's pins facing its 14 um channel
+   * - pins
+     - release 1.4's edges, port list and order; places scale with the new
+       height
+
+Bank 7 is the eastern bank of the fourth pair and ends at x 259.8, 3.2 um
+inside the core edge. Between the bank row (top at 92.64) and the notch lie
+about 35 um of rows, where release 1.4 had 26 um. The west-edge pins of the
+layer streams spread over y 42.8 to 253.0 instead of y 39.6 to 233.6.
+
+The channel of the second pair straddles x = 132, so five banks lie east of it
+(3 to 7). Across x = 132 run the write data of four layers (4 x 128 = 512 wires
+east), the read data of the five eastern banks (5 x 128 = 640 wires west) and
+about 150 request and return wires, about 1,300 in all. Below the notch
+(y 0 to 128.52) M6 gives 128.52 / 0.064 = 2,008 tracks, and M4 outside the
+macros (y 0 to 8.64 and 92.64 to 128.52) another 44.52 / 0.048 = 927. The buses
+take 44% of these tracks, about the share of release 1.4 (1,150 of 2,581).
+
+The arbitration stage (section "Arbitration stage") leaves about 330 ps for
+the wire from the shared write-data registers to the farthest bank pin, about
+200 um on M6. Bank 7's pins lie at x 243.0, 14 um east of bank 6's, so a
+write-data register placed west of x 43 is out of range of bank 7. The
+placement must keep each layer's write-data registers between the banks, and
+sign-off's crossbar slack on each of the eight banks measures it (release
+1.4's worst, 99.9 ps on bank 4).
+
+Clock plan
+~~~~~~~~~~
+
+The bank macros' clocks are gated by access, as in release 1.4, and each joins
+the register tree through its own gate. After the tree, one BUFx2 is added at
+a macro's clock pin while its arrival is more than 20 ps short of 35 ps after
+the mean arrival of its bank port's registers at SS. One buffer moves a clock
+by about 70 ps, so each bank is expected, as in release 1.4, either on its
+gate alone or with one buffer at +64 to +70 ps. Bank 7 gets the same rule.
+
+Release 1.4's register tree has 701 buffers and gates at 9 to 12 levels from
+the port, against 7 to 8 that the count of sinks calls for (14,106 sinks in
+clusters of about 20 and a fan-out of about 8 a level give 4 to 5 levels, plus
+the gate and the root buffers). Release 1.0's record found the tree builder
+padding branches without a gate with chains of single-load buffers to match
+the delay of a gated branch. The derivative's tree is built with release
+1.4's settings and is expected at about 715 buffers and gates (701 scaled by
+14,364 / 14,106) and 9 to 12 levels. ``scripts/clock_levels.py`` on the final
+netlist reports the levels by sink class and the deepest sinks, and the record
+counts the single-load buffers by level, so that the cause of the extra
+levels is measured, not guessed.
+
+Power, drop, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid of the section "Power grid" covers the nine macros with the same
+macro grid. Sign-off's drop check takes 8 x 1.2 + 0.5 = 10.1 mW of macro
+power, against 8.9 mW in release 1.4, whose worst rail dropped 0.50%. The
+derivative's drop is expected near 0.55%, well inside the 3% limit.
+
+At the workload the eighth bank has no owner, so its port's clock gate and its
+macro's access gate stay off. Its registers and port logic add leakage and the
+added clock tree branches add a little clock power. The derivative is expected
+near release 1.4's 38.60 mW, and its goal is release 1.4's, at most 42.0 mW.
+
+Spare cells are placed in groups as in release 1.4 (``flow/spares.tcl``). The
+scan flops are stitched into eight chains as in release 1.4, seven on ``clk``
+(about 2,050 flops each) and one on ``pclk``. The SLVT share is held at most
+at 32% of cells by the project's check, and release 1.4 ended at 4.2%.
