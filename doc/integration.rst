@@ -1027,3 +1027,35 @@ chains are release 1.4's. ``make revision-views`` writes the views into
 A top that took release 1.4's views can take release 1.5's without a change
 of floorplan, pins or clock balance. The spare cells that remain are listed in
 ``runs/final-revision/spares.txt``.
+
+
+Release 2.0
+-----------
+
+Release 2.0 is the eight-bank derivative: release 1.5's function at
+``NUM_BANKS`` = 8, with eight line bank macros and the coefficient macro. It
+lets a display processor scale all four layers vertically at once, with two
+four-tap and two bilinear layers (*Jericho-SCL Specification*, section
+"Eight-bank derivative"). The register map is release 1.5's.
+
+``REVISION`` at 0x01C tells the releases apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Release
+     - ``REVISION`` reads
+   * - 1.0 to 1.4
+     - 0x0000_0000, since the offset is unmapped there
+   * - 1.5
+     - 0x0000_0105
+   * - 2.0 (eight banks)
+     - 0x0000_0200
+
+The port list and pin order are release 1.5's, and the pins stay on the same
+edges. The block is taller, 264.00 x 257.04 um with the notch from
+(132.00, 128.52), against 264.00 x 237.60 um, so the pins on the west edge and
+on the notch edge move north with it. A top that takes release 2.0 needs a
+new floorplan slot and new pin places. The views follow once the derivative
+is signed off.
