@@ -634,3 +634,171 @@ then corrected, and the ECO stage was run again from a clean build folder.
      - The section is reworded and gives 47 groups.
      - this section
      - corrected
+
+Release 2.0
+-----------
+
+The plan of the eight-bank derivative (*Jericho-SCL Specification*, section
+"Eight-bank derivative", as first written) was checked from the requirements
+and that section alone. The rows E1 to E15 are its findings. The section was
+corrected before the first layout. The last column is filled from the first
+full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - Only the write data's wire to bank 7 is budgeted, by x alone. The
+       request, the macro's read and the return to the tap registers are not,
+       and a register at (120, 110) is 213 um from bank 7's pins.
+     - high
+     - The section lists the four path classes of each bank and measures reach
+       as Manhattan distance to the pin span. The four-cycle read bound leaves
+       no spare cycle, so no stage is added. A placement region for the shared
+       write-data registers is the first fix if a bank's placed slack is
+       negative.
+     - ``make 8bank-classes`` after placement; ``make bank-slack`` and
+       sign-off's crossbar figure for each of the eight banks
+     - open
+   * - E2
+     - The macro clock rule cannot meet its own target. It is one-sided, a
+       BUFx2 step of 70 ps is wider than the 40 ps window, and it is set at SS
+       only.
+     - medium
+     - The section states the rule as one-sided and the expected +64 to +70 ps,
+       and reports every bank's offset at SS and FF. A finer step is left to
+       closure.
+     - tree stage log; ``make 8bank-clock-report``; sign-off hold at FF and
+       ``bank-slack``
+     - open
+   * - E3
+     - The workload of requirement 2 never owns bank 7, so no run exercises a
+       full pool, a dropped third four-tap window, ``REVISION`` or bank 7 under
+       traffic.
+     - high
+     - The derivative's testbench adds a sustained run with all eight banks
+       owned, a dropped third four-tap window with a bilinear layer after it,
+       banks freed at a window's close and taken at the next line with bank 7
+       among them, and ``REVISION`` reads, against the reference model at eight
+       banks. Resets alone in mid-traffic and requirement 2 on the final netlist
+       are existing runs.
+     - the derivative's bench runs; ``make 8bank-own-checks``; sign-off
+       ``bench`` and ``mutants``
+     - open
+   * - E4
+     - Grant order for windows that open at different lines, re-grant after a
+       close and the clearing of ``DROPPED`` are not stated. Three four-tap
+       layers do not fit, so "all four layers" holds only for two four-tap and
+       two bilinear layers.
+     - medium
+     - The section states that windows are served in the order their fills
+       start, ties by layer, that a dropped window takes no banks later in the
+       frame, and that ``DROPPED`` stays until software clears it. The claim is
+       narrowed to the two-and-two mix.
+     - this section; the bench's dropped-window and freed-bank runs
+     - corrected
+   * - E5
+     - The cell ceiling checks nothing, the 7 to 9 rule contradicts
+       requirement 3's 6 to 9, and the 1,300-cell estimate is 33% low.
+     - medium
+     - The ceiling is the locked limit and is not changed here. The section
+       quotes requirement 3's 6 to 9, takes the measured 1,734 cells a bank and
+       gives the expected routed count from release 1.4's growth.
+     - sign-off ``size``; this section
+     - corrected
+   * - E6
+     - The derivative has no sign-off configuration, CI, early check or views.
+     - high
+     - ``signoff/jericho_scl_8bank.toml`` with the locked limits, the frozen
+       port list and order, and the power goal; ``make ci-8bank`` runs the lock,
+       design and bench checks, the flow through placement and sign-off's early
+       check; views and own checks have targets of their own.
+     - ``make ci-8bank``; ``make signoff-8bank``
+     - open
+   * - E7
+     - The notch moves whenever the outline is derived again, so the top's
+       floorplan cannot settle.
+     - medium
+     - None. The specification's rule keeps the notch at the north-east
+       quarter. The outline is derived once more at RTL freeze and frozen
+       there, and the integration notes give the new box and notch.
+     - RTL freeze in this section; sign-off ``frozen`` from release 2.0 on
+     - open
+   * - E8
+     - The M6 track count assumes no grid metal over the banks, and the 44%
+       is an average at one cut that ignores the channels.
+     - medium
+     - The section names the grid's layers over the macros. The routing
+       stage's global route must report no overflow on any layer.
+     - the routing stage's global route report; the layout picture
+     - open
+   * - E9
+     - The full bank row leaves only a strip of rows south of it for the south
+       pins, and the sync inputs have 450 ps to their first register.
+     - medium
+     - None. The south pins keep release 1.4's places, which closed with
+       bank 0 at the same place; only chain 6's scan pair now lies below
+       bank 7, at the 10 ns shift clock.
+     - sign-off ``timing`` port budgets at SS; ``make 8bank-own-checks``
+       (``check-floorplan``)
+     - open
+   * - E10
+     - Seven chains of 2,050 flops exceed the chained count, and the 43
+       unchained registers are not named.
+     - medium
+     - The section gives seven ``clk`` chains of about 1,940 and the ``pclk``
+       chain, and names the 43 synchronizer flops.
+     - placement log's chain lengths; ``make 8bank-own-checks``
+       (``scan-shift``)
+     - corrected
+   * - E11
+     - Power and drop are only estimated, on a workload that leaves bank 7
+       idle, and the drop may take no power for an idle bank.
+     - medium
+     - Sign-off's drop check takes 1.2 mW for every bank whatever the run.
+       Sign-off measures power at the workload of requirement 2, and the
+       eight-bank figure stays an estimate.
+     - sign-off ``power`` and ``ir``
+     - open
+   * - E12
+     - The tree's figures do not reconcile, and 9 to 12 levels are carried on
+       with no limit.
+     - low
+     - The section gives the cause from release 1.4's netlist (a binary
+       H-tree trunk of seven or eight levels), about 20 sinks a leaf, and a
+       limit of 12 levels. Skew groups and a coarser trunk are left to
+       closure.
+     - ``make 8bank-levels``; ``make 8bank-clock-report``
+     - open
+   * - E13
+     - Bank 7 ends at 259.72, leaves 3.2 um to the core edge, and the macro
+       places are not on the site grid.
+     - low
+     - Bank 7 spans 243.04 to 259.76 once snapped, which leaves a 1.16 um strip
+       beyond its halo. The floorplan snaps every macro to the site grid and
+       its y to 2.16 um.
+     - floorplan log; ``make 8bank-own-checks`` (``check-floorplan``); sign-off
+       DRC
+     - open
+   * - E14
+     - The utilization basis is not stated.
+     - low
+     - Cells, taps and macros over the L-shaped core, as in the section "Core
+       area", reported after placement and on the routed block.
+     - sign-off's utilization figure
+     - corrected
+   * - E15
+     - The spare groups may follow release 1.4's outline and miss the new
+       area.
+     - low
+     - The groups are seeded from the placed logic and rows of this outline,
+       not from fixed places.
+     - ``make 8bank-spares``
+     - open

@@ -1850,23 +1850,33 @@ Eight-bank derivative
 Release 2.0 is release 1.5's function at ``NUM_BANKS`` = 8, with eight line
 bank macros and the coefficient macro, nine macros in all. It is laid out
 anew on an L-shaped outline sized for it. Every target of the section
-"Targets" stays as it is, and the derivative's limits are release 1.0's with a
-cell ceiling of 124,000. Releases 1.0 to 1.5 are still built as released. The
-build applies release 1.5's patches and ``eco/rtl_8bank.patch`` to a copy of
-the sources and runs synthesis and the whole layout flow in ``build/8bank``
-(``make 8bank``).
+"Targets" stays as it is. The derivative's locked limits are release 1.0's
+with a cell ceiling of 124,000, and its configuration adds release 1.4's power
+goal of at most 42.0 mW at the workload. Releases 1.0 to 1.5 are still built
+as released. The build applies release 1.5's patches and
+``eco/rtl_8bank.patch`` to a copy of the sources and runs synthesis and the
+whole layout flow in ``build/8bank`` (``make 8bank``).
 
 Function
 ~~~~~~~~
 
 The allocation rule of the section "Bank allocation" is unchanged, with eight
-banks in the pool. A four-tap window takes three banks and a bilinear window
-one, so eight banks hold two four-tap and two bilinear windows at once
-(3 + 3 + 1 + 1 = 8), which is what scaling all four layers vertically needs.
-A third four-tap window still cannot get its banks. With three four-tap
-layers and a bilinear one enabled, layers are served in order 0 to 3, the
-third four-tap window is dropped with ``DROPPED[n]`` and ``irq``, and a
-bilinear layer after it still gets the eighth bank. The workload of
+banks in the pool. A window takes its banks when its fill starts, so windows
+are served in the order in which their fills start, and fills that start in
+the same cycle are served in layer order 0 to 3. Each takes the
+lowest-numbered free banks. A window that cannot get its banks is dropped for
+the rest of the frame and takes no banks that free up later in it.
+``DROPPED[n]`` stays set until software clears it (*Jericho-SCL Interface*,
+section "Registers").
+
+A four-tap window takes three banks and a bilinear window one. Eight banks
+therefore hold two four-tap and two bilinear windows at once
+(3 + 3 + 1 + 1 = 8), so a display processor can scale all four layers
+vertically with that mix. Three four-tap windows need nine banks and four
+need twelve, so a third four-tap window open at the same time is still
+dropped. With three four-tap layers and a bilinear one starting their fills
+together, the third four-tap layer is dropped with ``DROPPED[n]`` and ``irq``,
+and a bilinear layer after it still gets the eighth bank. The workload of
 requirement 2 owns seven banks, and bank 7 stays unowned there.
 
 ``REVISION`` at 0x01C reads 0x0000_0200, major 2 for the derivative and minor
@@ -1882,30 +1892,35 @@ is unchanged.
 Size
 ~~~~
 
-Each bank costs about 1,300 cells (section "Size and NUM_BANKS"), so the plan
-was release 1.4's 60,782 cells plus about 1,300, about 62,000. The first
-synthesis of the derivative (``make 8bank-synth``, commit 77f8a0b) counts
-62,524 cells, the nine macros included, and 14,364 registers. Release 1.4's
-synthesis under the same settings counts 60,790 cells and 14,106 registers, so
-the eighth bank adds 1,734 cells and 258 registers. That is 434 cells more
-than the estimate, because each layer's tap return and the allocator grow with
-the bank count as well as the bank port. The plan's size is 62,500 cells at
-synthesis, and the cell ceiling of 124,000 leaves ample room. ``NUM_BANKS`` is
-set by the derivative's function, not by the size rule of 7 to 9.
+The plan took release 1.4's 60,782 cells plus about 1,300 for the eighth
+bank, about 62,000. The first synthesis of the derivative
+(``make 8bank-synth``, commit 77f8a0b) counts 62,524 cells, the nine macros
+included, and 14,364 registers. Release 1.4's synthesis under the same
+settings counts 60,790 cells and 14,106 registers, so the eighth bank costs
+1,734 cells and 258 registers, 434 cells more than the estimate. Each layer's
+tap return and the allocator grow with the bank count as well as the bank
+port. The plan's size is therefore 62,500 cells at synthesis. Sign-off counted
+60,782 cells in release 1.4's synthesis netlist and 75,538 placed cells on its
+routed block, so the derivative is expected near 62,500 and 77,700 on the same
+counts. The locked figure of 124,000 is the planned size that sign-off's size
+check compares the synthesis netlist with. Requirement 3 accepts 6 to 9
+banks. ``NUM_BANKS`` is set here by the derivative's function, not by size.
 
 The macros take 8 x 16.72 x 84.0 + 8.36 x 33.6 = 11,516.7 um\ :sup:`2`.
 
 Outline
 ~~~~~~~
 
-The outline is release 1.0's L with its north-east quarter cut out. The width
-stays 264 um, because the bank row's four pair places, which release 1.0
-reserved, are all filled at eight banks. The height comes from the
-derivative's netlist by the rule of the section "Core area".
+The outline is release 1.0's L with its north-east quarter cut out, where
+post-processing sits. The width stays 264 um, because the bank row's four pair
+places, which release 1.0 reserved, are all filled at eight banks. The height
+comes from the derivative's netlist by the rule of the section "Core area".
 ``make 8bank-outline`` runs the floorplan's outline script on the synthesis
 netlist without making a floorplan, and measures 9,236 um\ :sup:`2` of cells,
-1,044 um\ :sup:`2` for the scan twins of 14,321 chained flops (0.0729 um\ :sup:`2`
-each) and 11,517 um\ :sup:`2` of macros. The core then needs
+1,044 um\ :sup:`2` for the scan twins of 14,321 chained flops (0.0729
+um\ :sup:`2` each) and 11,517 um\ :sup:`2` of macros. With the 8% allowance
+for repair, hold buffers and the tree, and the 46% target less half a point
+for taps and end caps, the core needs
 
 (9,236 + 1,044) x 1.08 + 11,517 = 22,619 um\ :sup:`2` / 0.455 = 49,713 um\ :sup:`2`.
 
@@ -1914,8 +1929,14 @@ H = 256.73 um. Rounded up to the 2.16 um step, H = 257.04 um, so the notch
 starts at (132.00, 128.52), and its south edge in the core (127.44 um) is the
 top of row 468. The box is 264.00 x 257.04 = 67,858.6 um\ :sup:`2`, and the
 L-shaped core has 261.84 x 254.88 - 132.00 x 128.52 = 49,773 um\ :sup:`2`.
-The outline is derived again from the netlist at RTL freeze, and its box area
-becomes the derivative's outline goal.
+
+Utilization counts cells, taps and macros over the L-shaped core, as in the
+section "Core area". It is 45.4% by the plan's allowance and is reported after
+placement and on the routed block. The notch stays the north-east quarter, so
+the post-processing slot grows with the block from 132.00 x 118.80 to
+132.00 x 128.52 um. The outline is derived again from the netlist at RTL
+freeze and is then frozen with the RTL, and its box area becomes the
+derivative's outline goal.
 
 Floorplan
 ~~~~~~~~~
@@ -1930,68 +1951,137 @@ Floorplan
      - south-west corner at (2.0, 2.16), mirrored so that its pins face east
    * - line banks 0 to 7
      - south row at y 8.64, four full mirrored pairs from x 58.0 (bank 0) to
-       243.0 (bank 7), each pair's pins facing its 14 um channel
+       243.0 (bank 7), snapped to the site grid, each pair's pins facing its
+       14 um channel
    * - pins
      - release 1.4's edges, port list and order; places scale with the new
        height
 
-Bank 7 is the eastern bank of the fourth pair and ends at x 259.8, 3.2 um
-inside the core edge. Between the bank row (top at 92.64) and the notch lie
-about 35 um of rows, where release 1.4 had 26 um. The west-edge pins of the
-layer streams spread over y 42.8 to 253.0 instead of y 39.6 to 233.6.
+Bank 7 spans x 243.04 to 259.76. With its 2 um halo a strip of rows 1.16 um
+wide stays between it and the core edge at 262.92, as release 1.4 had beside
+bank 6's neighbour place. Between the bank row (top at 92.64) and the notch
+lie about 35 um of rows, where release 1.4 had 26 um. The west-edge pins of
+the layer streams spread over y 42.8 to 253.0 instead of y 39.6 to 233.6. The
+south-edge pins keep their places. The APB, sync and test pins lie at x 4 to
+64, and the seven scan pin pairs sit at the stripe centres, one pair (chain 6,
+x 247) now below bank 7. Every south pin reaches its first cells in the rows
+from y 1.08 to 6.64 below the bank row and through the channels. The sync
+inputs' budget (550 ps of 1,000) is checked at SS by sign-off.
+
+Signals route on M2 to M7. The grid of the section "Power grid" puts M9
+straps over the core and, over the macros, M5 stripes on the macros' M4
+supply pins joined to M8 straps. Over the bank row M6 and M7 therefore carry
+only the via stacks from M5 to M8, and the M4 pins are under the macros.
 
 The channel of the second pair straddles x = 132, so five banks lie east of it
-(3 to 7). Across x = 132 run the write data of four layers (4 x 128 = 512 wires
-east), the read data of the five eastern banks (5 x 128 = 640 wires west) and
-about 150 request and return wires, about 1,300 in all. Below the notch
-(y 0 to 128.52) M6 gives 128.52 / 0.064 = 2,008 tracks, and M4 outside the
-macros (y 0 to 8.64 and 92.64 to 128.52) another 44.52 / 0.048 = 927. The buses
-take 44% of these tracks, about the share of release 1.4 (1,150 of 2,581).
+(3 to 7). Across x = 132 run the write data of four layers (4 x 128 = 512
+wires east), the read data of the five eastern banks (5 x 128 = 640 wires
+west) and about 150 request and return wires, about 1,300 in all. Below the
+notch (y 0 to 128.52) M6 gives 128.52 / 0.064 = 2,008 tracks, and M4 outside
+the macros (y 0 to 8.64 and 92.64 to 128.52) another 44.52 / 0.048 = 927. The
+buses take 44% of these tracks, about the share of release 1.4 (1,150 of
+2,581), before the via stacks and other nets are counted. The global route
+of the routing stage reports overflow by layer, and the derivative's first
+pass must show none.
 
-The arbitration stage (section "Arbitration stage") leaves about 330 ps for
-the wire from the shared write-data registers to the farthest bank pin, about
-200 um on M6. Bank 7's pins lie at x 243.0, 14 um east of bank 6's, so a
-write-data register placed west of x 43 is out of range of bank 7. The
-placement must keep each layer's write-data registers between the banks, and
-sign-off's crossbar slack on each of the eight banks measures it (release
-1.4's worst, 99.9 ps on bank 4).
+Crossbar timing
+~~~~~~~~~~~~~~~
+
+Each of the tap read pipeline's stages (section "Crossbar") has one cycle, and
+a tap read takes exactly four cycles without contention, so no stage can be
+added. Four path classes cross the crossbar for each bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Path
+     - Wire that the cycle must cover
+   * - request, layer to arrival register (t0 to t1)
+     - layer pipe to the bank's arrival register, placed by the bank
+   * - arrival register to macro (t1 to t2)
+     - grant, select and the shared write data to the macro's pins
+   * - macro to output register (t2 to t3)
+     - macro clock to output, register beside the bank
+   * - output register to tap register (t3 to t4)
+     - bank back to the layer pipe, read-data select
+
+The t1 to t2 stage leaves about 330 ps of wire (section "Arbitration stage"),
+about 200 um of M6, measured as Manhattan distance from the shared
+write-data registers to the macro's pin span (y 8.64 to 92.64). Bank 7's pins
+lie at x 243.0, 14 um east of bank 6's, so its write-data reach is the
+tightest. A register at (120, 110) would be 213 um away, past the reach. The
+placer puts the shared write-data registers by their connections to all eight
+banks, which pulls them towards the row's middle. The t3 to t4 stage has the
+same wire back to the tap registers, after the output register's clock to
+output, which is why the output register sits by the bank.
+``make 8bank-classes CLASSES_STAGE=place`` reports the slack of each class
+after placement, and ``make bank-slack`` on the routed block, like sign-off's
+own crossbar figure, takes the worst of the four classes for each of the eight
+banks. If a bank's placed slack is negative, a placement region for the
+shared write-data registers is the first fix.
 
 Clock plan
 ~~~~~~~~~~
 
 The bank macros' clocks are gated by access, as in release 1.4, and each joins
-the register tree through its own gate. After the tree, one BUFx2 is added at
-a macro's clock pin while its arrival is more than 20 ps short of 35 ps after
-the mean arrival of its bank port's registers at SS. One buffer moves a clock
-by about 70 ps, so each bank is expected, as in release 1.4, either on its
-gate alone or with one buffer at +64 to +70 ps. Bank 7 gets the same rule.
+the register tree through its own gate, alone on the gate's output. The tree
+builder balances each gate with the registers, and the macro pins are not put
+into a skew group of their own. After the tree, one BUFx2 is
+added at a macro's clock pin while its arrival is more than 20 ps short of
+35 ps after the mean arrival of its bank port's registers at SS. The rule is
+one-sided. One buffer moves a clock by about 70 ps, so a macro from its gate
+alone at about -5 ps ends at +64 to +70 ps, as in release 1.4, and a macro
+already at +15 ps or later gets no buffer. The later macro clock gives the
+arbitration stage (t1 to t2) more time and takes it from the macro's read
+stage (t2 to t3), which has more to spare. The offsets are reported for every
+bank at SS in the tree stage's log and at SS and FF by ``make
+8bank-clock-report``. The window 35 +/- 20 ps is the plan's target and is not
+met by a BUFx2 step. A finer step is left to closure.
 
 Release 1.4's register tree has 701 buffers and gates at 9 to 12 levels from
-the port, against 7 to 8 that the count of sinks calls for (14,106 sinks in
-clusters of about 20 and a fan-out of about 8 a level give 4 to 5 levels, plus
-the gate and the root buffers). Release 1.0's record found the tree builder
-padding branches without a gate with chains of single-load buffers to match
-the delay of a gated branch. The derivative's tree is built with release
-1.4's settings and is expected at about 715 buffers and gates (701 scaled by
-14,364 / 14,106) and 9 to 12 levels. ``scripts/clock_levels.py`` on the final
-netlist reports the levels by sink class and the deepest sinks, and the record
-counts the single-load buffers by level, so that the cause of the extra
-levels is measured, not guessed.
+the port. ``scripts/clock_levels.py`` on release 1.4's final netlist shows
+the cause. The trunk is the tree builder's H-tree, which splits the area in
+two at each level (buffers ``clkbuf_1_*`` to ``clkbuf_7_*``), so a sink is
+seven or eight levels from the root before its leaf buffer. A register behind
+a layer's gate (9,156 of 13,329) then has the gate and three or four levels of
+its own subtree below. That gives 9 levels behind the layer gates, 10 or 11
+for the ungated registers and the bank ports' registers, and 12 for the macros
+behind their gates and the added buffer. The tree builder takes about 20
+sinks a leaf, which is about 700 leaves for 14,106 sinks, so the 701 cells are
+mostly leaves and the trunk adds a few dozen. The derivative's tree is built
+with release 1.4's settings and is expected at about 715 buffers and gates
+(701 scaled by 14,364 / 14,106) and at most 12 levels. ``make 8bank-levels``
+reports the levels by sink class and branch. Fewer levels would need a
+coarser trunk, which is left to closure.
 
 Power, drop, spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid of the section "Power grid" covers the nine macros with the same
-macro grid. Sign-off's drop check takes 8 x 1.2 + 0.5 = 10.1 mW of macro
-power, against 8.9 mW in release 1.4, whose worst rail dropped 0.50%. The
-derivative's drop is expected near 0.55%, well inside the 3% limit.
+The grid covers the nine macros with the same macro grid. Sign-off's drop
+check takes the specification's 1.2 mW for each line bank and 0.5 mW for the
+coefficient macro, whether or not a bank is used in the run, so
+8 x 1.2 + 0.5 = 10.1 mW, against 8.9 mW in release 1.4, whose worst rail
+dropped 0.50%. The derivative's drop is expected near 0.55%, inside the 3%
+limit, and is measured by sign-off.
 
 At the workload the eighth bank has no owner, so its port's clock gate and its
-macro's access gate stay off. Its registers and port logic add leakage and the
-added clock tree branches add a little clock power. The derivative is expected
-near release 1.4's 38.60 mW, and its goal is release 1.4's, at most 42.0 mW.
+macro's access gate stay off. Its registers and port logic add leakage, and
+its branch adds a little clock power. The derivative is expected near release
+1.4's 38.60 mW, against its goal of at most 42.0 mW. With all eight banks
+owned, as in the testbench's sustained eight-bank run, power rises by about
+one bank's share, about 2.5 mW. Sign-off measures the workload of requirement
+2 only, so the eight-bank figure is an estimate.
 
-Spare cells are placed in groups as in release 1.4 (``flow/spares.tcl``). The
-scan flops are stitched into eight chains as in release 1.4, seven on ``clk``
-(about 2,050 flops each) and one on ``pclk``. The SLVT share is held at most
-at 32% of cells by the project's check, and release 1.4 ended at 4.2%.
+Spare cells are placed in groups as in release 1.4 (``flow/spares.tcl``),
+seeded on a 40 um grid over the placed logic and added wherever a cell is
+beyond the cover radius, so their count follows the new outline.
+``make 8bank-spares`` checks that every logic cell has a complete group
+within 30 um.
+
+Of the 14,364 registers, 43 are the synchronizers' flops, which stay off the
+chains. The other 14,321 form eight chains: seven on ``clk`` of about 1,940
+flops each and one on ``pclk`` with the APB domain's flops (742 in release
+1.4). ``make 8bank-own-checks`` shifts every chain of the final netlist. The
+SLVT share is held at most at 32% of cells by the project's check, and
+release 1.4 ended at 4.2%.
