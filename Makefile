@@ -1223,3 +1223,45 @@ signoff-checks-8bank:
 	  { tail $(B8_CHECK_DIR)/outline.log; exit 1; }
 	@grep "^Outline:" $(B8_CHECK_DIR)/outline.log | tee $(B8_CHECK_DIR)/outline.txt
 
+# Release 2.0 testbench
+B8_DESIGN = eco/design_8bank.json
+B8_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace('+test=', '') for run in \
+  json.load(open('$(B8_DESIGN)'))['bench']['plusargs']))")
+B8_FAULTS = $(patsubst tests/cases/faults/%,$(B8_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch \
+  tests/cases/faults/lp_*.patch tests/cases/faults/rev_*.patch tests/cases/faults/b8_*.patch))
+# The gate bench's runs of release 1.4 and the eight-bank runs that own bank 7
+B8_GATE_RUNS = $(LP_GATE_RUNS) b8_sustain b8_drop,b8_reuse
+
+.PHONY: 8bank-faults 8bank-bench-x 8bank-gate-check 8bank-model-test 8bank-cases-check
+8bank-src: $(B8_FAULTS)
+8bank-faults: $(B8_FAULTS)
+
+# Planted faults, pointed at the derivative's patched copy
+$(B8_BUILD)/faults/%.patch: tests/cases/faults/%.patch
+	@mkdir -p $(@D)
+	sed 's|build/blend/src/|$(B8_SRC)/|g' $< > $@
+
+# The design file's runs in four-state simulation on the derivative's RTL
+8bank-bench-x: 8bank-src
+	$(B8_MAKE) SIM_DIR=$(B8_BUILD)/sim bench-runs BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(B8_BENCH_RUNS))"
+
+# Clock gate, owner and access checks of the gate bench at eight banks
+8bank-gate-check: 8bank-src
+	$(B8_MAKE) SIM_DIR=$(B8_BUILD)/sim BENCH_FILES="$(addprefix $(B8_SRC)/,$(BENCH_FILES) $(LP_GATE_FILES) tb/clock_gate_owner_check.sv)" \
+	  GATE_PROBE=$(B8_SRC)/tb/clock_gate_probe.sv \
+	  GATE_CHECKS='"clock gate check" "clock gate owner check" "clock gate access check"' gate-check \
+	  GATE_RUNS="$(if $(filter command line,$(origin GATE_RUNS)),$(GATE_RUNS),$(B8_GATE_RUNS))"
+
+# The patched model's self-test, and its planted seven-bank fault, which must fail
+8bank-model-test: 8bank-src
+	python3 $(B8_SRC)/model/test_model.py
+	@if python3 $(B8_SRC)/model/test_model.py --fault banks > /dev/null; then \
+	  echo "8bank-model-test: FAIL the model passed at NUM_BANKS 7"; exit 1; fi
+	@echo "8bank-model-test: the planted banks fault fails as it must"
+
+# Every committed case, the release runs and the eight-bank runs, against a fresh generation
+8bank-cases-check: 8bank-src
+	@rm -rf $(B8_BUILD)/cases && mkdir -p $(B8_BUILD)/cases
+	python3 $(B8_SRC)/model/gen_cases.py --out $(B8_BUILD)/cases > /dev/null
+	@for run in $$(ls $(B8_BUILD)/cases); do diff -r -q $(B8_BUILD)/cases/$$run tests/cases/$$run || exit 1; done
+	@echo "8bank-cases-check: $$(ls $(B8_BUILD)/cases | wc -l) committed cases equal a fresh generation by the patched model"

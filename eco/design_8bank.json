@@ -70,14 +70,14 @@
       "+test=workload",
       "+test=vdown,blend_workload",
       "+test=up8,blend_modes",
-      "+test=edges",
+      "+test=edges,b8_revision",
       "+test=stream,blend_clamp,blend_stream",
       "+test=core_reset,blend_core_reset",
       "+test=apb_reset,blend_apb_reset",
       "+test=coef,blend_band",
-      "+test=banks,blend_opaque",
-      "+test=drain",
-      "+test=seam",
+      "+test=banks,blend_opaque,b8_drop",
+      "+test=drain,b8_reuse",
+      "+test=seam,b8_sustain",
       "+test=sync,blend_commit,blend_sync"
     ]
   },
