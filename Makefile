@@ -1160,7 +1160,8 @@ B8_LAYOUT = $(B8_BUILD)/eco
 	$(B8_MAKE) -k check-floorplan slvt bank-slack scan-shift xcheck
 	$(B8_MAKE) netlist-workload WORKLOAD_TEST=workload
 	$(B8_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
-	$(MAKE) --no-print-directory 8bank-spares 8bank-levels
+	$(B8_MAKE) netlist-workload WORKLOAD_TEST=b8_sustain
+	$(MAKE) --no-print-directory 8bank-spares 8bank-levels 8bank-bench-x 8bank-netlist-x 8bank-gate-check
 8bank-selftests: 8bank-views
 	$(B8_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest check-floorplan-selftest
 	$(MAKE) --no-print-directory 8bank-spares-selftest
@@ -1188,6 +1189,7 @@ B8_RESULTS = $(B8_BUILD)/flow/results/asap7/jericho_scl/base
 .PHONY: ci-8bank signoff-8bank signoff-checks-8bank 8bank-early
 ci-8bank: 8bank-src
 	signoff run $(B8_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-8bank -j 4
+	$(MAKE) --no-print-directory 8bank-model-test 8bank-cases-check
 	$(MAKE) --no-print-directory 8bank-early
 8bank-early: 8bank-synth
 	$(B8_MAKE) place
@@ -1279,3 +1281,9 @@ $(B8_BUILD)/faults/%.patch: tests/cases/faults/%.patch
 	python3 $(B8_SRC)/model/gen_cases.py --out $(B8_BUILD)/cases > /dev/null
 	@for run in $$(ls $(B8_BUILD)/cases); do diff -r -q $(B8_BUILD)/cases/$$run tests/cases/$$run || exit 1; done
 	@echo "8bank-cases-check: $$(ls $(B8_BUILD)/cases | wc -l) committed cases equal a fresh generation by the patched model"
+
+# The design file's runs in four-state simulation on the derivative's final netlist
+.PHONY: 8bank-netlist-x
+8bank-netlist-x: 8bank
+	$(B8_MAKE) SIM_DIR=$(B8_BUILD)/sim bench-runs BENCH_NAME=netlist BENCH_NETLIST=$(B8_LAYOUT)/jericho_scl.v \
+	  BENCH_THREADS=4 BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(B8_BENCH_RUNS))"

@@ -1875,9 +1875,14 @@ therefore hold two four-tap and two bilinear windows at once
 vertically with that mix. Three four-tap windows need nine banks and four
 need twelve, so a third four-tap window open at the same time is still
 dropped. With three four-tap layers and a bilinear one starting their fills
-together, the third four-tap layer is dropped with ``DROPPED[n]`` and ``irq``,
-and a bilinear layer after it still gets the eighth bank. The workload of
-requirement 2 owns seven banks, and bank 7 stays unowned there.
+together, layers 0 and 1 take banks 0 to 5, the third four-tap layer finds two
+free banks and is dropped with ``DROPPED[n]`` and ``irq``, and the bilinear
+layer after it takes bank 6. Bank 7 is taken only while banks 0 to 6 are
+owned, which needs all four windows (3 + 3 + 1 + 1), so within a frame no
+fifth fill is left to take bank 7 after a window closes. Banks freed by a
+close are taken by fills at the next line among the lower banks, and bank 7
+is taken again by a fill of the next frame. The workload of requirement 2
+owns seven banks, and bank 7 stays unowned there.
 
 ``REVISION`` at 0x01C reads 0x0000_0200, major 2 for the derivative and minor
 0. Releases 1.0 to 1.4 read 0 at that offset and release 1.5 reads

@@ -129,10 +129,9 @@ fails = "bench"
 patch = "build/8bank/faults/blend_no_premultiplied.patch"
 fails = "bench"
 
-# The clock gate check watches each gate's own pins through a probe bound to the gate cell, its owner half
-# reads the bank allocator's owned banks, and the access check compares each macro's clock with its enable
-# through a probe bound to the macro models. The main bench may do none of these, so they run in a bench of
-# their own with the probes and checks added.
+# The gate bench with the eight-bank runs that own bank 7 (b8_sustain, b8_drop frame 1 and b8_reuse frames
+# 0 and 2), so that the owner and access checks see bank 7 with an owner and at an access. The workload owns
+# banks 0 to 6 only, so a fault that stops bank 7's clock passes it.
 [[extra_bench]]
 top = "jericho_scl_tb"
 files = ["build/8bank/blend/src/tb/jericho_scl_tb_pkg.sv", "build/8bank/blend/src/tb/fetch_unit_model.sv",
@@ -142,10 +141,9 @@ files = ["build/8bank/blend/src/tb/jericho_scl_tb_pkg.sv", "build/8bank/blend/sr
          "build/8bank/blend/src/tb/jericho_scl_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +clock_gates", "+test=drain +clock_gates", "+test=core_reset,blend_core_reset +clock_gates",
-            "+test=sync,blend_commit +clock_gates", "+test=apb_reset,blend_apb_reset +clock_gates"]
+            "+test=sync,blend_commit +clock_gates", "+test=apb_reset,blend_apb_reset +clock_gates",
+            "+test=b8_sustain +clock_gates", "+test=b8_drop,b8_reuse +clock_gates"]
 
-# A bank port's clock gate forced on, which only the clock gate check sees. The main bench cannot fail on
-# it, so the fault runs the check's own simulation of the gate bench.
 [[fault]]
 patch = "build/8bank/faults/blend_bank_clock_on.patch"
 command = "make 8bank-gate-check GATE_RUNS=workload"
@@ -180,3 +178,60 @@ name = "lp_bank_write_held_unknown"
 patch = "build/8bank/faults/lp_bank_write_held.patch"
 command = "make 8bank-bench-x BENCH_RUNS=workload"
 says = "5040 of them unknown outputs"
+
+# NUM_BANKS left at 7 in the top: the window that needs bank 7 in b8_sustain, b8_drop frame 1 and b8_reuse
+# frame 0 is dropped, and their pixels differ
+[[fault]]
+patch = "build/8bank/faults/b8_num_banks_7.patch"
+fails = "bench"
+
+# Bank 7's macro clock held off at reads of odd addresses, which the main bench fails on stale data
+[[fault]]
+patch = "build/8bank/faults/b8_bank7_clock_held.patch"
+fails = "bench"
+
+# Bank 7's macro clock held off at writes, which the main bench fails on wrong pixels
+[[fault]]
+patch = "build/8bank/faults/b8_bank7_write_held.patch"
+fails = "bench"
+
+# The same fault in the gate bench, where the access check sees the stopped macro clock
+[[fault]]
+name = "b8_bank7_write_held_access"
+patch = "build/8bank/faults/b8_bank7_write_held.patch"
+command = "make 8bank-gate-check GATE_RUNS=b8_sustain"
+says = "bank 7 macro clock stopped at an access"
+
+# Bank 7's clock gate forced on, which only the clock gate check sees
+[[fault]]
+patch = "build/8bank/faults/b8_bank7_clock_on.patch"
+command = "make 8bank-gate-check GATE_RUNS=b8_sustain"
+says = "bank 7 clock runs with no owner"
+
+# Bank 7's clock gate held off while the bank is owned and idle, which only the owner check sees. The
+# workload never owns bank 7, so the fault runs b8_sustain.
+[[fault]]
+patch = "build/8bank/faults/b8_bank7_owner_held.patch"
+command = "make 8bank-gate-check GATE_RUNS=b8_sustain"
+says = "bank 7 clock stopped with an owner"
+
+# Bank 7's macro clock running with no access, which only the access check sees
+[[fault]]
+patch = "build/8bank/faults/b8_bank7_clock_idle.patch"
+command = "make 8bank-gate-check GATE_RUNS=b8_sustain"
+says = "bank 7 macro clock runs with no access"
+
+# The line request register not loaded at line 0, whose unknown line number only a four-state run reports
+[[fault]]
+patch = "build/8bank/faults/b8_req_line_unloaded.patch"
+command = "make 8bank-bench-x BENCH_RUNS=workload"
+says = "requests line xxxxxxxxxxxxx, unknown"
+
+# REVISION with bit 16 set, and its minor release in a register that a write updates
+[[fault]]
+patch = "build/8bank/faults/rev_bit_wrong.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/8bank/faults/rev_write_changes.patch"
+fails = "bench"
