@@ -45,7 +45,7 @@ $(NETLIST_SDC): $(NETLIST)
 # Stage inputs, tracked by content
 COMMON_INPUTS = tools/flow.mk $(sort flow/config.mk $(FLOW_CONFIG)) $(NETLIST_SDC)
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(NETLIST) $(NETLIST_SDC) flow/outline.tcl flow/pins.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(FLOORPLAN_EXTRA_INPUTS)
 PLACE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl $(PLACE_EXTRA_INPUTS)
 CTS_INPUTS = $(COMMON_INPUTS) $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl $(CTS_EXTRA_INPUTS)
 ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(ROUTE_EXTRA_INPUTS)
@@ -1126,7 +1126,7 @@ B8_SETTINGS = BUILD=$(B8_BUILD) BLEND_PATCHES="$(B8_PATCHES)" FLOW_CONFIG=flow/c
   SYNTH_RTL="$(addprefix $(B8_SRC)/,$(B8_RTL_LIST))" SYNTH_SDC=$(B8_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(B8_BUILD)/equiv \
   VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(B8_SRC)/constraints RECORD_NAME=jericho_scl_8bank SIGNOFF_CONFIG=$(B8_CONFIG) \
   RTL_FILES="$(addprefix $(B8_SRC)/,$(B8_RTL_LIST))" BENCH_FILES="$(addprefix $(B8_SRC)/,$(LP_BENCH))" \
-  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS)" CTS_EXTRA_INPUTS="$(LP_CTS_INPUTS)"
+  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS)" CTS_EXTRA_INPUTS="$(LP_CTS_INPUTS)" FLOORPLAN_EXTRA_INPUTS=flow/outline_frozen.tcl
 B8_MAKE = $(MAKE) --no-print-directory $(B8_SETTINGS)
 
 .PHONY: 8bank 8bank-src 8bank-synth 8bank-floorplan 8bank-place 8bank-cts 8bank-route 8bank-final
