@@ -27,6 +27,20 @@ jericho_scl_1100,setup_slack_ns,0.037566
 jericho_scl_1100,synth_cells,61482
 jericho_scl_1100,timed_endpoints,58632
 jericho_scl_1100,wire_length_um,626182
+jericho_scl_8bank,bench_cycles_per_pixel,4
+jericho_scl_8bank,cell_area_um2,11524.5
+jericho_scl_8bank,core_area_um2,66725.5
+jericho_scl_8bank,die_area_um2,67858.6
+jericho_scl_8bank,excepted_endpoints,2468
+jericho_scl_8bank,exceptions,18
+jericho_scl_8bank,hold_slack_ns,0.012831
+jericho_scl_8bank,max_delays_ns,6
+jericho_scl_8bank,period_ns,1
+jericho_scl_8bank,power_mw,39.6349
+jericho_scl_8bank,setup_slack_ns,0.031752
+jericho_scl_8bank,synth_cells,62515
+jericho_scl_8bank,timed_endpoints,59962
+jericho_scl_8bank,wire_length_um,662662
 jericho_scl_blend,bench_cycles_per_pixel,4
 jericho_scl_blend,cell_area_um2,11399.3
 jericho_scl_blend,core_area_um2,61636.3
