@@ -225,7 +225,9 @@ while the documents were written and while the ECO was run.
      - runs ``blend_*`` (*Testbench cases*); ``make blend-model-test``;
        sign-off ``faults`` with a blender that never clamps, keeps an
        opaque layer's alpha or takes no step as premultiplied
-     - passed; each planted fault fails the bench (3 of 3)
+     - passed. Placed crossbar slack at SS by bank 146.1 to 244.2 ps (bank 7
+       the least), routed 102.7 to 138.7 ps with bank 7 the least, every class
+       of every bank positive; no region was needed.
    * - E2
      - The source multipliers are rebuilt from new flip-flops and placed among
        locked cells. Their depth matches the old ones, but their wires and
@@ -237,8 +239,9 @@ while the documents were written and while the ECO was run.
        most on a leaf. The slack of the changed endpoints is an acceptance
        step of the run record.
      - sign-off ``slack`` of the ECO configuration; run record *Blend-mode ECO*
-     - passed at +19.8 ps worst setup (SS), on a source product path; the
-       first routed runs missed by up to 11.7 ps
+     - open. Every bank got one BUFx2: +59.3 to +74.4 ps at SS and +27.0 to
+       +38.1 ps at FF; hold at the macro pins 16.1 ps or more after the tree,
+       sign-off hold +12.8 ps at FF. The 35 +/- 20 ps window is not met at SS.
    * - E3
      - The plan quotes +30.1 ps as release 1.0's worst setup slack, while the
        section "Targets" of the specification gave +35.0 ps, the figure of an
@@ -248,7 +251,11 @@ while the documents were written and while the ECO was run.
        +30.1 ps), and the section "Targets" now gives the figures of both
        releases.
      - ``runs/signoff.csv``
-     - corrected
+     - passed. Sign-off ``bench`` 16 of 16 and ``gatesim`` 24 of 24; four-state
+       runs 12 of 12 on the RTL and the final netlist with no unknown output;
+       ``b8_sustain`` 4.0 cycles per pixel on the final netlist; mutation check
+       27 of 30 in the whole run. No bin per bank owner was added; sign-off's
+       coverage gives 100% of lines and 99.8% of branches.
    * - E4
      - A register test that writes 0xFFFF_FFFF to ``LAYER_CTRL(0)`` reads back
        0x0000_000F in release 1.0 and 0x0000_003F in release 1.1, and the
@@ -259,7 +266,9 @@ while the documents were written and while the ECO was run.
        write 0 to bits 5:4, as the specification states. The release 1.1
        testbench expects 0x3F from that sweep.
      - run ``apb_reset,blend_apb_reset``
-     - passed
+     - corrected; the dropped-window and freed-bank runs pass against the
+       model. Bank 7 cannot be taken again within a frame after a close, which
+       the section now states.
    * - E5
      - A first draft of the interface said that after a core reset the working
        modes reach the core only with a new commit. Release 1.0 loads a commit
@@ -270,7 +279,7 @@ while the documents were written and while the ECO was run.
        one pending during it, loads the modes.
      - run ``core_reset,blend_core_reset`` (new modes in the commit pending
        during the second core reset)
-     - passed
+     - corrected; sign-off ``size`` passed with 62,515 cells at synthesis.
    * - E6
      - The first ECO netlist took an existing net for the new registers' write
        enable because both agreed on 4,096 random patterns. The existing net
@@ -641,8 +650,9 @@ Release 2.0
 The plan of the eight-bank derivative (*Jericho-SCL Specification*, section
 "Eight-bank derivative", as first written) was checked from the requirements
 and that section alone. The rows E1 to E15 are its findings. The section was
-corrected before the first layout. The last column is filled from the first
-full pass.
+corrected before the first layout. The last column gives the result of the
+first full pass (run record *Release 2.0, eight-bank derivative: first full
+pass*).
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +663,7 @@ full pass.
      - Severity
      - Fix, or reason for none
      - Covered by
-     - Result
+     - passed. ``SIGNOFF PASS`` of the whole run; ``make ci-8bank`` runs in CI.
    * - E1
      - Only the write data's wire to bank 7 is budgeted, by x alone. The
        request, the macro's read and the return to the tap registers are not,
@@ -730,7 +740,8 @@ full pass.
        quarter. The outline is derived once more at RTL freeze and frozen
        there, and the integration notes give the new box and notch.
      - RTL freeze in this section; sign-off ``frozen`` from release 2.0 on
-     - open
+     - answered by the RTL freeze. The outline is frozen at 264.00 x 257.04 um
+       in the floorplan; the goal joins the derivative's limits at release 2.0.
    * - E8
      - The M6 track count assumes no grid metal over the banks, and the 44%
        is an average at one cut that ignores the channels.
@@ -738,7 +749,10 @@ full pass.
      - The section names the grid's layers over the macros. The routing
        stage's global route must report no overflow on any layer.
      - the routing stage's global route report; the layout picture
-     - open
+     - passed in part. The global route left 2,060 tracks over the router's
+       adjusted capacity on 1,806 gcell edges, none short of tracks (M6 1,306),
+       with the tightest spot in the second pair's channel at 108%; detailed
+       routing 0 violations and sign-off ``routing`` and ``drc`` passed.
    * - E9
      - The full bank row leaves only a strip of rows south of it for the south
        pins, and the sync inputs have 450 ps to their first register.
@@ -748,7 +762,9 @@ full pass.
        bank 7, at the 10 ns shift clock.
      - sign-off ``timing`` port budgets at SS; ``make 8bank-own-checks``
        (``check-floorplan``)
-     - open
+     - passed. Sign-off ``timing`` checks (``slack``, ``sdc``, ``clocks``)
+       passed with every port budget; ``check-floorplan`` found every pin on
+       its edge.
    * - E10
      - Seven chains of 2,050 flops exceed the chained count, and the 43
        unchained registers are not named.
@@ -757,7 +773,8 @@ full pass.
        chain, and names the 43 synchronizer flops.
      - placement log's chain lengths; ``make 8bank-own-checks``
        (``scan-shift``)
-     - corrected
+     - passed. Chains of 1,940 (seven) and 742 flops, 14,322 in all; all eight
+       shift through the final netlist.
    * - E11
      - Power and drop are only estimated, on a workload that leaves bank 7
        idle, and the drop may take no power for an idle bank.
@@ -766,7 +783,8 @@ full pass.
        Sign-off measures power at the workload of requirement 2, and the
        eight-bank figure stays an estimate.
      - sign-off ``power`` and ``ir``
-     - open
+     - passed, estimate for eight banks. 39.63 mW at the workload (goal 42.0);
+       drop 0.64% on the worst rail with 1.2 mW on each of the eight banks.
    * - E12
      - The tree's figures do not reconcile, and 9 to 12 levels are carried on
        with no limit.
@@ -776,7 +794,9 @@ full pass.
        limit of 12 levels. Skew groups and a coarser trunk are left to
        closure.
      - ``make 8bank-levels``; ``make 8bank-clock-report``
-     - open
+     - passed. 642 ``clk`` buffers and gates at 7 to 9 levels. The trunk has 8
+       buffers at levels up to 5 (``clkbuf_5_*``), against 16 up to level 7 in
+       release 1.4.
    * - E13
      - Bank 7 ends at 259.72, leaves 3.2 um to the core edge, and the macro
        places are not on the site grid.
@@ -786,14 +806,15 @@ full pass.
        its y to 2.16 um.
      - floorplan log; ``make 8bank-own-checks`` (``check-floorplan``); sign-off
        DRC
-     - open
+     - passed. Bank 7 placed at x 243.054; ``check-floorplan`` macro checks and
+       sign-off ``drc`` passed with no marker beyond the stock rules.
    * - E14
      - The utilization basis is not stated.
      - low
      - Cells, taps and macros over the L-shaped core, as in the section "Core
        area", reported after placement and on the routed block.
      - sign-off's utilization figure
-     - corrected
+     - reported. 45.5% after placement (22,623 of 49,773 um\ :sup:`2`).
    * - E15
      - The spare groups may follow release 1.4's outline and miss the new
        area.
@@ -801,4 +822,4 @@ full pass.
      - The groups are seeded from the placed logic and rows of this outline,
        not from fixed places.
      - ``make 8bank-spares``
-     - open
+     - passed. 52 spare groups, every logic cell within 27.8 um of one.

@@ -2090,3 +2090,125 @@ flops each and one on ``pclk`` with the APB domain's flops (742 in release
 1.4). ``make 8bank-own-checks`` shifts every chain of the final netlist. The
 SLVT share is held at most at 32% of cells by the project's check, and
 release 1.4 ended at 4.2%.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+``make 8bank`` ran the whole flow once, from synthesis through the ECO stage,
+and the layout was not run again. ``make signoff-8bank`` on commit ece75e5
+gave ``SIGNOFF PASS`` (30 checks passed, recorded under ``jericho_scl_8bank``
+in ``runs/signoff.csv``), and the project's own checks passed on the same
+build (run record *Release 2.0, eight-bank derivative: first full pass*). The
+crossbar figures come from ``make bank-slack`` and the macro offsets from
+``make 8bank-macro-offsets``, both on the views' extracted parasitics.
+Release 1.4's and 1.5's figures are those of their recorded runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Eight banks
+   * - worst setup, func at SS, TT and FF
+     - +57.7, +240.9, +287.3 ps
+     - +57.7, +240.0, +287.3 ps
+     - +31.8, +258.8, +308.4 ps
+   * - worst hold, func at SS, TT and FF
+     - +32.5, +19.8, +12.7 ps
+     - +32.5, +19.8, +12.7 ps
+     - +33.8, +21.5, +12.8 ps
+   * - worst setup, shift at SS, TT and FF
+     - +849.3, +903.4, +930.4 ps
+     - +849.3, +903.4, +930.4 ps
+     - +830.8, +892.6, +923.9 ps
+   * - worst hold, shift
+     - as func
+     - as func
+     - as func
+   * - crossbar setup, banks 0 to 7
+     - 152.0, 117.1, 116.4, 177.4, 99.9, 137.5, 143.6 ps
+     - as release 1.4
+     - 124.2, 138.7, 117.4, 116.6, 125.8, 123.2, 133.1, 102.7 ps
+   * - requirement 2 on the final netlist
+     - 4.0 cycles per pixel
+     - 4.0 cycles per pixel
+     - 4.0 cycles per pixel, worst line 2,922 of 2,944 cycles
+   * - eight-bank run (``b8_sustain``) on the final netlist
+     - not possible
+     - not possible
+     - 4.0 cycles per pixel, every bank owned
+   * - power at the workload, TT
+     - 38.60 mW
+     - 38.57 mW
+     - 39.63 mW (clock 7.22, leakage 1.22, macros 13.65 with the fixed
+       10.1)
+   * - static drop, worst rail
+     - 0.50%
+     - 0.50%
+     - 0.64% (4.48 mV)
+   * - utilization after placement
+     - 45.5% of 45,966 um\ :sup:`2`
+     - as release 1.4
+     - 45.5% of 49,773 um\ :sup:`2`
+   * - SLVT share
+     - 4.20%
+     - 4.20%
+     - 3.35%
+   * - ``clk`` tree
+     - 701 buffers and gates, 9 to 12 levels
+     - as release 1.4
+     - 642 buffers and gates, 7 to 9 levels
+   * - insertion at SS and FF, first to last sink
+     - 314.7 to 455.5 ps, FF not recorded here
+     - as release 1.4
+     - 285.6 to 423.2 ps and 167.2 to 242.7 ps, the last a bank macro
+   * - macro clock offset at SS and at FF
+     - +64 to +70 ps at SS
+     - as release 1.4
+     - +59.3 to +74.4 ps and +27.0 to +38.1 ps
+   * - cells at synthesis and placed
+     - 60,782 and 75,538
+     - as release 1.4
+     - 62,515 and 77,299
+   * - cell area
+     - 11,265.4 um\ :sup:`2`
+     - 11,265.4 um\ :sup:`2`
+     - 11,524.5 um\ :sup:`2`
+   * - DRC and LVS
+     - no marker beyond the stock rules, LVS clean
+     - the same
+     - the same
+   * - mutation check, whole run
+     - 27 of 30
+     - 28 of 30
+     - 27 of 30 (control 16 of 20)
+
+Every bank's crossbar slack is positive and bank 7, the farthest, is the
+worst at 102.7 ps, so the write-data reach of the section "Crossbar timing"
+holds without a placement region. The placed timing at SS, with scan flops,
+clock gates, OCV and uncertainty in and ideal clocks, was +23.5 ps
+(``make 8bank-classes CLASSES_STAGE=place``), within 5% of the period. The
+tree came out smaller and shallower than planned. The tree builder's binary
+trunk has 8 buffers and reaches level 5 (``clkbuf_5_*``) on this placement,
+against 16 buffers and level 7 in release 1.4, so the plan's limit of 12
+levels holds with room. Why the builder split the area fewer times here was
+not looked into. The macro offsets follow the one-sided rule, one BUFx2
+on every bank. The routing stage's global route left 2,060 tracks over the
+router's adjusted capacity on 1,806 gcell edges, none short of physical
+tracks, most of it on M6 (1,306) and the tightest spot in the second pair's
+channel (108% of what detailed routing can fill), as in release 1.0; the
+detailed route has no violation.
+
+RTL freeze
+~~~~~~~~~~
+
+The first full pass calls for no RTL change, so the derivative's RTL is frozen
+at commit 77f8a0b (``eco/rtl_8bank.patch`` on release 1.5's patches). A later
+RTL change needs a reason from a report, a review or a failing test. The
+outline derived from the frozen netlist is 264.00 x 257.04 um with the notch
+from (132.00, 128.52), a box of 67,858.6 um\ :sup:`2`. The floorplan keeps
+that box from now on (``flow/outline_frozen.tcl``, set in
+``flow/config_8bank.mk``) and only reports the size that a later netlist
+would derive. The box area is the figure of the derivative's outline goal.
