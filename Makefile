@@ -356,16 +356,16 @@ selftests: model-test slvt-selftest hold-buffers-selftest xcheck-selftest check-
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
 # Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO, the blend-mode ECO, the speed
-# grade and release 1.4, then their configurations and the own checks of each. Releases 1.0 and 1.2 run side
-# by side and are compared with their committed records; the speed grade and release 1.4 run side by side
-# after them, since three whole runs at once can exceed the machine's memory, and only their figures are
-# recorded.
+# grade, releases 1.4 and 1.5 and the eight-bank derivative, then their configurations and the own checks of
+# each. Two whole runs go side by side at most, since three at once can exceed the machine's memory. Releases
+# 1.0 and 1.2 are compared with their committed records; the others' figures are recorded.
 signoff: all blend-frozen-check release-checksums-check
 	$(MAKE) -j 2 signoff-release signoff-blend
 	$(MAKE) -j 2 signoff-grade signoff-lp
 	$(MAKE) -j 2 signoff-revision signoff-checks-release
-	$(MAKE) -k -j 4 signoff-checks-blend signoff-checks-grade signoff-checks-lp signoff-checks-revision
-	$(MAKE) excerpts blend-excerpts grade-excerpts lp-excerpts revision-excerpts
+	$(MAKE) -j 2 signoff-8bank signoff-checks-revision
+	$(MAKE) -k -j 4 signoff-checks-blend signoff-checks-grade signoff-checks-lp signoff-checks-8bank
+	$(MAKE) excerpts blend-excerpts grade-excerpts lp-excerpts revision-excerpts 8bank-excerpts
 
 .PHONY: signoff-checks-release signoff-checks-blend signoff-checks-grade signoff-checks-lp
 signoff-checks-release:
