@@ -56,6 +56,10 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 15      61fceae  60,709  clean clone  n/a       n/a       n/a        n/a                    n/a  SPEF checksum
 15      b16f23f  60,709  sign-off     +57.7     0         +12.7      n/a                    0    PASS, clean clone
 15      b16f23f  60,709  release      +57.7     0         +12.7      n/a                    0    FAIL, mutants
+16      77f8a0b  62,524  synthesis    n/a       n/a       n/a        n/a                    n/a  8 banks, est.
+16      77f8a0b  62,524  placement    +23.5     n/a       n/a        n/a                    n/a  ideal clocks
+16      ece75e5  62,524  ECO, routed  0         0         +12.9      2,060 tracks, 0 short  0    45.5% placed
+16      ece75e5  62,515  sign-off     +31.8     0         +12.8      n/a                    0    PASS, 8 banks
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -96,3 +100,6 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - final-lp/: excerpts of release 1.4's last whole run's reports and its spare groups, written by ``make lp-excerpts``
 - final-revision/: excerpts of release 1.5's last whole run's reports, its changes, wire, taps, new paths and
   spare groups, written by ``make revision-excerpts``
+- 16-eight-bank.rst: the eight-bank derivative's plan, first synthesis, layout, whole sign-off run and RTL freeze
+- final-8bank/: excerpts of the eight-bank derivative's whole run's reports, its outline, macro clock offsets,
+  tree levels, placed path classes and spare groups, written by ``make 8bank-excerpts``
