@@ -91,6 +91,7 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
   cells, the hold margin for the area goal, the second layout, and its figures beside release 1.2's
 - 15-metal-revision.rst: release 1.5, the revision register wired from spare cells on release 1.4's routed
   database with only the changed nets routed, the four-state testbench, and its figures beside release 1.4's
+- 16-eight-bank.rst: the eight-bank derivative's plan, first synthesis, layout, whole sign-off run and RTL freeze
 - release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF, written by ``make
   release-checksums`` (releases 1.0 to 1.4 from the release build of release 1.4, release 1.5 from the
   project's build, which the release build of commit b16f23f equals)
@@ -100,6 +101,5 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - final-lp/: excerpts of release 1.4's last whole run's reports and its spare groups, written by ``make lp-excerpts``
 - final-revision/: excerpts of release 1.5's last whole run's reports, its changes, wire, taps, new paths and
   spare groups, written by ``make revision-excerpts``
-- 16-eight-bank.rst: the eight-bank derivative's plan, first synthesis, layout, whole sign-off run and RTL freeze
 - final-8bank/: excerpts of the eight-bank derivative's whole run's reports, its outline, macro clock offsets,
   tree levels, placed path classes and spare groups, written by ``make 8bank-excerpts``
