@@ -1203,7 +1203,7 @@ macro-offsets:
 # Sign-off of the derivative and its continuous integration: the configuration's lock, design and bench checks,
 # then the flow through global placement and sign-off's early check on that placement
 B8_RESULTS = $(B8_BUILD)/flow/results/asap7/jericho_scl/base
-.PHONY: ci-8bank signoff-8bank signoff-checks-8bank 8bank-early
+.PHONY: ci-8bank signoff-8bank signoff-8bank-release signoff-checks-8bank 8bank-early
 ci-8bank: 8bank-src
 	signoff run $(B8_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-8bank -j 4
 	$(MAKE) --no-print-directory 8bank-model-test 8bank-cases-check
@@ -1213,6 +1213,8 @@ ci-8bank: 8bank-src
 	signoff run $(B8_CONFIG) --early $(B8_RESULTS)/3_place.def --out $(BUILD)/signoff/8bank-early -j 4
 signoff-8bank:
 	signoff run $(B8_CONFIG) -j 7 --record
+signoff-8bank-release:
+	signoff run $(B8_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_8bank_release
 signoff-checks-8bank:
 	$(MAKE) -k 8bank-own-checks 8bank-clock-report 8bank-views-check
 

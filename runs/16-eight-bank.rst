@@ -101,7 +101,11 @@ Mutation check
 --------------
 
 The whole run caught 27 of 30 mutants over all modules and 16 of 20 in control logic. The main bench alone
-catches 24 of 30 (80%), which is below the bar of 26 that binds at a release. The survivors are:
+catches 24 of 30 (80%), which is below the bar of 26 that binds at a release: a run of the configuration with
+``--release`` on the same build gave ``SIGNOFF FAIL`` on the mutation check alone, with the
+other 30 checks passed. Its three extra survivors (0, 17 and 28: a bank port's clock enable held by reset,
+a bank gate's test enable stuck at 1, layer 1's horizontal ``busy`` inverted) are caught by the gate bench
+in the whole run. The survivors of every bench are:
 
 - 10, ``frame_ctrl``'s fill request without its reset, as in releases 1.4 and 1.5;
 - 21, layer 3's vertical ``row_done`` kept over a frame start. Frames 2 and 3 of ``b8_reuse`` abandon a
@@ -115,7 +119,8 @@ catches 24 of 30 (80%), which is below the bar of 26 that binds at a release. Th
 Open
 ----
 
-- The mutation check at a release: 24 of 30 by the main bench against a bar of 26.
+- The mutation check at a release: 24 of 30 by the main bench against a bar of 26 (row
+  ``8bank-release-mutants`` of ``signoff/pending``).
 - The macro clock window of 35 +/- 20 ps is not met at SS (one BUFx2 step of about 70 ps).
 - Power with all eight banks owned is estimated at about 2.5 mW over the workload's. Sign-off measures the
   workload of requirement 2, in which bank 7 is unowned.
