@@ -463,9 +463,9 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, the speed grade configuration's lock, design and bench checks on its own patched copy, release 1.4's likewise, and release 1.5's. |
-| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, the 1.1 GHz speed grade (release 1.3), release 1.4 and release 1.5's metal-only change, each with its views and picture. A stage runs again only when its inputs' content changes. |
-| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` and `signoff/jericho_scl_lp.toml` side by side with `--record`, then `signoff/jericho_scl_revision.toml` with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the five runs. |
+| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, the speed grade configuration's lock, design and bench checks on its own patched copy, release 1.4's likewise, release 1.5's, and for the eight-bank derivative its configuration's lock, design and bench checks, its model's self-test, its cases, its flow through placement and the early sign-off run on that placement. |
+| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, the 1.1 GHz speed grade (release 1.3), release 1.4, release 1.5's metal-only change and the eight-bank derivative, each with its views and picture. A stage runs again only when its inputs' content changes. |
+| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` and `signoff/jericho_scl_lp.toml` side by side with `--record`, then `signoff/jericho_scl_revision.toml` and `signoff/jericho_scl_8bank.toml` with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the six runs. |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist, and SDC for each mode in `build/views/`. |
 | `make views-check` | Reads each view back (LEF, GDS, Liberty against the routed block, netlist with SPEF and SDC against `runs/signoff.csv`) into `build/views/readback/`. |
 | `make clock-report` | Clock insertion delay, skew, levels and buffer counts of the routed block at each corner. |
@@ -501,6 +501,12 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make revision-own-checks`, `make revision-selftests` | The own checks on release 1.5's files: the tap query (`make revision-taps`), the spare cover with the used cells (`make revision-spares`), the new paths at SS and FF (`make revision-paths`), the wire by layer (`make revision-wire`), the workloads and scan shift on the final netlist, and the four-state testbench runs on the RTL and the final netlist (`make revision-bench-x`, `make revision-netlist-x`); and their self-tests. |
 | `make lp-record-bench-x`, `make lp-record-netlist-x` | Release 1.5's testbench in four states on release 1.4's RTL and final netlist, expecting 0 at 0x01C (`+revision=0`). |
 | `make revision-picture`, `make revision-excerpts`, `make signoff-revision-release` | Release 1.5's layout pictures, short excerpts of its last whole run and checks into `runs/final-revision/`, and the release bars on its configuration into `build/signoff/jericho_scl_revision_release/`. |
+| `make 8bank` | The eight-bank derivative: its patched copy, synthesis at `NUM_BANKS` = 8 and the whole flow with the frozen outline, spare groups, the macro clock stage and the ECO stage, into `build/8bank/`; `make 8bank-synth`, `8bank-floorplan`, `8bank-place`, `8bank-cts`, `8bank-route` stop at a stage, and `make 8bank-outline` gives the outline that the netlist derives, by query. |
+| `make 8bank-classes CLASSES_STAGE=place`, `make 8bank-macro-offsets`, `make 8bank-levels` | The derivative's slack by path class (each of the eight banks' crossbar) after a stage, each bank macro's clock against its registers at SS and FF, and the tree's levels by sink class. |
+| `make 8bank-views`, `make 8bank-views-check`, `make 8bank-clock-report` | The derivative's views in `build/8bank/views/`, their read-back against its record, and its clock report. |
+| `make 8bank-own-checks`, `make 8bank-selftests` | The own checks on the derivative's files (floorplan, SLVT, crossbar by bank, scan shift, X-check, requirement 2, the blend workload and `b8_sustain` on the final netlist, spare cover, levels, macro offsets, four-state runs on the RTL and the netlist, the gate bench with the runs that own bank 7) and their self-tests. |
+| `make 8bank-bench-x`, `make 8bank-gate-check`, `make 8bank-model-test`, `make 8bank-cases-check` | The derivative's testbench runs in four states, its gate bench, its model's self-test and its cases against a fresh generation. |
+| `make signoff-8bank`, `make signoff-8bank-release`, `make 8bank-picture`, `make 8bank-excerpts` | The derivative's whole run with `--record`, its release bars into `build/signoff/jericho_scl_8bank_release/`, its layout picture, and excerpts into `runs/final-8bank/`. |
 | `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0 to 1.5 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
@@ -511,10 +517,10 @@ the run records in [runs/](runs/README.rst), and the open items in `signoff/pend
 | `rtl/` | SystemVerilog of every unit, one module a file; `rtl/models/` has the macros' simulation models |
 | `tb/` | the self-checking top-level testbench, the owner half of the clock gate check that the speed grade's gate bench adds, and release 1.4's macro clock access check (release 1.5's testbench change is a patch in `eco/`) |
 | `model/` | the bit-exact reference model and the generator of the bench cases |
-| `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, and the planted faults of releases 1.2, 1.4 and 1.5 |
+| `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, the eight-bank runs (`b8_`), and the planted faults of releases 1.2, 1.4, 1.5 and the derivative |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout view |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard), the views' extraction, the speed grade's settings (`config_1100.mk`), release 1.4's settings, spare groups and macro clock stage, and release 1.5's rewiring, routing and final steps |
-| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack, spare cover), the power by group, leakage at a corner, hold buffers by class, clock levels, the views' read-back, the clock report, the slack by path class, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture, and release 1.5's tap query, splice, wire count, new paths and picture |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.2, 1.3, 1.4 and 1.5, the specification's limits and the open items |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard), the views' extraction, the speed grade's settings (`config_1100.mk`), release 1.4's settings, spare groups and macro clock stage, release 1.5's rewiring, routing and final steps, and the derivative's settings and frozen outline |
+| `scripts/` | the own checks (floorplan, SLVT share, crossbar slack, spare cover), the power by group, leakage at a corner, hold buffers by class, clock levels, the views' read-back, the clock report, the slack by path class, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture, release 1.5's tap query, splice, wire count, new paths and picture, and the derivative's outline query and macro clock offsets |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.2, 1.3, 1.4, 1.5 and the eight-bank derivative, the specification's limits and the open items |
 | `tools/` | everything that names the four tools of the flow, with their versions |
-| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), release 1.4's RTL patch, release 1.5's RTL and testbench patches, and the design files of the patched copies |
+| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), release 1.4's RTL patch, release 1.5's RTL and testbench patches, the derivative's RTL and testbench patches, and the design files of the patched copies |
