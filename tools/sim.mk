@@ -119,6 +119,7 @@ BENCH_NAME ?= rtl
 BENCH_THREADS ?= 1
 BENCH_DESIGN = $(if $(BENCH_NETLIST),$(SIM_CELL_DIR)/*.v $(MACRO_MODELS) $(BENCH_NETLIST) -nospecify,$(RTL_FILES) $(MACRO_MODELS) $(ICG_MODELS))
 
+# The survivor invariants print their counts at the end of a run, after the bench's last line
 .PHONY: bench-runs
 bench-runs: $(if $(BENCH_NETLIST),$(SIM_CELL_DIR)/.done)
 	@mkdir -p $(SIM_DIR)/bench_$(BENCH_NAME)
@@ -126,7 +127,8 @@ bench-runs: $(if $(BENCH_NETLIST),$(SIM_CELL_DIR)/.done)
 	  log=$(SIM_DIR)/bench_$(BENCH_NAME)/$$run.log; \
 	  $(SIM) $(BENCH_DESIGN) $(BENCH_FILES) --top jericho_scl_tb --seed 1 --threads $(BENCH_THREADS) --build-threads 1 \
 	    +test=$$run $(BENCH_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
-	  if test $$status = 0 && tail -1 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	  if test $$status = 0 && grep -v "^survivor invariants:" $$log | tail -1 | grep -q "^BENCH PASS" \
+	      && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "bench-runs: $(BENCH_NAME) $$run PASS, $$(grep '^four-state check' $$log | tail -1)"; \
 	  else \
 	    echo "bench-runs: $(BENCH_NAME) $$run FAIL (exit $$status), $$(grep -m1 'BENCH FAIL' $$log), see $$log"; \
