@@ -1307,6 +1307,46 @@ $(B8_BUILD)/faults/%.patch: tests/cases/faults/%.patch
 	@for run in $$(ls $(B8_BUILD)/cases); do diff -r -q $(B8_BUILD)/cases/$$run tests/cases/$$run || exit 1; done
 	@echo "8bank-cases-check: $$(ls $(B8_BUILD)/cases | wc -l) committed cases equal a fresh generation by the patched model"
 
+# Survivors of the mutation check, each planted by hand in a copy of the derivative's RTL and run through the
+# design file's runs. A survivor that passes every run is reported, not failed; a patch that does not apply fails.
+B8_SURVIVORS = $(sort $(wildcard tests/cases/survivors_8bank/[0-9]*.patch))
+B8_INVARIANTS = tests/cases/survivors_8bank/invariants.sv
+.PHONY: 8bank-survivors 8bank-invariants
+8bank-survivors: 8bank-src
+	@for patch in $(B8_SURVIVORS); do \
+	  name=$$(basename $$patch .patch); copy=$(B8_BUILD)/survivors/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(B8_SRC)/rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	  if $(B8_MAKE) SIM_DIR=$$copy/sim BENCH_NAME=$$name RTL_FILES="$(addprefix $$copy/,$(B8_RTL_LIST))" \
+	      bench-runs BENCH_RUNS="$(B8_BENCH_RUNS)" > $$copy/runs.txt; then \
+	    echo "8bank-survivors: $$name survives, all $(words $(B8_BENCH_RUNS)) runs pass"; \
+	  else \
+	    echo "8bank-survivors: $$name is caught, $$(grep -c ' FAIL (' $$copy/runs.txt) runs fail"; \
+	  fi; \
+	done
+
+# The survivors' invariants bound into the unmutated RTL over the design file's runs, with the cycles that each
+# judged, and their negative case, a copy whose pass slot loads a cycle early, which must trip them
+8bank-invariants: 8bank-src
+	$(B8_MAKE) SIM_DIR=$(B8_BUILD)/sim BENCH_NAME=invariants BENCH_FILES="$(addprefix $(B8_SRC)/,$(LP_BENCH)) \
+	  $(B8_INVARIANTS)" bench-runs BENCH_RUNS="$(B8_BENCH_RUNS)"
+	@for key in "MAC starts" "written pass ends" "frame starts in a pass" "arrivals" "core resets"; do \
+	  total=$$(grep -h "^survivor invariants:" $(B8_BUILD)/sim/bench_invariants/*.log | grep -o "$$key [0-9]*" \
+	    | awk '{ sum += $$NF } END { print sum + 0 }'); \
+	  echo "8bank-invariants: $$key judged $$total times over all runs"; \
+	done
+	@rm -rf $(B8_BUILD)/survivors/negative && mkdir -p $(B8_BUILD)/survivors/negative
+	@cp -r $(B8_SRC)/rtl $(B8_BUILD)/survivors/negative/
+	@patch -s -p1 -d $(B8_BUILD)/survivors/negative < tests/cases/survivors_8bank/plan_slot_early.patch
+	@if $(B8_MAKE) SIM_DIR=$(B8_BUILD)/survivors/negative/sim BENCH_NAME=negative \
+	    RTL_FILES="$(addprefix $(B8_BUILD)/survivors/negative/,$(B8_RTL_LIST))" \
+	    BENCH_FILES="$(addprefix $(B8_SRC)/,$(LP_BENCH)) $(B8_INVARIANTS)" bench-runs BENCH_RUNS=workload > /dev/null; then \
+	  echo "8bank-invariants: FAIL the invariants passed a pass slot loaded a cycle early"; exit 1; \
+	elif ! grep -q "slot_held_to_run_end" $(B8_BUILD)/survivors/negative/sim/bench_negative/workload.log; then \
+	  echo "8bank-invariants: FAIL the early pass slot failed the run, but not by the slot invariant"; exit 1; \
+	else \
+	  echo "8bank-invariants: the early pass slot trips the slot invariant as it must"; \
+	fi
+
 # The design file's runs in four-state simulation on the derivative's final netlist
 .PHONY: 8bank-netlist-x
 8bank-netlist-x: 8bank
