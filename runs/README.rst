@@ -60,6 +60,7 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 16      77f8a0b  62,524  placement    +23.5     n/a       n/a        n/a                    n/a  ideal clocks
 16      ece75e5  62,524  ECO, routed  0         0         +12.9      2,060 tracks, 0 short  0    45.5% placed
 16      ece75e5  62,515  sign-off     +31.8     0         +12.8      n/a                    0    PASS, 8 banks
+17      a4600c7  n/a     sign-off     n/a       n/a       n/a        n/a                    n/a  24 of 30 bench
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -92,6 +93,8 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - 15-metal-revision.rst: release 1.5, the revision register wired from spare cells on release 1.4's routed
   database with only the changed nets routed, the four-state testbench, and its figures beside release 1.4's
 - 16-eight-bank.rst: the eight-bank derivative's plan, first synthesis, layout, whole sign-off run and RTL freeze
+- 17-eight-bank-survivors.rst: the eight-bank derivative's seven mutation survivors planted by hand, traced
+  at the ports and checked by invariants, and why none gained a testbench run
 - release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF, written by ``make
   release-checksums`` (releases 1.0 to 1.4 from the release build of release 1.4, release 1.5 from the
   project's build, which the release build of commit b16f23f equals)
