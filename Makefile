@@ -1329,7 +1329,7 @@ B8_INVARIANTS = tests/cases/survivors_8bank/invariants.sv
 8bank-invariants: 8bank-src
 	$(B8_MAKE) SIM_DIR=$(B8_BUILD)/sim BENCH_NAME=invariants BENCH_FILES="$(addprefix $(B8_SRC)/,$(LP_BENCH)) \
 	  $(B8_INVARIANTS)" bench-runs BENCH_RUNS="$(B8_BENCH_RUNS)"
-	@for key in "MAC starts" "written pass ends" "frame starts in a pass" "arrivals" "core resets"; do \
+	@for key in "MAC starts" "pass cycles" "frame starts in a pass" "arrivals" "core resets"; do \
 	  total=$$(grep -h "^survivor invariants:" $(B8_BUILD)/sim/bench_invariants/*.log | grep -o "$$key [0-9]*" \
 	    | awk '{ sum += $$NF } END { print sum + 0 }'); \
 	  echo "8bank-invariants: $$key judged $$total times over all runs"; \
@@ -1339,7 +1339,7 @@ B8_INVARIANTS = tests/cases/survivors_8bank/invariants.sv
 	@patch -s -p1 -d $(B8_BUILD)/survivors/negative < tests/cases/survivors_8bank/plan_slot_early.patch
 	@if $(B8_MAKE) SIM_DIR=$(B8_BUILD)/survivors/negative/sim BENCH_NAME=negative \
 	    RTL_FILES="$(addprefix $(B8_BUILD)/survivors/negative/,$(B8_RTL_LIST))" \
-	    BENCH_FILES="$(addprefix $(B8_SRC)/,$(LP_BENCH)) $(B8_INVARIANTS)" bench-runs BENCH_RUNS=workload > /dev/null; then \
+	    BENCH_FILES="$(addprefix $(B8_SRC)/,$(LP_BENCH)) $(B8_INVARIANTS)" bench-runs BENCH_RUNS=workload > /dev/null 2>&1; then \
 	  echo "8bank-invariants: FAIL the invariants passed a pass slot loaded a cycle early"; exit 1; \
 	elif ! grep -q "slot_held_to_run_end" $(B8_BUILD)/survivors/negative/sim/bench_negative/workload.log; then \
 	  echo "8bank-invariants: FAIL the early pass slot failed the run, but not by the slot invariant"; exit 1; \

@@ -43,7 +43,7 @@ that a vacuous pass shows. The target then runs ``workload`` on a copy whose eve
 
    bench-runs: PASS invariants, 12 runs
    8bank-invariants: MAC starts judged 143837 times over all runs
-   8bank-invariants: written pass ends judged 856 times over all runs
+   8bank-invariants: pass cycles judged 1772086 times over all runs
    8bank-invariants: frame starts in a pass judged 7 times over all runs
    8bank-invariants: arrivals judged 80365 times over all runs
    8bank-invariants: core resets judged 18 times over all runs
@@ -103,10 +103,12 @@ Mutant 95
 
 ``pass_slot`` is read only at the end of a pass, when ``top_slot`` takes it. Its source ``written_slot`` is
 built from ``plan_slot``, ``top_slot``, ``top_row`` and the mode bits, which change only in ``PLAN_ROWS``,
-at the end of a pass, at a fill start or one cycle after a configuration load. A fill start or frame start
-abandons the pass before its end. At the end of every pass the mutant's copy therefore equals the
-unmutated one. ``slot_held_to_run_end`` held at all 856 written pass ends, and it trips on the early copy of
-the negative case.
+at the end of a pass, at a fill start, or in a frame start one cycle after a configuration load. A fill
+start or frame start abandons the pass before its end. From ``PLAN_PASS`` to the end of the pass the
+source therefore holds, and the mutant's copy, taken in the cycle before the end, equals the unmutated
+one. ``slot_held_to_run_end`` checks that ``pass_slot`` equals ``written_slot`` in every cycle of
+``READY``, ``REQUEST`` and ``RUN`` outside a frame start. It held in all 1,772,086 such cycles, and it trips
+on the early copy of the negative case.
 
 Mutant 102
 ~~~~~~~~~~

@@ -9,11 +9,12 @@ module vscale_invariants (
   input logic       mac_other_terms,
   input logic       coef_ready,
   input logic       run_end,
-  input logic       pass_write,
   input logic       pass_output,
   input logic [1:0] pass_slot,
   input logic [1:0] written_slot
 );
+  localparam logic [2:0] READY = 3'd4;
+  localparam logic [2:0] REQUEST = 3'd5;
   localparam logic [2:0] RUN = 3'd6;
 
   // coefficients are in before the first pixel (mutants 92 and 94)
@@ -21,9 +22,10 @@ module vscale_invariants (
     mac_other_terms |-> coef_ready)
     else $error("survivor invariant coef_before_pixel failed");
 
-  // the slot planned for the pass is still the one written at its end (mutant 95)
+  // the slot planned for the pass holds until its end, so a copy taken in any cycle of the pass is the same
+  // (mutant 95)
   slot_held_to_run_end: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (state == RUN && run_end && pass_write) |-> pass_slot == written_slot)
+    (state inside {READY, REQUEST, RUN} && !frame_start) |-> pass_slot == written_slot)
     else $error("survivor invariant slot_held_to_run_end failed");
 
   // no output pass ends in a frame start cycle (mutant 21)
@@ -33,19 +35,19 @@ module vscale_invariants (
 
   // count the cycles that each property judged, so that a vacuous pass shows
   int mac_cycles = 0;
-  int run_ends = 0;
+  int pass_cycles = 0;
   int frame_starts_in_run = 0;
 
   always_ff @(posedge clk) begin
     if (rst === 1'b0) begin
       mac_cycles <= mac_cycles + int'(mac_other_terms === 1'b1);
-      run_ends <= run_ends + int'(state == RUN && run_end === 1'b1 && pass_write === 1'b1);
+      pass_cycles <= pass_cycles + int'(state inside {READY, REQUEST, RUN} && frame_start === 1'b0);
       frame_starts_in_run <= frame_starts_in_run + int'(frame_start === 1'b1 && state == RUN);
     end
   end
 
-  final $display("survivor invariants: %m MAC starts %0d, written pass ends %0d, frame starts in a pass %0d",
-                 mac_cycles, run_ends, frame_starts_in_run);
+  final $display("survivor invariants: %m MAC starts %0d, pass cycles %0d, frame starts in a pass %0d",
+                 mac_cycles, pass_cycles, frame_starts_in_run);
 endmodule
 
 bind vscale vscale_invariants vscale_check (
@@ -57,7 +59,6 @@ bind vscale vscale_invariants vscale_check (
                    & (~pass_reads | (period_slot >= 5'd3)) & (~pass_output | credit)),
   .coef_ready     (coef_ready),
   .run_end        (!pass_active && hscale_idle),
-  .pass_write     (pass_write),
   .pass_output    (pass_output),
   .pass_slot      (pass_slot),
   .written_slot   (written_slot)
