@@ -1311,7 +1311,7 @@ $(B8_BUILD)/faults/%.patch: tests/cases/faults/%.patch
 # design file's runs. A survivor that passes every run is reported, not failed; a patch that does not apply fails.
 B8_SURVIVORS = $(sort $(wildcard tests/cases/survivors_8bank/[0-9]*.patch))
 B8_INVARIANTS = tests/cases/survivors_8bank/invariants.sv
-.PHONY: 8bank-survivors 8bank-invariants
+.PHONY: 8bank-survivors 8bank-invariants 8bank-slot-proof
 8bank-survivors: 8bank-src
 	@for patch in $(B8_SURVIVORS); do \
 	  name=$$(basename $$patch .patch); copy=$(B8_BUILD)/survivors/$$name; \
@@ -1345,6 +1345,24 @@ B8_INVARIANTS = tests/cases/survivors_8bank/invariants.sv
 	  echo "8bank-invariants: FAIL the early pass slot failed the run, but not by the slot invariant"; exit 1; \
 	else \
 	  echo "8bank-invariants: the early pass slot trips the slot invariant as it must"; \
+	fi
+
+# Proof of the pass slot property on the vertical scaler alone, and the same property on the negative case's
+# scaler, where a bounded run must find a counterexample
+8bank-slot-proof: 8bank-invariants
+	@mkdir -p $(B8_BUILD)/survivors
+	sed -e 's|@SOURCE@|$(CURDIR)/$(B8_SRC)|' -e 's|@NEGATIVE@|$(CURDIR)/$(B8_BUILD)/survivors/negative|' \
+	  -e 's|@ROOT@|$(CURDIR)|' tests/cases/survivors_8bank/slot_proof.sby > $(B8_BUILD)/survivors/slot_proof.sby
+	sby -f $(B8_BUILD)/survivors/slot_proof.sby -d $(B8_BUILD)/survivors/slot_prove prove > $(B8_BUILD)/survivors/slot_prove.log 2>&1 \
+	  || { tail -5 $(B8_BUILD)/survivors/slot_prove.log; echo "8bank-slot-proof: FAIL the pass slot property was not proved"; exit 1; }
+	@grep "successful proof" $(B8_BUILD)/survivors/slot_prove.log | sed 's/^.*summary: /8bank-slot-proof: /'
+	@if sby -f $(B8_BUILD)/survivors/slot_proof.sby -d $(B8_BUILD)/survivors/slot_negative negative \
+	    > $(B8_BUILD)/survivors/slot_negative.log 2>&1; then \
+	  echo "8bank-slot-proof: FAIL the property held on a pass slot loaded a cycle early"; exit 1; \
+	elif grep -q "DONE (FAIL" $(B8_BUILD)/survivors/slot_negative.log; then \
+	  echo "8bank-slot-proof: the early pass slot fails the property at $$(grep 'failed assertion' $(B8_BUILD)/survivors/slot_negative.log | grep -o 'step [0-9]*' | head -1)"; \
+	else \
+	  echo "8bank-slot-proof: FAIL the negative case ended without a counterexample"; exit 1; \
 	fi
 
 # The design file's runs in four-state simulation on the derivative's final netlist

@@ -110,6 +110,17 @@ one. ``slot_held_to_run_end`` checks that ``pass_slot`` equals ``written_slot`` 
 ``READY``, ``REQUEST`` and ``RUN`` outside a frame start. It held in all 1,772,086 such cycles, and it trips
 on the early copy of the negative case.
 
+``make 8bank-slot-proof`` proves the same property on ``vscale`` alone by k-induction at depth 6, with every
+input free except the configuration, which may change only in reset or in the cycle before the layer's
+frame start. That is where ``shadow_regs`` loads it, since the load cycle's ``take`` comes one cycle ahead
+of the frame start that ``layer_pipe`` registers. The same property on the negative case's scaler fails
+at step 6 of a bounded run.
+
+.. code-block:: text
+
+   8bank-slot-proof: successful proof by k-induction.
+   8bank-slot-proof: the early pass slot fails the property at step 6
+
 Mutant 102
 ~~~~~~~~~~
 
@@ -181,8 +192,10 @@ pass*), and 10, 21 and 25, so the release bar of 26 of 30 is still not met.
 Not checked
 -----------
 
-- No survivor was proved. The invariants are checked by simulation over the design file's twelve runs
-  only. The arguments above cover other stimulus, but nothing checks them there.
+- Only mutant 95's property was proved, on ``vscale`` alone and under an assumption on the configuration
+  that the RTL's load timing justifies but that was not proved at the top. The other invariants are
+  checked by simulation over the design file's twelve runs only. The arguments above cover other
+  stimulus, but nothing checks them there.
 - Mutant 92 is visible at the ports as a one-cycle shift of layer 1's line requests. It was left as a
   survivor rather than caught by a run that fixes the block's latency.
 - The argument for 102 holds only from a start of all ones, which is the start that the mutation runs use.
