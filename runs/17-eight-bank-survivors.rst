@@ -2,8 +2,8 @@ Eight-bank derivative: mutation survivors
 =========================================
 
 The mutation check of the eight-bank derivative (record *Release 2.0, eight-bank derivative: first full
-pass*, section "Mutation check") leaves seven mutants that no run of the design file's main bench catches:
-92, 94, 95 and 102 in control logic, and 21, 10 and 25 over all modules. This record covers each of them
+pass*, section "Mutation check") leaves seven mutants that neither the design file's main bench nor the
+gate bench catches: 92, 94, 95 and 102 in control logic, and 21, 10 and 25 over all modules. This record covers each of them
 in turn. Each was planted by hand in a copy of the derivative's RTL, run through the twelve runs of the
 design file, and traced at the ports against the unmutated RTL. Its effect was then worked out from the RTL
 and, where a property could be stated, checked by an assertion over the same twelve runs.
