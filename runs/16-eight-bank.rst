@@ -116,6 +116,11 @@ in the whole run. The survivors of every bench are:
 - 92, 94, 95 and 102 in control logic, on the vertical filter's coefficient handshake and pass planning,
   which the whole run's control bar (70%) passes.
 
+Each of the seven was then planted by hand and traced at the ports (record *Eight-bank derivative:
+mutation survivors*). Six change no output under the stimulus that the integration notes allow, and 92
+moves one of layer 1's line requests by one cycle, a latency that the specification does not fix, so no
+new testbench run came of it.
+
 Open
 ----
 

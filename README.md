@@ -449,7 +449,7 @@ Open items of the derivative, for its closure:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Mutation check at a release (`signoff run --release`: `SIGNOFF FAIL` on it alone; row `8bank-release-mutants`) | 24 of 30 by the main bench, bar 26 | 0, 17 and 28 only reach a clock gate, which the gate bench catches; survivors 10 and 25 as in releases 1.4 and 1.5, 21 (layer 3's row state over a frame start, not caught by a run written for it); 92, 94, 95, 102 in the vertical filter's control |
+| Mutation check at a release (`signoff run --release`: `SIGNOFF FAIL` on it alone; row `8bank-release-mutants`) | 24 of 30 by the main bench, bar 26 | 0, 17 and 28 only reach a clock gate, which the gate bench catches; survivors 10 and 25 as in releases 1.4 and 1.5, 21 (layer 3's row state over a frame start, not caught by a run written for it); 92, 94, 95, 102 in the vertical filter's control. Traced by hand, six change no output under legal stimulus and 92 moves one line request by a cycle (run record *Eight-bank derivative: mutation survivors*) |
 | Macro clock window 35 +/- 20 ps | +59.3 to +74.4 ps at SS | one BUFx2 moves a macro clock by about 70 ps |
 | Power with every bank owned | estimated about 2.5 mW over the workload | sign-off measures the workload of requirement 2, where bank 7 is unowned |
 | Global route | 2,060 tracks over the adjusted capacity, none short | routed with no violation; the plan asked for no overflow |
