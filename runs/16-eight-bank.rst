@@ -121,6 +121,22 @@ mutation survivors*). Six change no output under the stimulus that the integrati
 moves one of layer 1's line requests by one cycle, a latency that the specification does not fix, so no
 new testbench run came of it.
 
+Clean clone
+-----------
+
+A clone of commit 3ee6f83 ran ``make signoff`` from an empty build folder in 2 h 41 min. The fifteen
+release files of releases 1.0 to 1.5 matched ``runs/release_checksums.txt``, the derivative's final DEF,
+netlist and SPEF equalled those above, and the configurations gave release 1.0 ``SIGNOFF OPEN`` (its
+mutation check, as released), release 1.2 ``SIGNOFF PASS`` (31), releases 1.3, 1.4 and 1.5 and the
+derivative ``SIGNOFF PASS`` (30 each); the derivative's recorded figures were the same. The own checks of
+every build passed. The last step, the excerpts, failed on the derivative's, which quoted the outline
+query and the placed path classes without making them. ``make 8bank-excerpts`` makes both since commit
+5acdeae, and the excerpt step run alone in the same clone then wrote every excerpt file as committed.
+
+CI through ``.ci/run`` with an empty ``HOME`` passed in 548 s at commit 4eee4ac and in 569 s at commit
+2566888, with the derivative's lock, design and bench checks, its model's self-test, its cases, its flow
+through placement and sign-off's early run on that placement.
+
 Open
 ----
 

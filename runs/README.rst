@@ -60,6 +60,8 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 16      77f8a0b  62,524  placement    +23.5     n/a       n/a        n/a                    n/a  ideal clocks
 16      ece75e5  62,524  ECO, routed  0         0         +12.9      2,060 tracks, 0 short  0    45.5% placed
 16      ece75e5  62,515  sign-off     +31.8     0         +12.8      n/a                    0    PASS, 8 banks
+16      ece75e5  62,515  release      +31.8     0         +12.8      n/a                    0    FAIL, mutants
+16      3ee6f83  62,515  sign-off     +31.8     0         +12.8      n/a                    0    PASS, clean clone
 17      a4600c7  n/a     sign-off     n/a       n/a       n/a        n/a                    n/a  24 of 30 bench
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 

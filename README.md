@@ -425,6 +425,17 @@ This job takes the derivative to its first full pass and its RTL freeze. The fir
 derivative's limits with release 2.0. The hand-off views, the release run and release 2.0 itself are the
 next job.
 
+A clone of commit 3ee6f83 beside the project's checkout ran `make signoff` from an empty build folder. All
+fifteen release files of releases 1.0 to 1.5 came out byte for byte (`make release-checksums-check`), the
+derivative's DEF, netlist and SPEF equalled the project's build, and every configuration kept its verdict:
+release 1.0 `SIGNOFF OPEN` on its mutation check, release 1.2 `SIGNOFF PASS` (31), releases 1.3, 1.4 and
+1.5 `SIGNOFF PASS` (30 each), and the derivative `SIGNOFF PASS` (30) with the same recorded figures. Every
+own check of the six builds passed. The run stopped at its last step, the excerpts, because
+`make 8bank-excerpts` quoted the outline query and the placed path classes without making them; after the
+fix (commit 5acdeae) that step alone, run in the same clone, wrote every excerpt as committed. The whole run
+took 2 h 41 min. CI (`.ci/run` with an empty `HOME`) passed in 9 min 29 s at commit 2566888 with the
+derivative's checks and early run in it.
+
 | Figure | Release 1.4 | Release 1.5 | Eight banks |
 |---|---|---|---|
 | Setup at SS, hold at FF (func; shift) | +57.7 ps, +12.7 ps; +849.3 ps, +12.7 ps | the same | +31.8 ps, +12.8 ps; +830.8 ps, +12.8 ps |
