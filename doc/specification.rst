@@ -2101,7 +2101,9 @@ in ``runs/signoff.csv``), and the project's own checks passed on the same
 build (run record *Release 2.0, eight-bank derivative: first full pass*). The
 crossbar figures come from ``make bank-slack`` and the macro offsets from
 ``make 8bank-macro-offsets``, both on the views' extracted parasitics.
-Release 1.4's and 1.5's figures are those of their recorded runs.
+Release 1.4's and 1.5's figures are those of their recorded runs. A clean
+clone of commit 3ee6f83 gave the derivative the same verdict and figures, and
+built releases 1.0 to 1.5 byte for byte.
 
 .. list-table::
    :header-rows: 1
