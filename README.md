@@ -433,7 +433,7 @@ release 1.0 `SIGNOFF OPEN` on its mutation check, release 1.2 `SIGNOFF PASS` (31
 own check of the six builds passed. The run stopped at its last step, the excerpts, because
 `make 8bank-excerpts` quoted the outline query and the placed path classes without making them; after the
 fix (commit 5acdeae) that step alone, run in the same clone, wrote every excerpt as committed. The whole run
-took 2 h 41 min. CI (`.ci/run` with an empty `HOME`) passed in 9 min 29 s at commit 2566888 with the
+took 2 h 41 min. CI (`.ci/run` with an empty `HOME`) passed in 9 min 29 s at commit 2566888 and in 9 min 16 s at commit e1740a1, with the
 derivative's checks and early run in it.
 
 | Figure | Release 1.4 | Release 1.5 | Eight banks |
