@@ -1147,6 +1147,22 @@ B8_MAKE = $(MAKE) --no-print-directory $(B8_SETTINGS)
 8bank: 8bank-synth
 	$(B8_MAKE) eco
 
+# A second layout of the derivative's netlist with another placement and routing seed on four threads, in
+# build/8bank-alt, and sign-off's placement, routing and timing checks on it from a copy of the
+# configuration that points at its files (build/8bank-alt/jericho_scl_8bank_alt.toml)
+B8_ALT_BUILD = $(BUILD)/8bank-alt
+B8_ALT_SETTINGS = $(B8_SETTINGS) BUILD=$(B8_ALT_BUILD) SYNTH_DIR=$(B8_BUILD)/synth FLOW_CONFIG=flow/config_8bank_alt.mk \
+  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS) tools/placement_seed.mk"
+B8_ALT_CONFIG = $(B8_ALT_BUILD)/jericho_scl_8bank_alt.toml
+.PHONY: 8bank-alt 8bank-alt-signoff
+8bank-alt: 8bank-synth
+	$(MAKE) --no-print-directory $(B8_ALT_SETTINGS) eco
+8bank-alt-signoff: 8bank-alt
+	sed 's|^def = "build/8bank/eco/|def = "$(B8_ALT_BUILD)/eco/|; s|^gds = "build/8bank/eco/|gds = "$(B8_ALT_BUILD)/eco/|' \
+	  $(B8_CONFIG) > $(B8_ALT_CONFIG)
+	test $$(grep -c '^[dg][ed][fs] = "$(B8_ALT_BUILD)/eco/jericho_scl\.' $(B8_ALT_CONFIG)) = 2
+	signoff run $(B8_ALT_CONFIG) --only placement,routing,timing,drc,lvs --out $(BUILD)/signoff/8bank-alt -j 4
+
 # Views, own checks and self-tests of the derivative by release 1.4's rules on its files
 B8_LAYOUT = $(B8_BUILD)/eco
 .PHONY: 8bank-views 8bank-views-check 8bank-clock-report 8bank-own-checks 8bank-selftests 8bank-spares 8bank-spares-selftest
@@ -1217,6 +1233,16 @@ signoff-8bank-release:
 	signoff run $(B8_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_8bank_release
 signoff-checks-8bank:
 	$(MAKE) -k 8bank-own-checks 8bank-clock-report 8bank-views-check
+
+# Power and static drop with all eight banks owned: sign-off's power and drop checks on the derivative's
+# layout, with the sustained eight-bank run as the workload in place of requirement 2's, from a copy of the
+# configuration written here (build/8bank/jericho_scl_8bank_fullpool.toml)
+B8_FULLPOOL_CONFIG = $(B8_BUILD)/jericho_scl_8bank_fullpool.toml
+.PHONY: 8bank-fullpool-power
+8bank-fullpool-power: 8bank
+	sed 's/^workload = "test=workload"$$/workload = "+test=b8_sustain"/' $(B8_CONFIG) > $(B8_FULLPOOL_CONFIG)
+	grep -qx 'workload = "+test=b8_sustain"' $(B8_FULLPOOL_CONFIG)
+	signoff run $(B8_FULLPOOL_CONFIG) --only power,ir --out $(BUILD)/signoff/8bank-fullpool -j 4
 
 # Placement picture of the derivative's final layout, spare cells marked as in release 1.4's
 8bank-picture: 8bank scripts/picture_eco.py
