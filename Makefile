@@ -1244,6 +1244,24 @@ B8_FULLPOOL_CONFIG = $(B8_BUILD)/jericho_scl_8bank_fullpool.toml
 	grep -qx 'workload = "+test=b8_sustain"' $(B8_FULLPOOL_CONFIG)
 	signoff run $(B8_FULLPOOL_CONFIG) --only power,ir --out $(BUILD)/signoff/8bank-fullpool -j 4
 
+# Power by instance prefix at requirement 2's workload (the derivative's whole run, make signoff-8bank)
+# against the full-pool run; fails if either run folder is missing
+.PHONY: 8bank-power-compare 8bank-overflow-bands
+8bank-power-compare: scripts/power_by_prefix.py
+	python3 scripts/power_by_prefix.py $(BUILD)/signoff/jericho_scl_8bank $(BUILD)/signoff/8bank-fullpool
+
+# Where the global route's overflow lies in the derivative's layouts (the second one if it was built):
+# the strip of rows under the bank row, the channels beside the banks, the rows above the bank row
+B8_BANDS = --band strip:120,180,0,8.64 --band under:120,180,8.64,40 --band above:100,200,80,120 \
+  --band strip_west:0,120,0,8.64 --band strip_east:180,264,0,8.64
+8bank-overflow-bands: 8bank scripts/overflow_bands.py
+	for layout in $(B8_BUILD) $(wildcard $(B8_ALT_BUILD)); do \
+	  echo "$$layout:"; \
+	  python3 scripts/overflow_bands.py $$layout/flow/reports/asap7/jericho_scl/base/congestion.rpt \
+	    $$layout/flow/results/asap7/jericho_scl/base/4_cts.def $(B8_BANDS) \
+	    $(addprefix --lef ,$(filter %_1x_220121a.lef,$(LAYOUT_LEFS))) || exit 1; \
+	done
+
 # Placement picture of the derivative's final layout, spare cells marked as in release 1.4's
 8bank-picture: 8bank scripts/picture_eco.py
 	grep -v '^ *- spare_[0-9]*_' $(B8_LAYOUT)/jericho_scl.def > $(B8_BUILD)/no_spares.def
