@@ -1163,6 +1163,29 @@ B8_ALT_CONFIG = $(B8_ALT_BUILD)/jericho_scl_8bank_alt.toml
 	test $$(grep -c '^[dg][ed][fs] = "$(B8_ALT_BUILD)/eco/jericho_scl\.' $(B8_ALT_CONFIG)) = 2
 	signoff run $(B8_ALT_CONFIG) --only placement,routing,timing,drc,lvs --out $(BUILD)/signoff/8bank-alt -j 4
 
+# Layout trial: the derivative's netlist laid out with no cell in the rows under the bank macros
+# (flow/config_8bank_strip.mk), to the routing stage in build/8bank-strip, and its overflow by band
+B8_STRIP_BUILD = $(BUILD)/8bank-strip
+B8_STRIP_SETTINGS = $(B8_SETTINGS) BUILD=$(B8_STRIP_BUILD) SYNTH_DIR=$(B8_BUILD)/synth FLOW_CONFIG=flow/config_8bank_strip.mk \
+  FLOORPLAN_EXTRA_INPUTS="flow/outline_frozen.tcl flow/strip_blockage.tcl"
+.PHONY: 8bank-strip-trial
+8bank-strip-trial: 8bank-synth scripts/overflow_bands.py
+	$(MAKE) --no-print-directory $(B8_STRIP_SETTINGS) route
+	python3 scripts/overflow_bands.py $(B8_STRIP_BUILD)/flow/reports/asap7/jericho_scl/base/congestion.rpt \
+	  $(B8_STRIP_BUILD)/flow/results/asap7/jericho_scl/base/4_cts.def $(B8_BANDS) \
+	  $(addprefix --lef ,$(filter %_1x_220121a.lef,$(LAYOUT_LEFS)))
+
+# The trial on through the ECO stage, and sign-off's placement, routing, timing, DRC and LVS checks on it
+# from a copy of the configuration that points at its files
+B8_STRIP_CONFIG = $(B8_STRIP_BUILD)/jericho_scl_8bank_strip.toml
+.PHONY: 8bank-strip-signoff
+8bank-strip-signoff: 8bank-strip-trial
+	$(MAKE) --no-print-directory $(B8_STRIP_SETTINGS) eco
+	sed 's|^def = "build/8bank/eco/|def = "$(B8_STRIP_BUILD)/eco/|; s|^gds = "build/8bank/eco/|gds = "$(B8_STRIP_BUILD)/eco/|' \
+	  $(B8_CONFIG) > $(B8_STRIP_CONFIG)
+	test $$(grep -c '^[dg][ed][fs] = "$(B8_STRIP_BUILD)/eco/jericho_scl\.' $(B8_STRIP_CONFIG)) = 2
+	signoff run $(B8_STRIP_CONFIG) --only placement,routing,timing,drc,lvs --out $(BUILD)/signoff/8bank-strip -j 4
+
 # Views, own checks and self-tests of the derivative by release 1.4's rules on its files
 B8_LAYOUT = $(B8_BUILD)/eco
 .PHONY: 8bank-views 8bank-views-check 8bank-clock-report 8bank-own-checks 8bank-selftests 8bank-spares 8bank-spares-selftest
