@@ -2074,9 +2074,15 @@ At the workload the eighth bank has no owner, so its port's clock gate and its
 macro's access gate stay off. Its registers and port logic add leakage, and
 its branch adds a little clock power. The derivative is expected near release
 1.4's 38.60 mW, against its goal of at most 42.0 mW. With all eight banks
-owned, as in the testbench's sustained eight-bank run, power rises by about
-one bank's share, about 2.5 mW. Sign-off measures the workload of requirement
-2 only, so the eight-bank figure is an estimate.
+owned, as in the testbench's sustained eight-bank run, the plan estimated one
+bank's share more, about 2.5 mW. Sign-off's power check with that run as the
+workload (``make 8bank-fullpool-power``) measured 39.13 mW and a drop of
+0.63%, against 39.63 mW and 0.64% at the workload of requirement 2: owning
+bank 7 adds 0.25 mW of Liberty power, the fixed 10.1 mW of macro power counts
+in both runs alike, and the rest of the block draws 0.76 mW less in the
+sustained run (run record *Eight-bank derivative: power with every bank
+owned, a second layout, and the rebuild*). The goal stays judged at the
+workload of requirement 2.
 
 Spare cells are placed in groups as in release 1.4 (``flow/spares.tcl``),
 seeded on a 40 um grid over the placed logic and added wherever a cell is
@@ -2095,7 +2101,8 @@ First full pass
 ~~~~~~~~~~~~~~~
 
 ``make 8bank`` ran the whole flow once, from synthesis through the ECO stage,
-and the layout was not run again. ``make signoff-8bank`` on commit ece75e5
+and that layout was not run again (a second one, with another seed, is below).
+``make signoff-8bank`` on commit ece75e5
 gave ``SIGNOFF PASS`` (30 checks passed, recorded under ``jericho_scl_8bank``
 in ``runs/signoff.csv``), and the project's own checks passed on the same
 build (run record *Release 2.0, eight-bank derivative: first full pass*). The
@@ -2201,7 +2208,19 @@ on every bank. The routing stage's global route left 2,060 tracks over the
 router's adjusted capacity on 1,806 gcell edges, none short of physical
 tracks, most of it on M6 (1,306) and the tightest spot in the second pair's
 channel (108% of what detailed routing can fill), as in release 1.0; the
-detailed route has no violation.
+detailed route has no violation. Nearly all of it is local wiring, not the
+crossbar's buses counted above: in the 8.64 um strip of rows under the bank
+row, whose cells reach the block only along the strip to a pin channel, and
+at the north ends of the pin channels. A trial with soft placement blockages
+over the rows under the bank macros (``make 8bank-strip-trial``) cut the
+overflow to 655 tracks, nearly all on M6, and routed with no violation; it is
+not yet part of the derivative's flow. A second layout of the same netlist with
+another placement and routing seed (``make 8bank-alt-signoff``) passed
+sign-off's placement, routing, timing, DRC and LVS checks with +33.4 ps of
+setup at SS and +12.4 ps of hold at FF, and its 1,986 tracks of overflow lie
+in the same two bands, so the overflow follows the floorplan, not the seed
+(run record *Eight-bank derivative: power with every bank owned, a second
+layout, and the rebuild*).
 
 RTL freeze
 ~~~~~~~~~~

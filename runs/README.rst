@@ -63,6 +63,11 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 16      ece75e5  62,515  release      +31.8     0         +12.8      n/a                    0    FAIL, mutants
 16      3ee6f83  62,515  sign-off     +31.8     0         +12.8      n/a                    0    PASS, clean clone
 17      a4600c7  n/a     sign-off     n/a       n/a       n/a        n/a                    n/a  24 of 30 bench
+18      a735458  62,515  sign-off     n/a       n/a       n/a        n/a                    n/a  39.13 mW, 8 owned
+18      a735458  62,515  sign-off     +33.4     0         +12.4      1,986 tracks, 0 short  0    second layout
+18      0402ebd  62,515  ECO, routed  0         0         +13.0      655 tracks, 0 short    0    strip blocked
+18      0402ebd  62,515  sign-off     +23.7     0         +12.9      n/a                    0    strip blocked
+18      84f0e7e  62,515  sign-off     +31.8     0         +12.8      n/a                    0    PASS, new machine
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -97,6 +102,8 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
 - 16-eight-bank.rst: the eight-bank derivative's plan, first synthesis, layout, whole sign-off run and RTL freeze
 - 17-eight-bank-survivors.rst: the eight-bank derivative's seven mutation survivors planted by hand, traced
   at the ports and checked by invariants, and why none gained a testbench run
+- 18-eight-bank-measurements.rst: the eight-bank derivative's power with every bank owned, its second layout
+  with another seed, where its global route's overflow lies, and its rebuild on a replaced build machine
 - release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF, written by ``make
   release-checksums`` (releases 1.0 to 1.4 from the release build of release 1.4, release 1.5 from the
   project's build, which the release build of commit b16f23f equals)

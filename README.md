@@ -434,7 +434,11 @@ own check of the six builds passed. The run stopped at its last step, the excerp
 `make 8bank-excerpts` quoted the outline query and the placed path classes without making them; after the
 fix (commit 5acdeae) that step alone, run in the same clone, wrote every excerpt as committed. The whole run
 took 2 h 41 min. CI (`.ci/run` with an empty `HOME`) passed in 9 min 29 s at commit 2566888 and in 9 min 16 s at commit e1740a1, with the
-derivative's checks and early run in it.
+derivative's checks and early run in it. On a replaced build machine, `make signoff` from an empty build folder (commits
+7037e45 and 84f0e7e, run record *Eight-bank derivative: power with every bank owned, a second layout, and the
+rebuild*) again matched all fifteen release files, gave every configuration its recorded verdict, built the
+derivative's DEF, netlist and SPEF byte for byte and passed every own check; CI passed there in 8 min 23 s at
+commit a735458.
 
 | Figure | Release 1.4 | Release 1.5 | Eight banks |
 |---|---|---|---|
@@ -443,6 +447,7 @@ derivative's checks and early run in it.
 | Requirement 2 on the final netlist | 4.0 cycles per pixel | 4.0 | 4.0; the eight-bank run (`b8_sustain`, every bank owned) 4.0 |
 | Power at the workload, TT (goal 42.0 mW) | 38.60 mW | 38.57 mW | 39.63 mW |
 | Static drop, worst rail | 0.50% | 0.50% | 0.64% (10.1 mW of macro power) |
+| Power and drop with every bank owned (`b8_sustain` as the workload), TT | not run | not run | 39.13 mW, 0.63% (`make 8bank-fullpool-power`) |
 | Utilization after placement | 45.5% | 45.5% | 45.5% of 49,773 um² |
 | SLVT share | 4.20% | 4.20% | 3.35% |
 | `clk` tree | 701 buffers and gates, 9 to 12 levels | the same | 642, 7 to 9 levels; insertion 285.6 to 423.2 ps at SS |
@@ -450,6 +455,14 @@ derivative's checks and early run in it.
 | Cells at synthesis, placed; cell area | 60,782, 75,538; 11,265.4 um² | the same | 62,515, 77,299; 11,524.5 um² |
 | DRC, LVS | no marker beyond the stock rules, clean | the same | the same |
 | Mutation check, whole run and main bench alone | 27 and 24 of 30 | 28 and 25 of 30 | 27 and 24 of 30 |
+
+With every bank owned, sign-off's power check with the sustained eight-bank run as the workload measured
+39.13 mW and a drop of 0.63%, 0.51 mW below requirement 2's workload: owning bank 7 adds 0.25 mW, and the
+specification's fixed macro power counts in both runs, where the plan had estimated about 2.5 mW more. A
+second layout of the same netlist with another placement and routing seed (`make 8bank-alt-signoff`)
+passed sign-off's placement, routing, timing, DRC and LVS checks with +33.4 ps of setup at SS and +12.4 ps
+of hold at FF (run record *Eight-bank derivative: power with every bank owned, a second layout, and the
+rebuild*, scripts of commit a735458).
 
 <img src="doc/layout_8bank.png" alt="Placement of the eight-bank derivative, spare cells in red" width="420">
 
@@ -462,8 +475,7 @@ Open items of the derivative, for its closure:
 |---|---|---|
 | Mutation check at a release (`signoff run --release`: `SIGNOFF FAIL` on it alone; row `8bank-release-mutants`) | 24 of 30 by the main bench, bar 26 | 0, 17 and 28 only reach a clock gate, which the gate bench catches; survivors 10 and 25 as in releases 1.4 and 1.5, 21 (layer 3's row state over a frame start, not caught by a run written for it); 92, 94, 95, 102 in the vertical filter's control. Traced by hand, six change no output under legal stimulus and 92 moves one line request by a cycle (run record *Eight-bank derivative: mutation survivors*) |
 | Macro clock window 35 +/- 20 ps | +59.3 to +74.4 ps at SS | one BUFx2 moves a macro clock by about 70 ps |
-| Power with every bank owned | estimated about 2.5 mW over the workload | sign-off measures the workload of requirement 2, where bank 7 is unowned |
-| Global route | 2,060 tracks over the adjusted capacity, none short | routed with no violation; the plan asked for no overflow |
+| Global route | 2,060 tracks over the adjusted capacity, none short (1,986 in the second layout) | routed with no violation; the plan asked for no overflow. Nearly all of it is local wiring in two bands, in both layouts: the 8.64 um strip of rows under the bank row, whose cells reach the block only along the strip to a pin channel, and the north ends of the pin channels above the row. A trial with soft placement blockages under the bank macros (`make 8bank-strip-trial`) left 655, nearly all on M6, with 0 routing violations and timing met at the flow's ECO stage; it is not yet part of `make 8bank` |
 
 ## Using the repository
 
@@ -518,6 +530,8 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make 8bank-own-checks`, `make 8bank-selftests` | The own checks on the derivative's files (floorplan, SLVT, crossbar by bank, scan shift, X-check, requirement 2, the blend workload and `b8_sustain` on the final netlist, spare cover, levels, macro offsets, four-state runs on the RTL and the netlist, the gate bench with the runs that own bank 7) and their self-tests. |
 | `make 8bank-bench-x`, `make 8bank-gate-check`, `make 8bank-model-test`, `make 8bank-cases-check` | The derivative's testbench runs in four states, its gate bench, its model's self-test and its cases against a fresh generation. |
 | `make signoff-8bank`, `make signoff-8bank-release`, `make 8bank-picture`, `make 8bank-excerpts` | The derivative's whole run with `--record`, its release bars into `build/signoff/jericho_scl_8bank_release/`, its layout picture, and excerpts into `runs/final-8bank/`. |
+| `make 8bank-fullpool-power`, `make 8bank-alt-signoff` | Sign-off's power and drop checks on the derivative's layout with the sustained eight-bank run (`+test=b8_sustain`) as the workload, into `build/signoff/8bank-fullpool/`; and a second layout of its netlist with another placement and routing seed on four threads in `build/8bank-alt/`, with sign-off's placement, routing, timing, DRC and LVS checks into `build/signoff/8bank-alt/`. |
+| `make 8bank-power-compare`, `make 8bank-overflow-bands`, `make 8bank-strip-trial`, `make 8bank-strip-signoff` | Power by instance prefix of the derivative's whole run against the full-pool run (after `make signoff-8bank` and `make 8bank-fullpool-power`); where the global route's overflow lies in the derivative's layouts, by band, with the nets' cells and the bands' cell density; the layout trial with soft placement blockages under the bank macros to the routing stage in `build/8bank-strip/`, and on through the ECO stage with sign-off's placement, routing, timing, DRC and LVS checks into `build/signoff/8bank-strip/`. |
 | `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0 to 1.5 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
