@@ -35,7 +35,8 @@ it ended in 2 h 9 min with every configuration's verdict as recorded:
 
 Every own check of the six builds passed, the excerpt step rewrote every committed excerpt unchanged, and
 ``runs/signoff.csv`` did not change. CI (``.ci/run`` with an empty ``HOME``, in a clone at commit a735458)
-passed in 8 min 23 s while the runs of this record ran beside it.
+passed in 8 min 23 s while the runs of this record ran beside it, and at commit 3db121b, which holds this
+record, in 8 min 2 s with nothing beside it.
 
 Power with every bank owned
 ---------------------------

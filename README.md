@@ -438,7 +438,7 @@ derivative's checks and early run in it. On a replaced build machine, `make sign
 7037e45 and 84f0e7e, run record *Eight-bank derivative: power with every bank owned, a second layout, and the
 rebuild*) again matched all fifteen release files, gave every configuration its recorded verdict, built the
 derivative's DEF, netlist and SPEF byte for byte and passed every own check; CI passed there in 8 min 23 s at
-commit a735458.
+commit a735458, beside other runs, and in 8 min 2 s at commit 3db121b on an otherwise idle machine.
 
 | Figure | Release 1.4 | Release 1.5 | Eight banks |
 |---|---|---|---|
