@@ -240,7 +240,10 @@ Every composed line is ``FRAME_WIDTH`` pixels, with ``out_tlast`` on its last
 pixel and ``out_tuser`` on pixel 0 of line 0 of each frame. The stream follows
 AXI4-Stream rules, so ``out_tdata``, ``out_tlast`` and ``out_tuser`` stay
 stable while ``out_tvalid`` is high and ``out_tready`` low. With ``out_tready``
-held high, the pixels of a line leave exactly every 4 cycles. After
+held high, the pixels of a line leave at least 4 cycles apart, and the last one
+within the line's bound of *Jericho-SCL Specification*, section "Latency
+budget". Background pixels left of a window can leave before the window's first
+pixel is ready, so the gap after them can be much longer. After
 back-pressure the output FIFO can send one pixel a cycle until it is empty.
 Post-processing can hold ``out_tready`` low in any cycle.
 

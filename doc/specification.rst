@@ -422,38 +422,20 @@ Latency budget
 With ``out_tready`` high and a fetch unit that starts each line within 8 cycles
 of its request and then sends a beat at least every 2 cycles, the last pixel of
 each line leaves within 4*W + 64 cycles of its ``sync_line`` (W is
-``FRAME_WIDTH``). Within a line, pixels leave exactly every 4 cycles, so the
-last one leaves 4*(W-1) cycles after the first. The first pixel must therefore
-leave within 68 cycles of ``sync_line``, which the units share as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Stage
-     - Cycles
-   * - ``sync_line`` port register, ``frame_ctrl``, row start at the layers
-     - 4
-   * - request port, fetch unit start (up to 8), first beat at ``layer_input``
-     - 12
-   * - unpack, horizontal pass, vertical pass (the tap reads run while the
-       fetch is waiting)
-     - 24
-   * - blender, four steps
-     - 16
-   * - output FIFO and port register
-     - 4
-   * - total to the first pixel
-     - 60
-   * - margin
-     - 8
+``FRAME_WIDTH``). The bounds of this section count from the ``clk`` edge that
+samples ``sync_line`` to the edge that transfers the line's last pixel.
 
 At W = 720 the bound is 2,944 cycles. In the run ``workload`` the worst line
 ends 2,922 cycles after its ``sync_line``.
 
 In vertical downscaling a line first produces its extra row, which spends
-another 4*weff cycles in ``hscale`` before the output pass. The last pixel of
-such a line leaves within 8*W + 72 cycles of its ``sync_line``.
+another 4*weff cycles in ``hscale`` before the output pass. The live row is
+requested only after the extra row has passed through ``hscale``, so the fetch
+start and part of the pipeline come twice. The last pixel of such a line leaves
+within 8*W + 96 cycles of its ``sync_line``, below the line period of
+8*W + 128 that the timing generator keeps in such a frame. In the run ``vdown``
+(W = 128) the worst line ends 1,094 cycles after its ``sync_line``, against a
+bound of 1,120.
 
 
 Clocks and crossings

@@ -43,7 +43,7 @@ names the run or check that measured it, and the run records in [runs/](runs/REA
 | Static IR drop, each rail | 3% (1.2 mW a bank, 0.5 mW the coefficient file) | 0.58% (4.06 mV) worst rail at the workload's 52.7 mW | 0.58% (4.06 mV) worst rail at the workload's 52.8 mW | 0.53% (3.74 mV) worst rail at the workload's 58.8 mW, with 1.32 mW a bank and 0.55 mW the coefficient file | 0.50% (3.53 mV) worst rail at the workload's 38.6 mW (goal at most 42.0 mW) | sign-off `ir` |
 | Crossbar setup slack, each bank, after routing | none negative | 39.4 ps worst (bank 4); banks 0 to 6: 106.0, 140.9, 107.1, 168.5, 39.4, 41.5, 125.1 ps | 49.1 ps worst (bank 4); banks 0 to 6: 120.0, 139.8, 121.2, 182.8, 49.1, 54.6, 141.4 ps, on sign-off's extraction | 42.0 ps worst (bank 6); banks 0 to 6: 92.4, 115.3, 98.0, 67.8, 44.5, 48.3, 42.0 ps, on sign-off's extraction | 99.9 ps worst (bank 4); banks 0 to 6: 152.0, 117.1, 116.4, 177.4, 99.9, 137.5, 143.6 ps, on sign-off's extraction | `make bank-slack` (extracted SPEF of the views, SS, func, 5% OCV) |
 | Throughput, requirement 2 | at most 4.0 cycles per pixel | 4.0 on the RTL; 4.0 on the final netlist; every line within 4·W + 64 cycles (worst 2,922 of 2,944) | 4.0 on the RTL, also with two layers premultiplied and one opaque; 4.0 on the ECO netlist in both runs, worst line 2,922 cycles | 4.0 on the RTL; 4.0 on the final netlist at 909 ps in both runs | 4.0 on the RTL; 4.0 on the final netlist in both runs | sign-off `bench` goal; `make netlist-workload` |
-| Vertical downscale | may halve the rate | at most 8 cycles per pixel, 4.0 within each line | the same run, unchanged | the same run, unchanged | the same run, unchanged | bench run `vdown` |
+| Vertical downscale | may halve the rate, every line within 8·W + 96 cycles | at most 8 cycles per pixel, every line within 8·W + 96 cycles (worst 1,094 of 1,120 at W = 128) | the same run, unchanged | the same run, unchanged | the same run, unchanged | bench run `vdown` |
 | Size | about 50,000 cells (limit 100,000) | 60,432 cells at synthesis, `NUM_BANKS` = 7 | 60,746 cells at synthesis of the patched RTL | 61,482 cells at synthesis at 909 ps (limit 120,000); 78,752 after routing, fill and taps aside | 60,782 cells at synthesis; 75,538 after routing, fill and taps aside | sign-off `size` |
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | 0 DRC markers beyond the stock ones, LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
 | Power at the workload | recorded | 52.7 mW (macros 26.7, clock 7.1, leakage 1.1) | 52.8 mW (macros 26.7, clock 7.1, leakage 1.1) | 58.8 mW at 1.1 GHz (macros 29.1, clock 8.9, leakage 1.1) | 38.6 mW (macros 12.3, of them 8.9 the specification's fixed macro power; clock 7.4, leakage 1.1); goal at most 42.0 mW | sign-off `power` |
