@@ -218,8 +218,10 @@ Layer streams and line requests
 A layer makes one line request for every source row that it produces (fills,
 extra rows and live rows, as *Jericho-SCL Specification*, section "Line banks",
 gives them). ``layerN_req_line`` holds the source row, clamped to [0, sh-1].
-Once ``layerN_req_valid`` is high it stays high, with ``layerN_req_line``
-stable, until the request is accepted. A layer that the frame's active
+A layer raises a row's line request only after the row has started, that is,
+after the ``sync_line`` of its line or the grant of its fill. Once
+``layerN_req_valid`` is high it stays high, with ``layerN_req_line`` stable,
+until the request is accepted. A layer that the frame's active
 configuration disables produces no rows, so once the frame start has abandoned
 its rows of the frame before, it raises no line request until the next frame
 start. The block may have several requests outstanding, and the fetch unit
@@ -230,7 +232,8 @@ line, leftmost pixels first, and ``layerN_tlast`` on the last beat. Pixels past
 sw in the last beat are ignored. The stream follows AXI4-Stream rules, and
 ``layerN_tready`` can go low in any cycle. After the first beat of a line the
 block takes at most one beat every two cycles, so ``layerN_tready`` can be low
-for a cycle between beats even when the FIFO has room.
+for a cycle between beats even when the FIFO has room. Beats of lines that a
+frame start abandoned can be taken and dropped one a cycle.
 
 
 Output stream
