@@ -15,10 +15,12 @@ Clocks
 (200 MHz) clocks the APB port and ``irq``. The block treats the two clocks as
 asynchronous, so you can drive ``pclk`` from any source, a divided ``clk``
 included, and no timing between them is needed at the top. ``pclk`` must not
-run slower than about 60 MHz, because status events reach the APB side as
-levels held for 16 ``clk`` cycles, which ``pclk`` must sample. ``clk`` enters
-at the middle of the south edge. Both clocks must run while their reset is
-asserted, because the resets act synchronously.
+run slower than 70 MHz, or 77 MHz in the 1.1 GHz grade, because a status event
+reaches the APB side as a level held for 16 ``clk`` cycles (16 ns, or 14.5 ns
+at 1.1 GHz), and the synchroniser needs a ``pclk`` period shorter than that
+level with some margin. ``clk`` enters at the middle of the south edge. Both
+clocks must run while their reset is asserted, because the resets act
+synchronously.
 
 Each clock reaches the block's registers through the block's own tree, so the
 registers see the edge later than the clock pin does. Your tree must allow for

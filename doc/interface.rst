@@ -621,7 +621,7 @@ Status and interrupt
 Events cross to ``pclk`` as levels held 16 ``clk`` cycles high and 16 low, so
 events of one bit within 32 cycles merge into one. Each event sets its
 ``STATUS`` bit within 32 ``clk`` cycles and three ``pclk`` cycles, and no event
-is lost while ``pclk`` runs above the minimum of *Jericho-SCL Integration
+is lost while ``pclk`` runs at or above the minimum of *Jericho-SCL Integration
 Notes*, section "Clocks". ``irq`` is a ``pclk`` register output, high when any
 bit of ``STATUS`` is set with its bit of ``IRQ_ENABLE``, one cycle after a
 change of either.
