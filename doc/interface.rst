@@ -769,7 +769,13 @@ The timing generator must:
   ``sync_line``, for the fills of windows with y0 < 2,
 * give a line period of at least 4*W + 64 cycles (W is ``FRAME_WIDTH``), or
   8*W + 128 cycles in a frame in which a layer scales down vertically, because
-  each of its lines then needs an extra row,
+  each of its lines then needs an extra row (a layer scales down vertically
+  when it is shown, its ``VMODE`` is not bypass and its ``VSTEP`` is above
+  0x10000),
+* give a line period of at least 2*ceil(sw/4) + 64 cycles for every layer with
+  a row in the line, or twice that for a layer that scales down vertically,
+  because a row finishes only when its whole source line is in (a 2,048-pixel
+  source needs 1,088 cycles, even under a window of a few pixels),
 * send ``FRAME_HEIGHT`` ``sync_line`` pulses in each frame.
 
 A fetch unit must:
