@@ -646,7 +646,8 @@ edge that sees the reset pin low (assertion) or high (release).
      - after edge 3 of assertion
    * - registers take reset values
      - at edge 5 of assertion and on
-     - commit request at edge 5, working registers at edge 7, and on
+     - commit request, ``STATUS``, ``IRQ_ENABLE`` and ``irq`` at edge 5,
+       working registers at edge 7, and on
    * - registers leave reset
      - after edge 4 of release
      - after edge 4 of release, working registers after edge 6
@@ -657,7 +658,10 @@ edge that sees the reset pin low (assertion) or high (release).
 A transfer can complete in the first cycle after the handshakes open again. The
 effects of each reset on the block are given in *Jericho-SCL Specification*,
 section "Resets". With ``test_mode`` = 1 neither domain is reset and every
-handshake is open.
+handshake is open. ``test_mode`` may fall only while both reset pins have been
+high for at least four edges of their clocks, because a domain whose pin was
+low within its last few edges goes into reset at once when ``test_mode`` falls,
+and its ports close in that cycle.
 
 
 Where requests meet
