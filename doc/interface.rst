@@ -545,7 +545,9 @@ working registers into the active configuration and raises its acknowledge. The
 acknowledge passes a synchroniser back to ``pclk``, which clears the request,
 and the core then clears the acknowledge. ``CTRL.COMMIT`` reads 0 again once
 both are low. The working registers are held while a commit is pending, so the
-copy never sees them change.
+copy never sees them change. After the load cycle, ``ACTIVE`` shows the new
+enables within 3 ``pclk`` cycles, and ``CTRL.COMMIT`` reads 0 within 6 ``pclk``
+cycles plus 4 ``clk`` cycles.
 
 Blend modes
 ~~~~~~~~~~~
@@ -690,7 +692,11 @@ Where requests meet
      - The load cycle of the frame start decides. If the synchronised request
        is high in that cycle, the frame uses the new configuration, otherwise
        the old one, and the commit waits for the next frame start. A commit
-       written during the last line before ``sync_frame`` can go either way.
+       written during the last line before ``sync_frame`` can go either way,
+       and the fetch unit, which must answer with ceil(sw/4) beats of the
+       loaded configuration, cannot tell which. You therefore change a layer's
+       ``SRC_SIZE`` and ``SRCX0`` only while the layer is disabled in both
+       configurations, as for its coefficients.
    * - APB transfer during ``presetn``
      - ``pready`` is low, so the transfer waits and completes when the port
        opens again, against the reset values.
