@@ -624,7 +624,14 @@ Events cross to ``pclk`` as levels held 16 ``clk`` cycles high and 16 low, so
 events of one bit within 32 cycles merge into one. Each event sets its
 ``STATUS`` bit within 32 ``clk`` cycles and three ``pclk`` cycles, and no event
 is lost while ``pclk`` runs at or above the minimum of *Jericho-SCL Integration
-Notes*, section "Clocks". ``irq`` is a ``pclk`` register output, high when any
+Notes*, section "Clocks". The bound counts from the cycle of the event. For
+``OVERRUN`` this is the cycle that samples the held or dropped ``sync_line``,
+or the load cycle of a frame start that finds the frame before short of its
+lines. For ``DROPPED`` it is the start of the window's fill. For
+``LENGTH_ERROR`` it is the cycle in which the horizontal pass takes the beat
+that ends the line, or the line's expected last beat if the line is long. This
+can come well after the port accepted that beat, because an upscaling row takes
+its beats slowly. ``irq`` is a ``pclk`` register output, high when any
 bit of ``STATUS`` is set with its bit of ``IRQ_ENABLE``, one cycle after a
 change of either.
 
