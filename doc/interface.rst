@@ -676,6 +676,11 @@ and its ports close in that cycle.
 Where requests meet
 -------------------
 
+In the rows on the frame start, edge 0 is the ``clk`` edge that samples
+``sync_frame`` at an idle block, and cycle n is the cycle after edge n. The
+frame start then runs in cycles 2 to 6, and cycle 2 is its load cycle. A frame
+start that waits for a line to complete comes later by the wait.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -729,8 +734,13 @@ Where requests meet
    * - ``sync_line`` after line ``FRAME_HEIGHT``-1
      - Ignored until the next frame start, with no output.
    * - ``sync_line`` less than two line periods after ``sync_frame``
-     - Line 0 starts. A layer whose fill is still running starts its first row
-       when the fill ends, so the line is correct but late.
+     - Line 0 starts once the frame start has ended and the fills of windows
+       with y0 < 2 have been granted or dropped. These are served one a cycle
+       from cycle 8, so line 0 can start in cycle 7 with no such window and
+       in cycle 8 + k with k of them. A ``sync_line`` sampled earlier, from
+       edge 1 on, is held, starts line 0 then and sets ``OVERRUN``. A layer
+       whose fill is still running starts its first row when the fill ends,
+       so the line is correct but late.
    * - ``sync_frame`` while a line is being composed
      - The frame start waits until the line completes. A further ``sync_frame``
        while one is waiting merges with it.
@@ -739,9 +749,8 @@ Where requests meet
        frame if one is left and none is being composed, is held as an early
        ``sync_line`` if a line is being composed, and is ignored otherwise.
    * - A held ``sync_line`` at a frame start
-     - It is dropped in the load cycle. A ``sync_line`` that arrives during the
-       five cycles of the frame start, the load cycle included, is held,
-       starts line 0 when the frame start ends and sets ``OVERRUN``.
+     - It is dropped in the cycle before the load cycle. Only a ``sync_line``
+       sampled at the edge that starts that cycle or later is kept for line 0.
    * - Two fills asking for banks in one cycle
      - Served in layer order 0 to 3, each taking the lowest-numbered free
        banks. A layer that cannot get its banks does not stop a later layer
@@ -763,9 +772,11 @@ Where requests meet
      - Beats after the expected last one are accepted and dropped until
        ``layerN_tlast``, and ``LENGTH_ERROR[n]`` is set.
    * - A frame start while lines are still arriving
-     - Each layer abandons its fill or row. Beats of lines already requested
-       are accepted and dropped, and the first beat after them belongs to the
-       first request of the new frame.
+     - Each layer abandons its fill or row in cycle 4. A row of the frame
+       before can still raise ``layerN_req_valid`` in cycle 4 but not later,
+       and the fetch unit answers that request as any other. Beats of lines
+       already requested are accepted and dropped, and the first beat after
+       them belongs to the first request of the new frame.
    * - A ``STATUS`` clear and an event of the same bit in one cycle
      - The bit stays set.
    * - A working register write while a commit is pending

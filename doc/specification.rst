@@ -392,8 +392,10 @@ Frame and line timing
 
 ``sync_frame`` marks the start of vertical blanking. The frame start begins in
 the first cycle in which no line is being composed, at once if the block is
-idle, otherwise when the line in progress completes. It takes five cycles. In
-the first, the load cycle:
+idle, otherwise when the line in progress completes. It takes five cycles, at
+an idle block cycles 2 to 6 as *Jericho-SCL Interface*, section "Where requests
+meet", counts them from the edge that samples ``sync_frame``. In the first, the
+load cycle:
 
 1. every window closes,
 2. the shadow registers load the working registers if the synchronised commit
@@ -403,10 +405,11 @@ the first, the load cycle:
    lines,
 4. the line counter is set so that the next ``sync_line`` starts line 0.
 
-The layers abandon their fills and rows in the second cycle, and every bank
-returns to the pool in the fourth. The two cycles between let bank requests
-that are still in flight reach bank ports whose clocks still run. The fills of
-windows with y0 < 2 start in the fifth cycle, with the new configuration.
+The layers abandon their fills and rows in the third cycle, and every bank
+returns to the pool in the fourth, so bank requests that are still in flight
+reach bank ports whose clocks still run. The fills of windows with y0 < 2 start
+in the fifth cycle, with the new configuration, and line 0 waits until each of
+them has been granted or dropped.
 
 Each ``sync_line`` starts the next line. A line is complete when the blender
 has passed its last pixel to the output FIFO and every layer that had a row in
@@ -561,7 +564,7 @@ cycles of the load cycle.
 
 A request keeps its bank's clock running for three edges after it reaches the
 arrival register: the grant with the bank clock edge, the output register, and
-the clearing of the return. The layers abandon their requests in the second
+the clearing of the return. The layers abandon their requests in the third
 frame-start cycle, so a bank that is returned to the pool at the frame start
 has its clock stopped from the eighth cycle after the load cycle. A bank that is
 returned when its window closes has nothing in flight, because the window's
