@@ -744,6 +744,9 @@ start that waits for a line to complete comes later by the wait.
    * - ``sync_frame`` while a line is being composed
      - The frame start waits until the line completes. A further ``sync_frame``
        while one is waiting merges with it.
+   * - ``sync_frame`` during a frame start
+     - This is not allowed. RTL assertions report it where the frame start has
+       a window with y0 < 2 to fill.
    * - ``sync_frame`` and ``sync_line`` in one cycle
      - The ``sync_line`` belongs to the frame before. It starts a line of that
        frame if one is left and none is being composed, is held as an early
@@ -767,7 +770,9 @@ start that waits for a line to complete comes later by the wait.
        consumed.
    * - A source line shorter than sw
      - The missing pixels are copies of the last pixel received, and
-       ``LENGTH_ERROR[n]`` is set.
+       ``LENGTH_ERROR[n]`` is set. They are made up as the horizontal pass
+       takes them, so the row finishes no later than with the whole line
+       delivered at once.
    * - A source line longer than sw
      - Beats after the expected last one are accepted and dropped until
        ``layerN_tlast``, and ``LENGTH_ERROR[n]`` is set.
@@ -775,8 +780,9 @@ start that waits for a line to complete comes later by the wait.
      - Each layer abandons its fill or row in cycle 4. A row of the frame
        before can still raise ``layerN_req_valid`` in cycle 4 but not later,
        and the fetch unit answers that request as any other. Beats of lines
-       already requested are accepted and dropped, and the first beat after
-       them belongs to the first request of the new frame.
+       already requested are accepted and dropped without a length check, and
+       the first beat after them belongs to the first request of the new
+       frame.
    * - A ``STATUS`` clear and an event of the same bit in one cycle
      - The bit stays set.
    * - A working register write while a commit is pending
