@@ -429,11 +429,13 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
    * - ``STATUS``
      - 9
      - ``CORE_RESET``
-     - The core has left a reset while the APB side was running, and it runs
-       with a cleared configuration. The bit is set on the rising edge of a
-       synchronised flag that the core raises when it leaves reset. If both
-       resets are released together, the flag can rise while the APB side is
-       still in reset, and the bit then stays 0.
+     - The core has left a reset and runs with a cleared configuration. The
+       bit is set on the rising edge of a synchronised flag that the core
+       raises 32 ``clk`` cycles after it leaves reset, so every core reset of
+       at least two cycles sets it. If both resets are released together, the
+       synchronised flag rises after the APB side has left its reset at every
+       ``pclk`` that *Jericho-SCL Integration Notes*, section "Clocks",
+       allows, and the bit is set then too.
    * - ``IRQ_ENABLE``
      - 9:0
      - enables

@@ -487,7 +487,8 @@ itself.
    * - core running (``CORE_RESET``)
      - clk to pclk
      - ``sync_cell``
-     - One level, which rises once after each core reset.
+     - One level, which stays low for 32 clk cycles after each core reset,
+       longer than two periods of the slowest pclk, and then rises once.
    * - coefficient words
      - pclk to clk
      - two-clock macro, write port on pclk
