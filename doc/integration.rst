@@ -1052,6 +1052,8 @@ four-tap and two bilinear layers (*Jericho-SCL Specification*, section
      - 0x0000_0000, since the offset is unmapped there
    * - 1.5
      - 0x0000_0105
+   * - 1.6
+     - 0x0000_0106
    * - 2.0 (eight banks)
      - 0x0000_0200
 

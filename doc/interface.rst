@@ -342,7 +342,7 @@ output for it is not specified.
    * - 0x01C
      - ``REVISION``
      - RO
-     - 0x0000_0105
+     - 0x0000_0106
      - release of the block, a constant from release 1.5 on
    * - 0x100 + 0x20*n
      - ``LAYER_CTRL(n)``
@@ -468,7 +468,7 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
    * - ``REVISION``
      - 7:0
      - ``MINOR``
-     - Minor release, 5. Bits 31:16 read 0, and neither reset changes the
+     - Minor release, 6. Bits 31:16 read 0, and neither reset changes the
        register.
    * - ``LAYER_CTRL(n)``
      - 0

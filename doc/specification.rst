@@ -1871,8 +1871,9 @@ is taken again by a fill of the next frame. The workload of requirement 2
 owns seven banks, and bank 7 stays unowned there.
 
 ``REVISION`` at 0x01C reads 0x0000_0200, major 2 for the derivative and minor
-0. Releases 1.0 to 1.4 read 0 at that offset and release 1.5 reads
-0x0000_0105 (*Jericho-SCL Integration Notes*, section "Release 2.0").
+0. Releases 1.0 to 1.4 read 0 at that offset, release 1.5 reads 0x0000_0105
+and release 1.6 reads 0x0000_0106 (*Jericho-SCL Integration Notes*, section
+"Release 2.0").
 
 ``eco/rtl_8bank.patch`` is applied after ``eco/rtl.patch``,
 ``eco/rtl_lp.patch`` and ``eco/rtl_revision.patch``. It sets ``NUM_BANKS`` to
