@@ -218,8 +218,10 @@ Layer streams and line requests
 A layer makes one line request for every source row that it produces (fills,
 extra rows and live rows, as *Jericho-SCL Specification*, section "Line banks",
 gives them). ``layerN_req_line`` holds the source row, clamped to [0, sh-1].
-Once ``layerN_req_valid`` is high it stays high, with ``layerN_req_line``
-stable, until the request is accepted. A layer that the frame's active
+A layer raises a row's line request only after the row has started, that is,
+after the ``sync_line`` of its line or the grant of its fill. Once
+``layerN_req_valid`` is high it stays high, with ``layerN_req_line`` stable,
+until the request is accepted. A layer that the frame's active
 configuration disables produces no rows, so once the frame start has abandoned
 its rows of the frame before, it raises no line request until the next frame
 start. The block may have several requests outstanding, and the fetch unit
@@ -230,7 +232,8 @@ line, leftmost pixels first, and ``layerN_tlast`` on the last beat. Pixels past
 sw in the last beat are ignored. The stream follows AXI4-Stream rules, and
 ``layerN_tready`` can go low in any cycle. After the first beat of a line the
 block takes at most one beat every two cycles, so ``layerN_tready`` can be low
-for a cycle between beats even when the FIFO has room.
+for a cycle between beats even when the FIFO has room. Beats of lines that a
+frame start abandoned can be taken and dropped one a cycle.
 
 
 Output stream
@@ -240,7 +243,10 @@ Every composed line is ``FRAME_WIDTH`` pixels, with ``out_tlast`` on its last
 pixel and ``out_tuser`` on pixel 0 of line 0 of each frame. The stream follows
 AXI4-Stream rules, so ``out_tdata``, ``out_tlast`` and ``out_tuser`` stay
 stable while ``out_tvalid`` is high and ``out_tready`` low. With ``out_tready``
-held high, the pixels of a line leave exactly every 4 cycles. After
+held high, the pixels of a line leave at least 4 cycles apart, and the last one
+within the line's bound of *Jericho-SCL Specification*, section "Latency
+budget". Background pixels left of a window can leave before the window's first
+pixel is ready, so the gap after them can be much longer. After
 back-pressure the output FIFO can send one pixel a cycle until it is empty.
 Post-processing can hold ``out_tready`` low in any cycle.
 
@@ -336,7 +342,7 @@ output for it is not specified.
    * - 0x01C
      - ``REVISION``
      - RO
-     - 0x0000_0105
+     - 0x0000_0106
      - release of the block, a constant from release 1.5 on
    * - 0x100 + 0x20*n
      - ``LAYER_CTRL(n)``
@@ -423,11 +429,13 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
    * - ``STATUS``
      - 9
      - ``CORE_RESET``
-     - The core has left a reset while the APB side was running, and it runs
-       with a cleared configuration. The bit is set on the rising edge of a
-       synchronised flag that the core raises when it leaves reset. If both
-       resets are released together, the flag can rise while the APB side is
-       still in reset, and the bit then stays 0.
+     - The core has left a reset and runs with a cleared configuration. The
+       bit is set on the rising edge of a synchronised flag that the core
+       raises 32 ``clk`` cycles after it leaves reset, so every core reset of
+       at least two cycles sets it. If both resets are released together, the
+       synchronised flag rises after the APB side has left its reset at every
+       ``pclk`` that *Jericho-SCL Integration Notes*, section "Clocks",
+       allows, and the bit is set then too.
    * - ``IRQ_ENABLE``
      - 9:0
      - enables
@@ -460,7 +468,7 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
    * - ``REVISION``
      - 7:0
      - ``MINOR``
-     - Minor release, 5. Bits 31:16 read 0, and neither reset changes the
+     - Minor release, 6. Bits 31:16 read 0, and neither reset changes the
        register.
    * - ``LAYER_CTRL(n)``
      - 0
@@ -539,7 +547,9 @@ working registers into the active configuration and raises its acknowledge. The
 acknowledge passes a synchroniser back to ``pclk``, which clears the request,
 and the core then clears the acknowledge. ``CTRL.COMMIT`` reads 0 again once
 both are low. The working registers are held while a commit is pending, so the
-copy never sees them change.
+copy never sees them change. After the load cycle, ``ACTIVE`` shows the new
+enables within 3 ``pclk`` cycles, and ``CTRL.COMMIT`` reads 0 within 6 ``pclk``
+cycles plus 4 ``clk`` cycles.
 
 Blend modes
 ~~~~~~~~~~~
@@ -615,8 +625,15 @@ Status and interrupt
 Events cross to ``pclk`` as levels held 16 ``clk`` cycles high and 16 low, so
 events of one bit within 32 cycles merge into one. Each event sets its
 ``STATUS`` bit within 32 ``clk`` cycles and three ``pclk`` cycles, and no event
-is lost while ``pclk`` runs above the minimum of *Jericho-SCL Integration
-Notes*, section "Clocks". ``irq`` is a ``pclk`` register output, high when any
+is lost while ``pclk`` runs at or above the minimum of *Jericho-SCL Integration
+Notes*, section "Clocks". The bound counts from the cycle of the event. For
+``OVERRUN`` this is the cycle that samples the held or dropped ``sync_line``,
+or the load cycle of a frame start that finds the frame before short of its
+lines. For ``DROPPED`` it is the start of the window's fill. For
+``LENGTH_ERROR`` it is the cycle in which the horizontal pass takes the beat
+that ends the line, or the line's expected last beat if the line is long. This
+can come well after the port accepted that beat, because an upscaling row takes
+its beats slowly. ``irq`` is a ``pclk`` register output, high when any
 bit of ``STATUS`` is set with its bit of ``IRQ_ENABLE``, one cycle after a
 change of either.
 
@@ -640,7 +657,8 @@ edge that sees the reset pin low (assertion) or high (release).
      - after edge 3 of assertion
    * - registers take reset values
      - at edge 5 of assertion and on
-     - commit request at edge 5, working registers at edge 7, and on
+     - commit request, ``STATUS``, ``IRQ_ENABLE`` and ``irq`` at edge 5,
+       working registers at edge 7, and on
    * - registers leave reset
      - after edge 4 of release
      - after edge 4 of release, working registers after edge 6
@@ -651,11 +669,19 @@ edge that sees the reset pin low (assertion) or high (release).
 A transfer can complete in the first cycle after the handshakes open again. The
 effects of each reset on the block are given in *Jericho-SCL Specification*,
 section "Resets". With ``test_mode`` = 1 neither domain is reset and every
-handshake is open.
+handshake is open. ``test_mode`` may fall only while both reset pins have been
+high for at least four edges of their clocks, because a domain whose pin was
+low within its last few edges goes into reset at once when ``test_mode`` falls,
+and its ports close in that cycle.
 
 
 Where requests meet
 -------------------
+
+In the rows on the frame start, edge 0 is the ``clk`` edge that samples
+``sync_frame`` at an idle block, and cycle n is the cycle after edge n. The
+frame start then runs in cycles 2 to 6, and cycle 2 is its load cycle. A frame
+start that waits for a line to complete comes later by the wait.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +706,11 @@ Where requests meet
      - The load cycle of the frame start decides. If the synchronised request
        is high in that cycle, the frame uses the new configuration, otherwise
        the old one, and the commit waits for the next frame start. A commit
-       written during the last line before ``sync_frame`` can go either way.
+       written during the last line before ``sync_frame`` can go either way,
+       and the fetch unit, which must answer with ceil(sw/4) beats of the
+       loaded configuration, cannot tell which. You therefore change a layer's
+       ``SRC_SIZE`` and ``SRCX0`` only while the layer is disabled in both
+       configurations, as for its coefficients.
    * - APB transfer during ``presetn``
      - ``pready`` is low, so the transfer waits and completes when the port
        opens again, against the reset values.
@@ -706,19 +736,26 @@ Where requests meet
    * - ``sync_line`` after line ``FRAME_HEIGHT``-1
      - Ignored until the next frame start, with no output.
    * - ``sync_line`` less than two line periods after ``sync_frame``
-     - Line 0 starts. A layer whose fill is still running starts its first row
-       when the fill ends, so the line is correct but late.
+     - Line 0 starts once the frame start has ended and the fills of windows
+       with y0 < 2 have been granted or dropped. These are served one a cycle
+       from cycle 8, so line 0 can start in cycle 7 with no such window and
+       in cycle 8 + k with k of them. A ``sync_line`` sampled earlier, from
+       edge 1 on, is held, starts line 0 then and sets ``OVERRUN``. A layer
+       whose fill is still running starts its first row when the fill ends,
+       so the line is correct but late.
    * - ``sync_frame`` while a line is being composed
      - The frame start waits until the line completes. A further ``sync_frame``
        while one is waiting merges with it.
+   * - ``sync_frame`` during a frame start
+     - This is not allowed. RTL assertions report it where the frame start has
+       a window with y0 < 2 to fill.
    * - ``sync_frame`` and ``sync_line`` in one cycle
      - The ``sync_line`` belongs to the frame before. It starts a line of that
        frame if one is left and none is being composed, is held as an early
        ``sync_line`` if a line is being composed, and is ignored otherwise.
    * - A held ``sync_line`` at a frame start
-     - It is dropped in the load cycle. A ``sync_line`` that arrives during the
-       five cycles of the frame start, the load cycle included, is held,
-       starts line 0 when the frame start ends and sets ``OVERRUN``.
+     - It is dropped in the cycle before the load cycle. Only a ``sync_line``
+       sampled at the edge that starts that cycle or later is kept for line 0.
    * - Two fills asking for banks in one cycle
      - Served in layer order 0 to 3, each taking the lowest-numbered free
        banks. A layer that cannot get its banks does not stop a later layer
@@ -735,14 +772,19 @@ Where requests meet
        consumed.
    * - A source line shorter than sw
      - The missing pixels are copies of the last pixel received, and
-       ``LENGTH_ERROR[n]`` is set.
+       ``LENGTH_ERROR[n]`` is set. They are made up as the horizontal pass
+       takes them, so the row finishes no later than with the whole line
+       delivered at once.
    * - A source line longer than sw
      - Beats after the expected last one are accepted and dropped until
        ``layerN_tlast``, and ``LENGTH_ERROR[n]`` is set.
    * - A frame start while lines are still arriving
-     - Each layer abandons its fill or row. Beats of lines already requested
-       are accepted and dropped, and the first beat after them belongs to the
-       first request of the new frame.
+     - Each layer abandons its fill or row in cycle 4. A row of the frame
+       before can still raise ``layerN_req_valid`` in cycle 4 but not later,
+       and the fetch unit answers that request as any other. Beats of lines
+       already requested are accepted and dropped without a length check, and
+       the first beat after them belongs to the first request of the new
+       frame.
    * - A ``STATUS`` clear and an event of the same bit in one cycle
      - The bit stays set.
    * - A working register write while a commit is pending
@@ -763,7 +805,13 @@ The timing generator must:
   ``sync_line``, for the fills of windows with y0 < 2,
 * give a line period of at least 4*W + 64 cycles (W is ``FRAME_WIDTH``), or
   8*W + 128 cycles in a frame in which a layer scales down vertically, because
-  each of its lines then needs an extra row,
+  each of its lines then needs an extra row (a layer scales down vertically
+  when it is shown, its ``VMODE`` is not bypass and its ``VSTEP`` is above
+  0x10000),
+* give a line period of at least 2*ceil(sw/4) + 64 cycles for every layer with
+  a row in the line, or twice that for a layer that scales down vertically,
+  because a row finishes only when its whole source line is in (a 2,048-pixel
+  source needs 1,088 cycles, even under a window of a few pixels),
 * send ``FRAME_HEIGHT`` ``sync_line`` pulses in each frame.
 
 A fetch unit must:

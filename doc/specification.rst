@@ -392,8 +392,10 @@ Frame and line timing
 
 ``sync_frame`` marks the start of vertical blanking. The frame start begins in
 the first cycle in which no line is being composed, at once if the block is
-idle, otherwise when the line in progress completes. It takes five cycles. In
-the first, the load cycle:
+idle, otherwise when the line in progress completes. It takes five cycles, at
+an idle block cycles 2 to 6 as *Jericho-SCL Interface*, section "Where requests
+meet", counts them from the edge that samples ``sync_frame``. In the first, the
+load cycle:
 
 1. every window closes,
 2. the shadow registers load the working registers if the synchronised commit
@@ -403,10 +405,11 @@ the first, the load cycle:
    lines,
 4. the line counter is set so that the next ``sync_line`` starts line 0.
 
-The layers abandon their fills and rows in the second cycle, and every bank
-returns to the pool in the fourth. The two cycles between let bank requests
-that are still in flight reach bank ports whose clocks still run. The fills of
-windows with y0 < 2 start in the fifth cycle, with the new configuration.
+The layers abandon their fills and rows in the third cycle, and every bank
+returns to the pool in the fourth, so bank requests that are still in flight
+reach bank ports whose clocks still run. The fills of windows with y0 < 2 start
+in the fifth cycle, with the new configuration, and line 0 waits until each of
+them has been granted or dropped.
 
 Each ``sync_line`` starts the next line. A line is complete when the blender
 has passed its last pixel to the output FIFO and every layer that had a row in
@@ -422,38 +425,20 @@ Latency budget
 With ``out_tready`` high and a fetch unit that starts each line within 8 cycles
 of its request and then sends a beat at least every 2 cycles, the last pixel of
 each line leaves within 4*W + 64 cycles of its ``sync_line`` (W is
-``FRAME_WIDTH``). Within a line, pixels leave exactly every 4 cycles, so the
-last one leaves 4*(W-1) cycles after the first. The first pixel must therefore
-leave within 68 cycles of ``sync_line``, which the units share as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Stage
-     - Cycles
-   * - ``sync_line`` port register, ``frame_ctrl``, row start at the layers
-     - 4
-   * - request port, fetch unit start (up to 8), first beat at ``layer_input``
-     - 12
-   * - unpack, horizontal pass, vertical pass (the tap reads run while the
-       fetch is waiting)
-     - 24
-   * - blender, four steps
-     - 16
-   * - output FIFO and port register
-     - 4
-   * - total to the first pixel
-     - 60
-   * - margin
-     - 8
+``FRAME_WIDTH``). The bounds of this section count from the ``clk`` edge that
+samples ``sync_line`` to the edge that transfers the line's last pixel.
 
 At W = 720 the bound is 2,944 cycles. In the run ``workload`` the worst line
 ends 2,922 cycles after its ``sync_line``.
 
 In vertical downscaling a line first produces its extra row, which spends
-another 4*weff cycles in ``hscale`` before the output pass. The last pixel of
-such a line leaves within 8*W + 72 cycles of its ``sync_line``.
+another 4*weff cycles in ``hscale`` before the output pass. The live row is
+requested only after the extra row has passed through ``hscale``, so the fetch
+start and part of the pipeline come twice. The last pixel of such a line leaves
+within 8*W + 96 cycles of its ``sync_line``, below the line period of
+8*W + 128 that the timing generator keeps in such a frame. In the run ``vdown``
+(W = 128) the worst line ends 1,094 cycles after its ``sync_line``, against a
+bound of 1,120.
 
 
 Clocks and crossings
@@ -502,7 +487,8 @@ itself.
    * - core running (``CORE_RESET``)
      - clk to pclk
      - ``sync_cell``
-     - One level, which rises once after each core reset.
+     - One level, which stays low for 32 clk cycles after each core reset,
+       longer than two periods of the slowest pclk, and then rises once.
    * - coefficient words
      - pclk to clk
      - two-clock macro, write port on pclk
@@ -579,7 +565,7 @@ cycles of the load cycle.
 
 A request keeps its bank's clock running for three edges after it reaches the
 arrival register: the grant with the bank clock edge, the output register, and
-the clearing of the return. The layers abandon their requests in the second
+the clearing of the return. The layers abandon their requests in the third
 frame-start cycle, so a bank that is returned to the pool at the frame start
 has its clock stopped from the eighth cycle after the load cycle. A bank that is
 returned when its window closes has nothing in flight, because the window's
@@ -1885,8 +1871,9 @@ is taken again by a fill of the next frame. The workload of requirement 2
 owns seven banks, and bank 7 stays unowned there.
 
 ``REVISION`` at 0x01C reads 0x0000_0200, major 2 for the derivative and minor
-0. Releases 1.0 to 1.4 read 0 at that offset and release 1.5 reads
-0x0000_0105 (*Jericho-SCL Integration Notes*, section "Release 2.0").
+0. Releases 1.0 to 1.4 read 0 at that offset, release 1.5 reads 0x0000_0105
+and release 1.6 reads 0x0000_0106 (*Jericho-SCL Integration Notes*, section
+"Release 2.0").
 
 ``eco/rtl_8bank.patch`` is applied after ``eco/rtl.patch``,
 ``eco/rtl_lp.patch`` and ``eco/rtl_revision.patch``. It sets ``NUM_BANKS`` to
