@@ -747,7 +747,9 @@ start that waits for a line to complete comes later by the wait.
      - The frame start waits until the line completes. A further ``sync_frame``
        while one is waiting merges with it.
    * - ``sync_frame`` during a frame start
-     - This is not allowed. RTL assertions report it where the frame start has
+     - This is not allowed, from edge 2 until line 0 can start (cycle 7, or
+       8 + k with k windows at y0 < 2), because the fills' grants would meet
+       the next load cycle. RTL assertions report it where the frame start has
        a window with y0 < 2 to fill.
    * - ``sync_frame`` and ``sync_line`` in one cycle
      - The ``sync_line`` belongs to the frame before. It starts a line of that
