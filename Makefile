@@ -37,7 +37,7 @@ DB_TOOL = $(OPENROAD_EXE) -no_init -threads 8 -exit
 .DELETE_ON_ERROR:
 
 all: final eco views picture blend blend-views blend-picture grade grade-views grade-picture lp lp-views lp-picture \
-  revision revision-views revision-picture 8bank 8bank-views 8bank-picture
+  revision revision-views revision-picture fix fix-views fix-picture 8bank 8bank-views 8bank-picture
 
 synth: $(NETLIST) $(NETLIST_SDC)
 $(NETLIST_SDC): $(NETLIST)
@@ -356,16 +356,17 @@ selftests: model-test slvt-selftest hold-buffers-selftest xcheck-selftest check-
 own-checks: check-floorplan slvt bank-slack netlist-workload scan-shift xcheck
 
 # Full sign-off: every stage from the RTL to the GDS, release 1.0's timing ECO, the blend-mode ECO, the speed
-# grade, releases 1.4 and 1.5 and the eight-bank derivative, then their configurations and the own checks of
+# grade, releases 1.4, 1.5 and 1.6 and the eight-bank derivative, then their configurations and the own checks of
 # each. Two whole runs go side by side at most, since three at once can exceed the machine's memory. Releases
 # 1.0 and 1.2 are compared with their committed records; the others' figures are recorded.
 signoff: all blend-frozen-check release-checksums-check
 	$(MAKE) -j 2 signoff-release signoff-blend
 	$(MAKE) -j 2 signoff-grade signoff-lp
 	$(MAKE) -j 2 signoff-revision signoff-checks-release
-	$(MAKE) -j 2 signoff-8bank signoff-checks-revision
+	$(MAKE) -j 2 signoff-fix signoff-checks-revision
+	$(MAKE) -j 2 signoff-8bank signoff-checks-fix
 	$(MAKE) -k -j 4 signoff-checks-blend signoff-checks-grade signoff-checks-lp signoff-checks-8bank
-	$(MAKE) excerpts blend-excerpts grade-excerpts lp-excerpts revision-excerpts 8bank-excerpts
+	$(MAKE) excerpts blend-excerpts grade-excerpts lp-excerpts revision-excerpts fix-excerpts 8bank-excerpts
 
 .PHONY: signoff-checks-release signoff-checks-blend signoff-checks-grade signoff-checks-lp
 signoff-checks-release:
@@ -395,7 +396,7 @@ signoff-blend-release:
 
 # Continuous integration: the README's test command
 ci: model-test cases-check ci-signoff synth slvt-selftest xcheck xcheck-selftest ci-flow check-floorplan-selftest \
-  equiv-placed ci-early ci-blend ci-grade ci-lp ci-revision ci-8bank
+  equiv-placed ci-early ci-blend ci-grade ci-lp ci-revision ci-fix ci-8bank
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
@@ -1112,12 +1113,132 @@ revision-wire: revision
 	python3 scripts/revision_wire.py $(LP_LAYOUT)/jericho_scl.def $(REV_BUILD)/layout/jericho_scl.def > $(REV_CHECK_DIR)/wire.txt
 	@cat $(REV_CHECK_DIR)/wire.txt
 
-# Release 2.0: the eight-bank derivative, release 1.5's function at NUM_BANKS 8 with eight line bank macros and
+# Release 1.6: release 1.5's function with five faults at the ports mended, laid out again from the patched RTL
+# by release 1.4's settings on release 1.5's outline, pins and macro places, in a build folder of its own. The
+# copy of the sources takes release 1.5's patches, the mend's RTL and testbench patches and the revision value.
+FIX_BUILD = $(BUILD)/fix
+FIX_SRC = $(FIX_BUILD)/blend/src
+FIX_PATCHES = $(LP_PATCHES) eco/rtl_revision.patch eco/bench_revision.patch eco/rtl_fix.patch eco/bench_fix.patch \
+  eco/revision_fix.patch
+FIX_CONFIG = signoff/jericho_scl_fix.toml
+FIX_CHECK_DIR = $(FIX_BUILD)/check
+FIX_SETTINGS = BUILD=$(FIX_BUILD) BLEND_PATCHES="$(FIX_PATCHES)" FLOW_CONFIG=flow/config_lp.mk \
+  SYNTH_RTL="$(addprefix $(FIX_SRC)/,$(SYNTH_RTL))" SYNTH_SDC=$(FIX_SRC)/$(SYNTH_SDC) EQUIV_DIR=$(FIX_BUILD)/equiv \
+  VIEWS_EXTRACTION=1 VIEWS_CONSTRAINTS=$(FIX_SRC)/constraints RECORD_NAME=jericho_scl_fix SIGNOFF_CONFIG=$(FIX_CONFIG) \
+  RTL_FILES="$(addprefix $(FIX_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(FIX_SRC)/,$(LP_BENCH))" \
+  PLACE_EXTRA_INPUTS="$(LP_PLACE_INPUTS)" CTS_EXTRA_INPUTS="$(LP_CTS_INPUTS)"
+FIX_MAKE = $(MAKE) --no-print-directory $(FIX_SETTINGS)
+FIX_FAULTS = $(patsubst tests/cases/faults/%,$(FIX_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch \
+  tests/cases/faults/lp_*.patch tests/cases/faults/rev_*.patch tests/cases/faults/fix_*.patch))
+FIX_LAYOUT = $(FIX_BUILD)/eco
+FIX_RESULTS = $(FIX_BUILD)/flow/results/asap7/jericho_scl/base
+
+.PHONY: fix fix-src fix-synth fix-place fix-cts fix-route
+fix-src: $(FIX_FAULTS)
+	$(FIX_MAKE) blend-src
+
+# Planted faults, pointed at the patched copy of this build
+$(FIX_BUILD)/faults/%.patch: tests/cases/faults/%.patch
+	@mkdir -p $(@D)
+	sed 's|build/blend/src/|$(FIX_SRC)/|g' $< > $@
+fix-synth: fix-src
+	$(FIX_MAKE) synth
+fix-place: fix-synth
+	$(FIX_MAKE) place
+fix-cts: fix-synth
+	$(FIX_MAKE) cts
+fix-route: fix-synth
+	$(FIX_MAKE) route
+fix: fix-synth
+	$(FIX_MAKE) eco
+
+# Views, own checks and self-tests of release 1.6 by release 1.4's rules on its files, with the design file's
+# runs in four states on its RTL and final netlist
+FIX_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace('+test=', '') for run in \
+  json.load(open('eco/design_fix.json'))['bench']['plusargs']))")
+.PHONY: fix-views fix-views-check fix-clock-report fix-own-checks fix-selftests fix-spares fix-spares-selftest
+.PHONY: fix-gate-check fix-bench-x fix-netlist-x fix-picture fix-excerpts fix-classes
+fix-views: fix
+	$(FIX_MAKE) views
+fix-views-check: fix-views
+	$(FIX_MAKE) views-check
+fix-clock-report: fix-views
+	$(FIX_MAKE) clock-report
+fix-own-checks: fix-views
+	$(FIX_MAKE) -k check-floorplan slvt bank-slack scan-shift xcheck
+	$(FIX_MAKE) netlist-workload WORKLOAD_TEST=workload
+	$(FIX_MAKE) netlist-workload WORKLOAD_TEST=blend_workload
+	$(MAKE) --no-print-directory fix-gate-check fix-spares fix-bench-x fix-netlist-x
+fix-selftests: fix-views
+	$(FIX_MAKE) -k scan-shift-selftest views-check-selftest bank-slack-selftest check-floorplan-selftest
+	$(MAKE) --no-print-directory fix-spares-selftest
+fix-gate-check: fix-src
+	$(FIX_MAKE) BENCH_FILES="$(addprefix $(FIX_SRC)/,$(BENCH_FILES) $(LP_GATE_FILES) tb/clock_gate_owner_check.sv)" \
+	  GATE_PROBE=$(FIX_SRC)/tb/clock_gate_probe.sv \
+	  GATE_CHECKS='"clock gate check" "clock gate owner check" "clock gate access check"' gate-check \
+	  GATE_RUNS="$(if $(filter command line,$(origin GATE_RUNS)),$(GATE_RUNS),$(LP_GATE_RUNS))"
+fix-bench-x: fix-src
+	$(FIX_MAKE) SIM_DIR=$(FIX_BUILD)/sim bench-runs BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(FIX_BENCH_RUNS))"
+fix-netlist-x: fix
+	$(FIX_MAKE) SIM_DIR=$(FIX_BUILD)/sim bench-runs BENCH_NAME=netlist BENCH_NETLIST=$(FIX_LAYOUT)/jericho_scl.v \
+	  BENCH_THREADS=4 BENCH_RUNS="$(if $(filter command line,$(origin BENCH_RUNS)),$(BENCH_RUNS),$(FIX_BENCH_RUNS))"
+fix-spares: fix
+	@mkdir -p $(FIX_CHECK_DIR)
+	python3 scripts/spare_cover.py $(FIX_LAYOUT)/jericho_scl.def --radius $(SPARE_RADIUS_UM) --report $(FIX_CHECK_DIR)/spares.txt
+fix-spares-selftest: fix
+	@mkdir -p $(FIX_CHECK_DIR)
+	@if python3 scripts/spare_cover.py $(FIX_LAYOUT)/jericho_scl.def --radius $(SPARE_RADIUS_UM) --drop-every 2 \
+	    > $(FIX_CHECK_DIR)/spares_selftest.log 2>&1; then \
+	  echo "fix-spares-selftest: FAIL the check passed a layout with every second spare group removed"; exit 1; \
+	else grep -m2 "FAIL" $(FIX_CHECK_DIR)/spares_selftest.log; \
+	  echo "fix-spares-selftest: PASS the check rejected a layout with every second spare group removed"; fi
+
+# Placement picture of release 1.6's final layout, spare cells marked as in release 1.4's
+fix-picture: fix scripts/picture_eco.py
+	grep -v '^ *- spare_[0-9]*_' $(FIX_LAYOUT)/jericho_scl.def > $(FIX_BUILD)/no_spares.def
+	$(READBACK_PYTHON) scripts/picture_eco.py $(FIX_BUILD)/no_spares.def $(FIX_LAYOUT)/jericho_scl.def $(FIX_BUILD)/jericho_scl.png \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	cmp -s $(FIX_BUILD)/jericho_scl.png doc/layout_fix.png || cp $(FIX_BUILD)/jericho_scl.png doc/layout_fix.png
+
+# Short excerpts of release 1.6's last whole run into runs/final-fix
+fix-excerpts:
+	python3 scripts/excerpts.py --signoff $(BUILD)/signoff/jericho_scl_fix --check $(FIX_CHECK_DIR) \
+	  --logs $(FIX_BUILD)/flow/logs/asap7/jericho_scl/base --out runs/final-fix
+	{ echo "# Generated by make fix-spares (scripts/spare_cover.py) from the final DEF"; cat $(FIX_CHECK_DIR)/spares.txt; } \
+	  > runs/final-fix/spares.txt
+
+# Worst slack by path class on a stage's database of release 1.6: place, cts, route or eco (with its parasitics)
+FIX_CLASSES_DB_place = $(FIX_RESULTS)/3_place
+FIX_CLASSES_DB_cts = $(FIX_RESULTS)/4_cts
+FIX_CLASSES_DB_route = $(FIX_RESULTS)/6_final
+FIX_CLASSES_DB_eco = $(FIX_LAYOUT)/jericho_scl
+fix-classes:
+	@mkdir -p $(FIX_CHECK_DIR)
+	CLASSES_INPUT=$(abspath $(FIX_CLASSES_DB_$(CLASSES_STAGE)).odb) CLASSES_STAGE=$(CLASSES_STAGE) \
+	  CLASSES_SDC=$(abspath $(FIX_SRC)/constraints/jericho_scl_func.sdc) CLASSES_SPEF=$(abspath $(FIX_CLASSES_DB_$(CLASSES_STAGE)).spef) \
+	  $(FIX_MAKE) -s ORFS_RUN=1 classes-run > $(FIX_CHECK_DIR)/classes_$(CLASSES_STAGE).log 2>&1 || \
+	  { tail -20 $(FIX_CHECK_DIR)/classes_$(CLASSES_STAGE).log; exit 1; }
+	@grep "^class\|^Path classes" $(FIX_CHECK_DIR)/classes_$(CLASSES_STAGE).log | tee $(FIX_CHECK_DIR)/classes_$(CLASSES_STAGE).txt
+
+# Sign-off of release 1.6, its release bars, and its continuous integration
+.PHONY: ci-fix signoff-fix signoff-fix-release signoff-checks-fix
+ci-fix: fix-src
+	signoff run $(FIX_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-fix -j 4
+signoff-fix:
+	signoff run $(FIX_CONFIG) -j 7 --record
+signoff-fix-release:
+	signoff run $(FIX_CONFIG) -j 14 --release --out $(BUILD)/signoff/jericho_scl_fix_release
+signoff-checks-fix:
+	$(MAKE) -k fix-own-checks fix-clock-report fix-views-check
+
+# Release 2.0: the eight-bank derivative, release 1.6's function at NUM_BANKS 8 with eight line bank macros and
 # the coefficient macro, laid out anew on an outline derived from its netlist, in a build folder of its own.
-# The copy of the sources takes release 1.5's patches and the derivative's RTL and testbench patches.
+# The copy of the sources takes release 1.5's patches, the derivative's RTL and testbench patches and the mend's.
 B8_BUILD = $(BUILD)/8bank
 B8_SRC = $(B8_BUILD)/blend/src
-B8_PATCHES = $(LP_PATCHES) eco/rtl_revision.patch eco/bench_revision.patch eco/rtl_8bank.patch eco/bench_8bank.patch
+B8_PATCHES = $(LP_PATCHES) eco/rtl_revision.patch eco/bench_revision.patch eco/rtl_8bank.patch eco/bench_8bank.patch \
+  eco/rtl_fix.patch eco/bench_fix.patch
 B8_CONFIG = signoff/jericho_scl_8bank.toml
 B8_CHECK_DIR = $(B8_BUILD)/check
 # The derivative's RTL holds the macro clock gate in a file of its own
@@ -1338,7 +1459,7 @@ B8_DESIGN = eco/design_8bank.json
 B8_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace('+test=', '') for run in \
   json.load(open('$(B8_DESIGN)'))['bench']['plusargs']))")
 B8_FAULTS = $(patsubst tests/cases/faults/%,$(B8_BUILD)/faults/%,$(wildcard tests/cases/faults/blend_*.patch \
-  tests/cases/faults/lp_*.patch tests/cases/faults/rev_*.patch tests/cases/faults/b8_*.patch))
+  tests/cases/faults/lp_*.patch tests/cases/faults/rev_*.patch tests/cases/faults/b8_*.patch tests/cases/faults/fix_*.patch))
 # The gate bench's runs of release 1.4 and the eight-bank runs that own bank 7
 B8_GATE_RUNS = $(LP_GATE_RUNS) b8_sustain b8_drop,b8_reuse
 

@@ -72,13 +72,13 @@
       "+test=up8,blend_modes",
       "+test=edges,b8_revision",
       "+test=stream,blend_clamp,blend_stream",
-      "+test=core_reset,blend_core_reset",
-      "+test=apb_reset,blend_apb_reset",
+      "+test=core_reset,blend_core_reset,fix_core_reset",
+      "+test=apb_reset,blend_apb_reset,fix_align",
       "+test=coef,blend_band",
       "+test=banks,blend_opaque,b8_drop",
-      "+test=drain,b8_reuse",
+      "+test=drain,b8_reuse,fix_abandon",
       "+test=seam,b8_sustain",
-      "+test=sync,blend_commit,blend_sync"
+      "+test=sync,blend_commit,blend_sync,fix_sync,fix_line0"
     ]
   },
   "spec": "doc/specification.rst",

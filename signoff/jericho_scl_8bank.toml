@@ -235,3 +235,24 @@ fails = "bench"
 [[fault]]
 patch = "build/8bank/faults/rev_write_changes.patch"
 fails = "bench"
+
+# The five faults at the ports that release 1.6 mends, each put back alone, which the testbench must catch
+[[fault]]
+patch = "build/8bank/faults/fix_misaligned_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/8bank/faults/fix_sync_line_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/8bank/faults/fix_line0_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/8bank/faults/fix_core_reset_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/8bank/faults/fix_abandon_request.patch"
+fails = "bench"
