@@ -1221,10 +1221,27 @@ fix-classes:
 	  { tail -20 $(FIX_CHECK_DIR)/classes_$(CLASSES_STAGE).log; exit 1; }
 	@grep "^class\|^Path classes" $(FIX_CHECK_DIR)/classes_$(CLASSES_STAGE).log | tee $(FIX_CHECK_DIR)/classes_$(CLASSES_STAGE).txt
 
+# The port fault runs against a fresh generation by the patched copy's generator, and a copy of one run with
+# a word changed, which the comparison must reject
+FIX_CASES = fix_align fix_sync fix_line0 fix_core_reset fix_abandon
+.PHONY: fix-cases-check
+fix-cases-check: fix-src
+	@rm -rf $(FIX_BUILD)/cases && mkdir -p $(FIX_BUILD)/cases
+	python3 $(FIX_SRC)/model/gen_fix_cases.py --out $(FIX_BUILD)/cases > /dev/null
+	@test "$$(ls $(FIX_BUILD)/cases | xargs)" = "$(sort $(FIX_CASES))" || \
+	  { echo "fix-cases-check: FAIL the generator wrote $$(ls $(FIX_BUILD)/cases | xargs)"; exit 1; }
+	@for run in $(FIX_CASES); do diff -r -q $(FIX_BUILD)/cases/$$run tests/cases/$$run || exit 1; done
+	@rm -rf $(FIX_BUILD)/cases_bad && cp -r tests/cases/fix_sync $(FIX_BUILD)/cases_bad
+	@sed -i '3s/^\(.\)/f/' $(FIX_BUILD)/cases_bad/config.hex
+	@if diff -r -q $(FIX_BUILD)/cases/fix_sync $(FIX_BUILD)/cases_bad > /dev/null; then \
+	  echo "fix-cases-check: FAIL the comparison passed a changed word"; exit 1; fi
+	@echo "fix-cases-check: $(words $(FIX_CASES)) committed port fault runs equal a fresh generation, and a changed word is rejected"
+
 # Sign-off of release 1.6, its release bars, and its continuous integration
 .PHONY: ci-fix signoff-fix signoff-fix-release signoff-checks-fix
 ci-fix: fix-src
 	signoff run $(FIX_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-fix -j 4
+	$(MAKE) --no-print-directory fix-cases-check
 signoff-fix:
 	signoff run $(FIX_CONFIG) -j 7 --record
 signoff-fix-release:
