@@ -1031,14 +1031,61 @@ of floorplan, pins or clock balance. The spare cells that remain are listed in
 ``runs/final-revision/spares.txt``.
 
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with five faults at the ports mended, and ``REVISION``
+reads 0x0000_0106. Software sees the rules that *Jericho-SCL Interface* states:
+a write to an address with ``paddr[1:0]`` other than 0 changes nothing,
+``STATUS.CORE_RESET`` is set after every core reset of two cycles or more, and
+after a release of both resets together, and a ``sync_line`` that comes during
+a frame start starts line 0, late, with every window that fills at the frame
+start. The timing generator and the fetch units see the frame start's cycles
+that section "Where requests meet" gives, and no line request of an abandoned
+fill after them.
+
+The block was laid out again from the mended RTL, so its cells, clock tree and
+timing views are new, while the ports, pins, pin order, outline, macro places
+and power grid are release 1.5's. ``make fix-views`` writes the views into
+``build/fix/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - abstract (LEF)
+     - 724 pins, obstructions over M1 to M9
+     - the same pins, obstructions over at least 99% of the L on M1 to M9
+   * - ``clk`` insertion delay at SS
+     - 323.5 to 361.4 ps at the registers
+     - 281.4 ps at the earliest register to 430.0 ps at the latest bank
+       macro
+   * - worst setup in the functional mode at SS, worst hold at FF
+     - +57.7 ps, +12.7 ps
+     - +66.1 ps, +14.7 ps
+   * - power at the workload, TT
+     - 38.6 mW
+     - 38.4 mW
+   * - spare cell groups
+     - 45 complete groups
+     - 46 complete groups, none used
+
+A top that took release 1.5's views keeps its floorplan and pins, but must
+read release 1.6's timing views again, because the clock insertion delay and
+the port timing come from a new tree.
+
+
 Release 2.0
 -----------
 
-Release 2.0 is the eight-bank derivative: release 1.5's function at
+Release 2.0 is the eight-bank derivative: release 1.6's function at
 ``NUM_BANKS`` = 8, with eight line bank macros and the coefficient macro. It
 lets a display processor scale all four layers vertically at once, with two
 four-tap and two bilinear layers (*Jericho-SCL Specification*, section
-"Eight-bank derivative"). The register map is release 1.5's.
+"Eight-bank derivative"). The register map is release 1.6's.
 
 ``REVISION`` at 0x01C tells the releases apart:
 

@@ -1082,8 +1082,9 @@ the same limits.
 
 The figures in the sections "Size and NUM_BANKS" and "Verification" are
 those of release 1.0, and the section "Targets" gives releases 1.0, 1.2, 1.3
-and 1.4. The current release 1.5 keeps release 1.4's figures but those that
-the section "Metal-only revision" gives.
+and 1.4. Release 1.5 keeps release 1.4's figures but those that the section
+"Metal-only revision" gives. The current release 1.6 was laid out again, and
+the section "Port fault release" gives its figures.
 
 Release 1.2
 -----------
@@ -1830,17 +1831,85 @@ by one mutant. The stricter testbench found no unknown output on release 1.4's
 RTL or final netlist, or on release 1.5's.
 
 
+Port fault release
+------------------
+
+Release 1.6 is release 1.5's function with five faults at the ports mended, so
+that the block does what *Jericho-SCL Interface* states for misaligned writes,
+a ``sync_line`` at the frame start, line 0 after its fills, ``CORE_RESET`` and
+the abandonment of fills at a frame start. ``REVISION`` reads 0x0000_0106.
+Every target of the section "Targets" stays as it is, with release 1.4's goals
+of at most 42.0 mW at the workload and at most 11,399 um2 of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Change
+   * - ``apb_regs``
+     - The setup phase also registers whether ``paddr[1:0]`` is 0, and a
+       write is taken only from an aligned setup phase. A misaligned write,
+       the coefficient window's included, changes nothing and gets
+       ``pslverr`` = 0.
+   * - ``frame_ctrl``
+     - A held ``sync_line`` is dropped in the cycle that starts the frame,
+       and one sampled in that cycle is kept for line 0 and sets ``OVERRUN``.
+       Line 0 waits until every fill of the frame start has been granted or
+       dropped, which the allocator's ``dropped`` now tells it.
+   * - ``shadow_regs``
+     - The core running flag rises 32 cycles after the core reset ends, on
+       the status counter, so a reset of two cycles gives a low level longer
+       than two periods of the slowest ``pclk``.
+   * - ``vscale``
+     - No pass starts in the cycle of the layer's frame start, so no line
+       request of an abandoned row reaches the fetch unit.
+
+``eco/rtl_fix.patch`` holds these changes and is applied after release 1.5's
+patches, and ``eco/revision_fix.patch`` sets the minor release to 6 in the RTL
+and the testbench. The block is synthesized and laid out again by release
+1.4's settings on release 1.5's outline, pins, pin order and macro places
+(``make fix`` in ``build/fix``). A functional ECO on release 1.5's database
+was not chosen, because the change reaches four units, a new port between the
+allocator and frame control, and the row sequencer of all four layers, where
+the new layout of the whole block closes in a few minutes with the settings
+that release 1.4 was signed off with. The eight-bank derivative takes the same
+patch after its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (sign-off, whole run)
+     - Release 1.5
+     - Release 1.6
+   * - worst setup at SS, worst hold at FF
+     - +57.7 ps, +12.7 ps
+     - +66.1 ps, +14.7 ps
+   * - worst crossbar setup slack (bank)
+     - 99.9 ps (4)
+     - 65.7 ps (3)
+   * - power at the workload, TT
+     - 38.57 mW
+     - 38.44 mW
+   * - cell area
+     - 11,265.4 um2
+     - 11,252.5 um2
+   * - static drop, worst rail
+     - 0.50%
+     - 0.58%
+
 Eight-bank derivative
 ---------------------
 
-Release 2.0 is release 1.5's function at ``NUM_BANKS`` = 8, with eight line
+Release 2.0 is release 1.6's function at ``NUM_BANKS`` = 8, with eight line
 bank macros and the coefficient macro, nine macros in all. It is laid out
 anew on an L-shaped outline sized for it. Every target of the section
 "Targets" stays as it is. The derivative's locked limits are release 1.0's
 with a cell ceiling of 124,000, and its configuration adds release 1.4's power
-goal of at most 42.0 mW at the workload. Releases 1.0 to 1.5 are still built
-as released. The build applies release 1.5's patches and
-``eco/rtl_8bank.patch`` to a copy of the sources and runs synthesis and the
+goal of at most 42.0 mW at the workload. Releases 1.0 to 1.6 are still built
+as released. The build applies release 1.5's patches,
+``eco/rtl_8bank.patch`` and ``eco/rtl_fix.patch`` to a copy of the sources and runs synthesis and the
 whole layout flow in ``build/8bank`` (``make 8bank``).
 
 Function
@@ -2214,7 +2283,9 @@ RTL freeze
 
 The first full pass calls for no RTL change, so the derivative's RTL is frozen
 at commit 77f8a0b (``eco/rtl_8bank.patch`` on release 1.5's patches). A later
-RTL change needs a reason from a report, a review or a failing test. The
+RTL change needs a reason from a report, a review or a failing test. The RTL
+changed once since, for the five faults at the ports that the section "Port
+fault release" mends. The
 outline derived from the frozen netlist is 264.00 x 257.04 um with the notch
 from (132.00, 128.52), a box of 67,858.6 um\ :sup:`2`. The floorplan keeps
 that box from now on (``flow/outline_frozen.tcl``, set in
