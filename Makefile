@@ -803,7 +803,8 @@ lp-classes:
 RELEASE_FILES = eco/jericho_scl.def eco/jericho_scl.v eco/jericho_scl.spef blend/layout/jericho_scl.def \
   blend/layout/jericho_scl.v blend/layout/jericho_scl.spef g1100/eco/jericho_scl.def g1100/eco/jericho_scl.v \
   g1100/eco/jericho_scl.spef lp/eco/jericho_scl.def lp/eco/jericho_scl.v lp/eco/jericho_scl.spef \
-  revision/layout/jericho_scl.def revision/layout/jericho_scl.v revision/layout/jericho_scl.spef
+  revision/layout/jericho_scl.def revision/layout/jericho_scl.v revision/layout/jericho_scl.spef \
+  fix/eco/jericho_scl.def fix/eco/jericho_scl.v fix/eco/jericho_scl.spef
 RELEASE_CHECKSUMS = $(CURDIR)/runs/release_checksums.txt
 .PHONY: release-checksums release-checksums-check release-checksums-selftest
 release-checksums:
