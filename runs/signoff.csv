@@ -28,19 +28,19 @@ jericho_scl_1100,synth_cells,61482
 jericho_scl_1100,timed_endpoints,58632
 jericho_scl_1100,wire_length_um,626182
 jericho_scl_8bank,bench_cycles_per_pixel,4
-jericho_scl_8bank,cell_area_um2,11524.5
+jericho_scl_8bank,cell_area_um2,11570.7
 jericho_scl_8bank,core_area_um2,66725.5
 jericho_scl_8bank,die_area_um2,67858.6
 jericho_scl_8bank,excepted_endpoints,2468
 jericho_scl_8bank,exceptions,18
-jericho_scl_8bank,hold_slack_ns,0.012831
+jericho_scl_8bank,hold_slack_ns,0.012459
 jericho_scl_8bank,max_delays_ns,6
 jericho_scl_8bank,period_ns,1
-jericho_scl_8bank,power_mw,39.6349
-jericho_scl_8bank,setup_slack_ns,0.031752
-jericho_scl_8bank,synth_cells,62515
-jericho_scl_8bank,timed_endpoints,59962
-jericho_scl_8bank,wire_length_um,662662
+jericho_scl_8bank,power_mw,39.9882
+jericho_scl_8bank,setup_slack_ns,0.03542
+jericho_scl_8bank,synth_cells,62258
+jericho_scl_8bank,timed_endpoints,59983
+jericho_scl_8bank,wire_length_um,691026
 jericho_scl_blend,bench_cycles_per_pixel,4
 jericho_scl_blend,cell_area_um2,11399.3
 jericho_scl_blend,core_area_um2,61636.3
@@ -55,6 +55,20 @@ jericho_scl_blend,setup_slack_ns,0.028164
 jericho_scl_blend,synth_cells,60746
 jericho_scl_blend,timed_endpoints,58632
 jericho_scl_blend,wire_length_um,637190
+jericho_scl_fix,bench_cycles_per_pixel,4
+jericho_scl_fix,cell_area_um2,11252.5
+jericho_scl_fix,core_area_um2,61636.3
+jericho_scl_fix,die_area_um2,62726.4
+jericho_scl_fix,excepted_endpoints,2468
+jericho_scl_fix,exceptions,18
+jericho_scl_fix,hold_slack_ns,0.014743
+jericho_scl_fix,max_delays_ns,6
+jericho_scl_fix,period_ns,1
+jericho_scl_fix,power_mw,38.4356
+jericho_scl_fix,setup_slack_ns,0.066073
+jericho_scl_fix,synth_cells,60666
+jericho_scl_fix,timed_endpoints,58671
+jericho_scl_fix,wire_length_um,632871
 jericho_scl_lp,bench_cycles_per_pixel,4
 jericho_scl_lp,cell_area_um2,11265.4
 jericho_scl_lp,core_area_um2,61636.3
