@@ -432,10 +432,12 @@ In the layer registers n is 0 to 3, and in the coefficient window word is 0 to
      - The core has left a reset and runs with a cleared configuration. The
        bit is set on the rising edge of a synchronised flag that the core
        raises 32 ``clk`` cycles after it leaves reset, so every core reset of
-       at least two cycles sets it. If both resets are released together, the
-       synchronised flag rises after the APB side has left its reset at every
-       ``pclk`` that *Jericho-SCL Integration Notes*, section "Clocks",
-       allows, and the bit is set then too.
+       at least two cycles while the APB side runs sets it. If both resets are
+       released together, the synchronised flag rises after the APB side has
+       left its reset at every ``pclk`` that *Jericho-SCL Integration Notes*,
+       section "Clocks", allows, and the bit is set then too. If the core
+       leaves reset so much earlier that the flag rises while the APB side is
+       still in reset, the bit stays 0.
    * - ``IRQ_ENABLE``
      - 9:0
      - enables

@@ -1880,7 +1880,7 @@ patch after its own.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (sign-off, whole run)
+   * - Figure (sign-off's whole runs, release 1.6's at commit c25b1e6)
      - Release 1.5
      - Release 1.6
    * - worst setup at SS, worst hold at FF

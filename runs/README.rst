@@ -68,6 +68,12 @@ Record  Commit   Cells   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow   
 18      0402ebd  62,515  ECO, routed  0         0         +13.0      655 tracks, 0 short    0    strip blocked
 18      0402ebd  62,515  sign-off     +23.7     0         +12.9      n/a                    0    strip blocked
 18      84f0e7e  62,515  sign-off     +31.8     0         +12.8      n/a                    0    PASS, new machine
+19      e9860c0  60,666  ECO, routed  0         0         +15.1      1,653 tracks, 0 short  0    release 1.6
+19      e9860c0  60,666  sign-off     +66.1     0         +14.7      n/a                    0    FAIL, 1 fault
+19      c25b1e6  60,666  sign-off     +66.1     0         +14.7      n/a                    0    PASS, release 1.6
+19      e9860c0  62,258  ECO, routed  0         0         +12.6      1,477 tracks, 0 short  0    8 banks, mended
+19      e9860c0  62,258  sign-off     +35.4     0         +12.5      n/a                    0    FAIL, 1 fault
+19      c25b1e6  62,258  sign-off     +35.4     0         +12.5      n/a                    0    PASS, 8 banks
 ======  =======  ======  ===========  ========  ========  =========  =====================  ===  ============
 
 WNS, TNS and hold are the flow's own figures at the slow corner, except in the sign-off and release rows,
@@ -104,14 +110,18 @@ no edge was short of real tracks. ``signoff.csv`` holds the main figures of the 
   at the ports and checked by invariants, and why none gained a testbench run
 - 18-eight-bank-measurements.rst: the eight-bank derivative's power with every bank owned, its second layout
   with another seed, where its global route's overflow lies, and its rebuild on a replaced build machine
+- 19-port-faults.rst: release 1.6, five faults at the ports mended in the RTL of release 1.5 and of the
+  eight-bank derivative, their testbench runs and planted faults, both blocks laid out again, and their
+  whole runs
 - release_checksums.txt: SHA-256 of each release's final DEF, netlist and SPEF, written by ``make
-  release-checksums`` (releases 1.0 to 1.4 from the release build of release 1.4, release 1.5 from the
-  project's build, which the release build of commit b16f23f equals)
+  release-checksums`` (written again with release 1.6's files from the project's build on a replaced
+  machine, in which releases 1.0 to 1.5 came out as in the release builds of their own commits)
 - final/: excerpts of release 1.0's last whole run's reports, written by ``make excerpts``
 - final-blend/: excerpts of the blend-mode ECO's last whole run's reports (release 1.2), written by ``make blend-excerpts``
 - final-1100/: excerpts of the speed grade's last whole run's reports (release 1.3), written by ``make grade-excerpts``
 - final-lp/: excerpts of release 1.4's last whole run's reports and its spare groups, written by ``make lp-excerpts``
 - final-revision/: excerpts of release 1.5's last whole run's reports, its changes, wire, taps, new paths and
   spare groups, written by ``make revision-excerpts``
+- final-fix/: excerpts of release 1.6's last whole run's reports and its spare groups, written by ``make fix-excerpts``
 - final-8bank/: excerpts of the eight-bank derivative's whole run's reports, its outline, macro clock offsets,
   tree levels, placed path classes and spare groups, written by ``make 8bank-excerpts``

@@ -13,10 +13,12 @@ synthesized, placed and routed again from the patched RTL on the same outline, p
 is release 1.2's block laid out again at 1.0 GHz with each macro's clock gated by access, less power and
 cell area, and spare cells for a metal-only fix. Release 1.5 adds a read-only `REVISION` register to
 release 1.4 by a change in the metal layers alone, wired from release 1.4's spare cells on its final routed
-database. Release 1.5 is the current one. The eight-bank derivative, release 2.0, is release 1.5's function
-at eight line banks on a taller outline; it has passed its first whole sign-off run and is not yet released.
+database. Release 1.6 mends five faults at the ports of release 1.5 and is laid out again from the
+patched RTL on release 1.5's outline and pins; it is the current one. The eight-bank derivative, release
+2.0, is release 1.6's function at eight line banks on a taller outline; it has passed its whole sign-off run
+and is not yet released.
 
-<img src="doc/layout_revision.png" alt="Layout of the routed release 1.5 block, the used cells in red and the changed nets by layer" width="420">
+<img src="doc/layout_fix.png" alt="Placement of the routed release 1.6 block, spare cells in red" width="420">
 
 ## Targets and results
 
@@ -27,7 +29,8 @@ placed beside the project's checkout and built from an empty build folder, recor
 way, recorded under `jericho_scl_1100` (run record *Release 1.3, the 1.1 GHz speed grade*). Release 1.4's
 come from `make signoff` on a clean clone of commit e8f9649, recorded under `jericho_scl_lp` (run record
 *Release 1.4, power and area recovery*). Release 1.5 (from `make signoff` on a clean clone of commit b16f23f, recorded under `jericho_scl_revision`) keeps every target and figure of release 1.4 but those
-that its section below gives. Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
+that its section below gives. Release 1.6's are in its section below, from its whole run at commit c25b1e6,
+recorded under `jericho_scl_fix`. Release 1.1's are in its section below and in the run record *Blend-mode ECO*. Each row
 names the run or check that measured it, and the run records in [runs/](runs/README.rst) give the history.
 
 | Target | Specification | Release 1.0 | Release 1.2 | Release 1.3 | Release 1.4 | Where |
@@ -53,7 +56,8 @@ names the run or check that measured it, and the run records in [runs/](runs/REA
 ## What is closed and what is open
 
 The block is **not signed off**: only `SIGNOFF PASS` at the release bars would sign it off, and each
-release run fails on the mutation check. Release 1.5's configuration, `signoff/jericho_scl_revision.toml`,
+release run fails on the mutation check. Release 1.6's configuration, `signoff/jericho_scl_fix.toml`, gives
+`SIGNOFF PASS` in its whole run at commit c25b1e6 (30 checks passed, the frozen check on release 1.5's ports, pins, pin order and outline, the goals on power and cell area, and the sixteen planted faults, the five port faults among them), and its `--release` run fails only on the mutation check (24 of 30 by the main bench, bar 26). Release 1.5's configuration, `signoff/jericho_scl_revision.toml`,
 gives `SIGNOFF PASS` in its whole run from a clean clone of commit b16f23f (30 checks passed, the frozen check on release 1.4's final DEF with
 its base layers and every layer from V4 up among them, and all nine goals met: no cell added, removed, moved
 or resized, 12 nets rerouted against the plan's 12, and release 1.4's power and area goals), and its
@@ -75,13 +79,14 @@ final netlist, scan shift, the four-state reset check, the clock gate checks on 
 release 1.4's spare cover, and the read-back of every hand-off view.
 
 The eight-bank derivative's configuration, `signoff/jericho_scl_8bank.toml`, gives `SIGNOFF PASS` in its
-first whole run (30 checks, commit ece75e5); its release run, views for hand-off and the outline goal belong
-to release 2.0 (section "Release 2.0" below).
+first whole run (30 checks, commit ece75e5) and `SIGNOFF PASS` (30 checks, twenty-four planted faults) in its whole run on the mended RTL at commit
+c25b1e6; its release run, views for hand-off and the outline goal belong to release 2.0 (section "Release
+2.0" below).
 
 Open, with reasons in `signoff/pending` and the run records:
 
 - The mutation check at a release: the main bench catches 25 of 30 mutants over all modules in releases 1.2
-  and 1.3 (24 of 30 in releases 1.0 and 1.4, 25 of 30 in release 1.5), against a bar of 26. Three survivors only keep a clock gate running where no
+  and 1.3 (24 of 30 in releases 1.0, 1.4 and 1.6, 25 of 30 in release 1.5), against a bar of 26. Three survivors only keep a clock gate running where no
   register behind it changes, so no port shows them. The clock gate check catches all three, but sign-off
   refuses a main bench that reaches inside the design, and an extra bench does not count at a release
   (run record *Clock gate check*). Two more need an arbitration loss or a one-cycle core reset on the cycle
@@ -402,20 +407,85 @@ Open items of release 1.5, the first as the row `revision-release-mutants` of `s
 | Four-state check in sign-off | not applied there | sign-off's bench runs in two states, so the four-state check acts in the project's own runs and in one planted fault |
 | XOR for OR on two bits | proved, not structural | rests on word 7's old read value being 0, which sign-off's equivalence proof confirms for this release |
 
-The picture at the top, generated by `make revision-picture`, shows release 1.5's block with the five used
+<img src="doc/layout_revision.png" alt="Layout of the routed release 1.5 block, the used cells in red and the changed nets by layer" width="420">
+
+The picture, generated by `make revision-picture`, shows release 1.5's block with the five used
 cells in red and the twelve changed nets by layer (M2 green, M3 blue, M4 orange);
 `doc/layout_revision_zoom.png` shows the change around the APB registers.
 
-## Release 2.0, eight-bank derivative (first full pass)
+## Release 1.6
 
-Release 2.0 is release 1.5's function at `NUM_BANKS` = 8, with eight line bank macros and the coefficient
+Release 1.6 is release 1.5's function with five faults at the ports mended: a write to an address with
+`paddr[1:0]` other than 0 now changes nothing, a `sync_line` in the cycle after `sync_frame` at an idle block
+starts line 0 and sets `OVERRUN`, line 0 waits until the windows that fill at the frame start have their
+grants, every core reset of two cycles or more sets `STATUS.CORE_RESET`, and no line request of an abandoned
+fill follows a frame start (*Jericho-SCL Specification*, section "Port fault release"). `REVISION` reads
+0x0000_0106. `make fix` applies release 1.5's patches, `eco/rtl_fix.patch`, `eco/bench_fix.patch` and
+`eco/revision_fix.patch` to a copy of the sources in `build/fix/` and lays the block out again by release
+1.4's settings (`flow/config_lp.mk`) on release 1.5's outline, pins, pin order and macro places. A functional
+ECO on release 1.5's routed database was not made, because the change reaches four units, a new port between
+two of them and the row sequencer of all four layers. `signoff/jericho_scl_fix.toml` signs it off under the
+specification's locked limits with a `[frozen]` table on release 1.5's final DEF (ports, pins, pin order,
+outline), release 1.4's power and cell area goals, and release 1.5's planted faults with the five port faults
+put back one at a time. The run record *Release 1.6: five faults at the ports mended, and the derivative
+laid out again* gives the faults, tests and runs. Release 1.5's metal-change scripts (`flow/revision_*.tcl`,
+`scripts/revision_*.py`) stay in the build only to rebuild release 1.5 as released at commit b16f23f.
+
+The whole run and the release bars ran in the project's build, which started from an empty build folder on
+this build machine; in the same build, releases 1.0 to 1.5 came out byte for byte as recorded
+(`make release-checksums-check`, now over eighteen files with release 1.6's). A clone of commit 4862b24 with an
+empty build folder built release 1.6 and the derivative with `make fix` and `make 8bank` in 5 min 49 s, and
+their final DEF, netlist and SPEF were byte for byte those of the project's build. CI (`.ci/run` with an empty
+`HOME`, in a clone of commit 4862b24) passed in 9 min 56 s with release 1.6's checks in it, while other runs
+went beside it.
+
+| Run | Verdict | Checks |
+|---|---|---|
+| release 1.6, `signoff/jericho_scl_fix.toml`, first whole run at commit e9860c0 | `SIGNOFF FAIL` | 29 passed; the faults check missed `fix_abandon_request`, which the run `fix_abandon` then caught only at one start phase (run record) |
+| release 1.6, `signoff/jericho_scl_fix.toml`, whole run at commit c25b1e6, recorded | `SIGNOFF PASS` | 30 passed: lock, frozen (4 of 4), goals (4 of 4), mutants (27 of 30 and 16 of 20 with the gate bench) and faults (16 of 16) among them |
+| release 1.6, `--release` | `SIGNOFF FAIL` | 30 passed, record (16 of 16) and faults among them; the mutation check fails at 24 of 30 by the main bench, bar 26 |
+| own checks of release 1.6 | all passed | floorplan and scan targets, SLVT share, crossbar slack, the workloads on the final netlist, scan shift, four-state reset check, gate bench, spare cover, the design file's twelve runs in four states on the RTL and the final netlist, clock report and the read-back of every view |
+
+| Figure | Release 1.5 | Release 1.6 |
+|---|---|---|
+| Setup at SS, hold at FF (func) | +57.7 ps, +12.7 ps | +66.1 ps, +14.7 ps |
+| Crossbar slack by bank | 99.9 ps worst (bank 4) | 65.7 ps worst (bank 3); banks 0 to 6: 109.7, 99.4, 126.3, 65.7, 141.7, 108.1, 145.5 ps |
+| Requirement 2 on the final netlist | 4.0 cycles per pixel | 4.0, worst line 2,922 cycles; the blend workload 4.0 |
+| Power at the workload, TT (goal 42.0 mW) | 38.57 mW | 38.44 mW |
+| Static drop, worst rail | 0.50% | 0.58% |
+| Cells at synthesis, placed; cell area (goal 11,399 um²) | 60,709 (release 1.4's netlist), 75,538; 11,265.4 um² | 60,666, 75,198; 11,252.5 um² |
+| Utilization after placement, SLVT share | 45.5%, 4.20% | 45.4%, 4.47% |
+| `clk` tree | 701 buffers and gates, 9 to 12 levels | 649, 7 to 9 levels; insertion 281.4 to 430.0 ps at SS |
+| Bank macro clock after its registers, SS, at the tree stage | +64 to +70 ps | +77.6 to +83.4 ps |
+| Spare groups complete | 45 | 46, every logic cell within 26.9 um of one |
+| Global route overflow | n/a | 1,653 tracks, none short (release 1.4's layout: 777); 0 routing violations |
+| DRC, LVS | no marker beyond the stock rules, clean | the same |
+| Mutation check, whole run and main bench alone | 28 and 25 of 30 | 27 and 24 of 30 |
+| Testbench in four states, 12 runs on the RTL and the final netlist | no unknown output | no unknown output, the five port fault runs among them |
+
+Open items of release 1.6, the first as the row `fix-release-mutants` of `signoff/pending`:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutation check at a release | 24 of 30 by the main bench (80%), bar 26; 27 of 30 with the gate bench | three survivors only keep a clock gate running, which the gate bench catches; three survive every bench: frame_ctrl's fill request without its reset (9), layer 3's vertical row state over a frame start (21) and a bank arrival register that a new request may overwrite (23), the kinds that releases 1.4 and 1.5 left |
+| Macro clock target | +77.6 to +83.4 ps at the tree stage against +35 ps | one buffer moves a macro's clock by about 70 ps, as in release 1.4 |
+| Global route | 1,653 tracks over the adjusted capacity, none short | routed with no violation; not studied for this layout |
+
+The picture at the top, generated by `make fix-picture`, shows release 1.6's placement with the seven banks in
+the south row and the coefficient file in the south-west corner, as in release 1.4, and its 460 spare cells
+in red.
+
+## Release 2.0, eight-bank derivative (not yet released)
+
+Release 2.0 is release 1.6's function at `NUM_BANKS` = 8, with eight line bank macros and the coefficient
 macro, laid out anew on an L-shaped outline of 264.00 x 257.04 um derived from its netlist (*Jericho-SCL
 Specification*, section "Eight-bank derivative"). Two four-tap and two bilinear layers can then be scaled
 vertically at once, and `REVISION` reads 0x0000_0200. `make 8bank` applies release 1.5's patches,
-`eco/rtl_8bank.patch` and `eco/bench_8bank.patch` to a copy of the sources in `build/8bank/` and runs
-synthesis and the whole flow there with `flow/config_8bank.mk`. `signoff/jericho_scl_8bank.toml` signs it
-off under the derivative's locked limits, with a `[frozen]` table on release 1.5's port list and pin order,
-release 1.4's power goal and nineteen planted faults, six of them on bank 7. The plan's fifteen review
+`eco/rtl_8bank.patch`, `eco/bench_8bank.patch` and release 1.6's `eco/rtl_fix.patch` and
+`eco/bench_fix.patch` to a copy of the sources in `build/8bank/` and runs synthesis and the whole flow there
+with `flow/config_8bank.mk`. `signoff/jericho_scl_8bank.toml` signs it off under the derivative's locked
+limits, with a `[frozen]` table on release 1.5's port list and pin order, release 1.4's power goal and
+twenty-four planted faults, six of them on bank 7 and five the port faults that release 1.6 mends. The plan's fifteen review
 findings are rows E1 to E15 of *Jericho-SCL Design Review*, and the run record *Release 2.0, eight-bank
 derivative: first full pass* gives the history.
 
@@ -424,6 +494,11 @@ This job takes the derivative to its first full pass and its RTL freeze. The fir
 77f8a0b and the outline at 264.00 x 257.04 um, a box of 67,858.6 um². The outline goal joins the
 derivative's limits with release 2.0. The hand-off views, the release run and release 2.0 itself are the
 next job.
+
+The port faults that release 1.6 mends were in the derivative too, so its RTL changed after the freeze by
+`eco/rtl_fix.patch`, and it was laid out again from the new netlist (62,258 cells at synthesis) on the frozen
+outline. Its whole run at commit c25b1e6 gave **`SIGNOFF PASS`** (30 checks, the twenty-four planted faults among them). The figures of the first pass below are those of
+commit ece75e5, and the column "Eight banks, mended" those of the new layout.
 
 A clone of commit 3ee6f83 beside the project's checkout ran `make signoff` from an empty build folder. All
 fifteen release files of releases 1.0 to 1.5 came out byte for byte (`make release-checksums-check`), the
@@ -440,21 +515,22 @@ rebuild*) again matched all fifteen release files, gave every configuration its 
 derivative's DEF, netlist and SPEF byte for byte and passed every own check; CI passed there in 8 min 23 s at
 commit a735458, beside other runs, and in 8 min 2 s at commit 3db121b on an otherwise idle machine.
 
-| Figure | Release 1.4 | Release 1.5 | Eight banks |
+| Figure | Release 1.5 | Eight banks, first pass | Eight banks, mended |
 |---|---|---|---|
-| Setup at SS, hold at FF (func; shift) | +57.7 ps, +12.7 ps; +849.3 ps, +12.7 ps | the same | +31.8 ps, +12.8 ps; +830.8 ps, +12.8 ps |
-| Crossbar slack by bank | 99.9 ps worst (bank 4), seven banks | the same | 102.7 ps worst (bank 7); banks 0 to 7: 124.2, 138.7, 117.4, 116.6, 125.8, 123.2, 133.1, 102.7 ps |
-| Requirement 2 on the final netlist | 4.0 cycles per pixel | 4.0 | 4.0; the eight-bank run (`b8_sustain`, every bank owned) 4.0 |
-| Power at the workload, TT (goal 42.0 mW) | 38.60 mW | 38.57 mW | 39.63 mW |
-| Static drop, worst rail | 0.50% | 0.50% | 0.64% (10.1 mW of macro power) |
-| Power and drop with every bank owned (`b8_sustain` as the workload), TT | not run | not run | 39.13 mW, 0.63% (`make 8bank-fullpool-power`) |
-| Utilization after placement | 45.5% | 45.5% | 45.5% of 49,773 um² |
-| SLVT share | 4.20% | 4.20% | 3.35% |
-| `clk` tree | 701 buffers and gates, 9 to 12 levels | the same | 642, 7 to 9 levels; insertion 285.6 to 423.2 ps at SS |
-| Bank macro clock after its registers, SS | +64 to +70 ps | the same | +59.3 to +74.4 ps (FF +27.0 to +38.1) |
-| Cells at synthesis, placed; cell area | 60,782, 75,538; 11,265.4 um² | the same | 62,515, 77,299; 11,524.5 um² |
+| Setup at SS, hold at FF (func; shift) | +57.7 ps, +12.7 ps; +849.3 ps, +12.7 ps | +31.8 ps, +12.8 ps; +830.8 ps, +12.8 ps | +35.4 ps, +12.5 ps |
+| Crossbar slack by bank | 99.9 ps worst (bank 4), seven banks | 102.7 ps worst (bank 7); banks 0 to 7: 124.2, 138.7, 117.4, 116.6, 125.8, 123.2, 133.1, 102.7 ps | 65.0 ps worst (bank 2); banks 0 to 7: 91.9, 142.3, 65.0, 134.8, 115.3, 131.0, 109.4, 97.4 ps |
+| Requirement 2 on the final netlist | 4.0 cycles per pixel | 4.0; the eight-bank run (`b8_sustain`, every bank owned) 4.0 | 4.0; `b8_sustain` 4.0 |
+| Power at the workload, TT (goal 42.0 mW) | 38.57 mW | 39.63 mW | 39.99 mW |
+| Static drop, worst rail | 0.50% | 0.64% (10.1 mW of macro power) | 0.44% |
+| Power and drop with every bank owned (`b8_sustain` as the workload), TT | not run | 39.13 mW, 0.63% (`make 8bank-fullpool-power`) | not run |
+| Utilization after placement | 45.5% | 45.5% of 49,773 um² | 45.4% |
+| SLVT share | 4.20% | 3.35% | 4.37% |
+| `clk` tree | 701 buffers and gates, 9 to 12 levels | 642, 7 to 9 levels; insertion 285.6 to 423.2 ps at SS | 750, registers at depth 8 or 9; insertion 306.2 to 453.3 ps at SS |
+| Bank macro clock after its registers, SS | +64 to +70 ps | +59.3 to +74.4 ps (FF +27.0 to +38.1) | +63.5 to +85.2 ps (FF +27.1 to +41.8) |
+| Cells at synthesis, placed; cell area | 60,709 (synthesis of the patched RTL), 75,538; 11,265.4 um² | 62,515, 77,299; 11,524.5 um² | 62,258, 77,470; 11,570.7 um² |
+| Global route overflow | n/a | 2,060 tracks, none short | 1,477 tracks, none short |
 | DRC, LVS | no marker beyond the stock rules, clean | the same | the same |
-| Mutation check, whole run and main bench alone | 27 and 24 of 30 | 28 and 25 of 30 | 27 and 24 of 30 |
+| Mutation check, whole run and main bench alone | 28 and 25 of 30 | 27 and 24 of 30 | 27 and 24 of 30 |
 
 With every bank owned, sign-off's power check with the sustained eight-bank run as the workload measured
 39.13 mW and a drop of 0.63%, 0.51 mW below requirement 2's workload: owning bank 7 adds 0.25 mW, and the
@@ -474,8 +550,8 @@ Open items of the derivative, for its closure:
 | Item | Figure | Cause |
 |---|---|---|
 | Mutation check at a release (`signoff run --release`: `SIGNOFF FAIL` on it alone; row `8bank-release-mutants`) | 24 of 30 by the main bench, bar 26 | 0, 17 and 28 only reach a clock gate, which the gate bench catches; survivors 10 and 25 as in releases 1.4 and 1.5, 21 (layer 3's row state over a frame start, not caught by a run written for it); 92, 94, 95, 102 in the vertical filter's control. Traced by hand, six change no output under legal stimulus and 92 moves one line request by a cycle (run record *Eight-bank derivative: mutation survivors*) |
-| Macro clock window 35 +/- 20 ps | +59.3 to +74.4 ps at SS | one BUFx2 moves a macro clock by about 70 ps |
-| Global route | 2,060 tracks over the adjusted capacity, none short (1,986 in the second layout) | routed with no violation; the plan asked for no overflow. Nearly all of it is local wiring in two bands, in both layouts: the 8.64 um strip of rows under the bank row, whose cells reach the block only along the strip to a pin channel, and the north ends of the pin channels above the row. A trial with soft placement blockages under the bank macros (`make 8bank-strip-trial`) left 655, nearly all on M6, with 0 routing violations and timing met at the flow's ECO stage; it is not yet part of `make 8bank` |
+| Macro clock window 35 +/- 20 ps | +63.5 to +85.2 ps at SS in the mended layout (+59.3 to +74.4 ps in the first pass) | one BUFx2 moves a macro clock by about 70 ps |
+| Global route | 1,477 tracks over the adjusted capacity in the mended layout, none short (2,060 in the first pass, 1,986 in its second layout) | routed with no violation; the plan asked for no overflow. Nearly all of it is local wiring in two bands, in both layouts: the 8.64 um strip of rows under the bank row, whose cells reach the block only along the strip to a pin channel, and the north ends of the pin channels above the row. A trial with soft placement blockages under the bank macros (`make 8bank-strip-trial`) left 655, nearly all on M6, with 0 routing violations and timing met at the flow's ECO stage; it is not yet part of `make 8bank` |
 
 ## Using the repository
 
@@ -486,9 +562,9 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, the speed grade configuration's lock, design and bench checks on its own patched copy, release 1.4's likewise, release 1.5's, and for the eight-bank derivative its configuration's lock, design and bench checks, its model's self-test, its cases, its flow through placement and the early sign-off run on that placement. |
-| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, the 1.1 GHz speed grade (release 1.3), release 1.4, release 1.5's metal-only change and the eight-bank derivative, each with its views and picture. A stage runs again only when its inputs' content changes. |
-| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` and `signoff/jericho_scl_lp.toml` side by side with `--record`, then `signoff/jericho_scl_revision.toml` and `signoff/jericho_scl_8bank.toml` with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the six runs. |
+| `make -j 2 ci` | The test command that CI runs (through `.ci/run`, which first installs what it uses): model self-test, cases against a fresh generation, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the reset X-check, placement with the floorplan check, equivalence of the placed netlist, the early sign-off run on the placed DEF, for the blend-mode ECO the patched model's self-test, its cases, and the ECO configuration's lock, design and bench checks on the patched copy, the speed grade configuration's lock, design and bench checks on its own patched copy, release 1.4's likewise, release 1.5's, release 1.6's with its port fault runs against a fresh generation (`make fix-cases-check`), and for the eight-bank derivative its configuration's lock, design and bench checks, its model's self-test, its cases, its flow through placement and the early sign-off run on that placement. |
+| `make` | Every stage from the RTL to the GDS, release 1.0's timing ECO, its hand-off views and layout picture, the blend-mode ECO (release 1.2) with its views and picture, the 1.1 GHz speed grade (release 1.3), release 1.4, release 1.5's metal-only change, release 1.6 and the eight-bank derivative, each with its views and picture. A stage runs again only when its inputs' content changes. |
+| `make signoff` | `make`, then the configurations (`signoff/jericho_scl.toml` and `signoff/jericho_scl_blend.toml` side by side against their committed records, then `signoff/jericho_scl_1100.toml` and `signoff/jericho_scl_lp.toml` side by side with `--record`, then `signoff/jericho_scl_revision.toml`, `signoff/jericho_scl_fix.toml` and `signoff/jericho_scl_8bank.toml` with `--record`), each release's own checks, clock report and views' read-back side by side, both ECO releases' congestion, the ECO's rerouted nets by class, and the excerpts of the six runs. |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist, and SDC for each mode in `build/views/`. |
 | `make views-check` | Reads each view back (LEF, GDS, Liberty against the routed block, netlist with SPEF and SDC against `runs/signoff.csv`) into `build/views/readback/`. |
 | `make clock-report` | Clock insertion delay, skew, levels and buffer counts of the routed block at each corner. |
@@ -524,6 +600,10 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make revision-own-checks`, `make revision-selftests` | The own checks on release 1.5's files: the tap query (`make revision-taps`), the spare cover with the used cells (`make revision-spares`), the new paths at SS and FF (`make revision-paths`), the wire by layer (`make revision-wire`), the workloads and scan shift on the final netlist, and the four-state testbench runs on the RTL and the final netlist (`make revision-bench-x`, `make revision-netlist-x`); and their self-tests. |
 | `make lp-record-bench-x`, `make lp-record-netlist-x` | Release 1.5's testbench in four states on release 1.4's RTL and final netlist, expecting 0 at 0x01C (`+revision=0`). |
 | `make revision-picture`, `make revision-excerpts`, `make signoff-revision-release` | Release 1.5's layout pictures, short excerpts of its last whole run and checks into `runs/final-revision/`, and the release bars on its configuration into `build/signoff/jericho_scl_revision_release/`. |
+| `make fix` | Release 1.6: its patched copy, synthesis and the whole flow by release 1.4's settings with the spare groups, the macro clock stage and the ECO stage, into `build/fix/`; `make fix-synth`, `fix-place`, `fix-cts` and `fix-route` stop at a stage. |
+| `make fix-views`, `make fix-views-check`, `make fix-clock-report`, `make fix-classes CLASSES_STAGE=place` | Release 1.6's views in `build/fix/views/`, their read-back against its record, its clock report, and its slack by path class after a stage. |
+| `make fix-own-checks`, `make fix-selftests` | The own checks on release 1.6's files (floorplan, SLVT, crossbar by bank, scan shift, X-check, the workloads on the final netlist, the gate bench, spare cover, and the design file's runs in four states on the RTL and the final netlist, `make fix-bench-x` and `make fix-netlist-x`) and their self-tests. |
+| `make signoff-fix`, `make signoff-fix-release`, `make fix-picture`, `make fix-excerpts`, `make fix-cases-check` | Release 1.6's whole run with `--record`, its release bars into `build/signoff/jericho_scl_fix_release/`, its layout picture, excerpts into `runs/final-fix/`, and the port fault runs against a fresh generation. |
 | `make 8bank` | The eight-bank derivative: its patched copy, synthesis at `NUM_BANKS` = 8 and the whole flow with the frozen outline, spare groups, the macro clock stage and the ECO stage, into `build/8bank/`; `make 8bank-synth`, `8bank-floorplan`, `8bank-place`, `8bank-cts`, `8bank-route` stop at a stage, and `make 8bank-outline` gives the outline that the netlist derives, by query. |
 | `make 8bank-classes CLASSES_STAGE=place`, `make 8bank-macro-offsets`, `make 8bank-levels` | The derivative's slack by path class (each of the eight banks' crossbar) after a stage, each bank macro's clock against its registers at SS and FF, and the tree's levels by sink class. |
 | `make 8bank-views`, `make 8bank-views-check`, `make 8bank-clock-report` | The derivative's views in `build/8bank/views/`, their read-back against its record, and its clock report. |
@@ -532,7 +612,7 @@ OpenROAD-flow-scripts must be at `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make signoff-8bank`, `make signoff-8bank-release`, `make 8bank-picture`, `make 8bank-excerpts` | The derivative's whole run with `--record`, its release bars into `build/signoff/jericho_scl_8bank_release/`, its layout picture, and excerpts into `runs/final-8bank/`. |
 | `make 8bank-fullpool-power`, `make 8bank-alt-signoff` | Sign-off's power and drop checks on the derivative's layout with the sustained eight-bank run (`+test=b8_sustain`) as the workload, into `build/signoff/8bank-fullpool/`; and a second layout of its netlist with another placement and routing seed on four threads in `build/8bank-alt/`, with sign-off's placement, routing, timing, DRC and LVS checks into `build/signoff/8bank-alt/`. |
 | `make 8bank-power-compare`, `make 8bank-overflow-bands`, `make 8bank-strip-trial`, `make 8bank-strip-signoff` | Power by instance prefix of the derivative's whole run against the full-pool run (after `make signoff-8bank` and `make 8bank-fullpool-power`); where the global route's overflow lies in the derivative's layouts, by band, with the nets' cells and the bands' cell density; the layout trial with soft placement blockages under the bank macros to the routing stage in `build/8bank-strip/`, and on through the ECO stage with sign-off's placement, routing, timing, DRC and LVS checks into `build/signoff/8bank-strip/`. |
-| `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0 to 1.5 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
+| `make release-checksums-check` | Compares the final DEF, netlist and SPEF of releases 1.0 to 1.6 in `build/` with `runs/release_checksums.txt`, which `make release-checksums` wrote from the release build; `make signoff` runs it first. |
 
 `build/` holds every generated file and is not committed. The specification is in [doc/](doc/index.rst),
 the run records in [runs/](runs/README.rst), and the open items in `signoff/pending`.
@@ -542,10 +622,10 @@ the run records in [runs/](runs/README.rst), and the open items in `signoff/pend
 | `rtl/` | SystemVerilog of every unit, one module a file; `rtl/models/` has the macros' simulation models |
 | `tb/` | the self-checking top-level testbench, the owner half of the clock gate check that the speed grade's gate bench adds, and release 1.4's macro clock access check (release 1.5's testbench change is a patch in `eco/`) |
 | `model/` | the bit-exact reference model and the generator of the bench cases |
-| `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, the eight-bank runs (`b8_`), and the planted faults of releases 1.2, 1.4, 1.5 and the derivative |
+| `tests/` | bench cases (generated; the `blend_` runs are the blend-mode ECO's), the X-check and scan shift benches, negative cases of the own checks, the eight-bank runs (`b8_`), release 1.6's port fault runs (`fix_`), and the planted faults of releases 1.2, 1.4, 1.5, 1.6 and the derivative |
 | `constraints/` | SDC for the `func` and `shift` modes and the layout view |
 | `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, release 1.0's timing ECO, the blend-mode ECO (placement, routing and its guard), the views' extraction, the speed grade's settings (`config_1100.mk`), release 1.4's settings, spare groups and macro clock stage, release 1.5's rewiring, routing and final steps, and the derivative's settings and frozen outline |
 | `scripts/` | the own checks (floorplan, SLVT share, crossbar slack, spare cover), the power by group, leakage at a corner, hold buffers by class, clock levels, the views' read-back, the clock report, the slack by path class, the excerpts, the ECO's netlist patch, its `[frozen]` table and its picture, release 1.5's tap query, splice, wire count, new paths and picture, and the derivative's outline query and macro clock offsets |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.2, 1.3, 1.4, 1.5 and the eight-bank derivative, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.6 and the eight-bank derivative, the specification's limits and the open items |
 | `tools/` | everything that names the four tools of the flow, with their versions |
-| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), release 1.4's RTL patch, release 1.5's RTL and testbench patches, the derivative's RTL and testbench patches, and the design files of the patched copies |
+| `eco/` | the blend-mode ECO's patches to the RTL, the constraints, the model and the testbench, the speed grade's constraint patch (909 ps), release 1.4's RTL patch, release 1.5's RTL and testbench patches, the derivative's RTL and testbench patches, release 1.6's RTL, testbench and revision patches, and the design files of the patched copies |
