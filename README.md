@@ -415,7 +415,7 @@ cells in red and the twelve changed nets by layer (M2 green, M3 blue, M4 orange)
 
 ## Release 1.6
 
-Release 1.6 is release 1.5's function with five faults at the ports mended: a write to an address with
+Release 1.6 is commit c8fdf41. It is release 1.5's function with five faults at the ports mended: a write to an address with
 `paddr[1:0]` other than 0 now changes nothing, a `sync_line` in the cycle after `sync_frame` at an idle block
 starts line 0 and sets `OVERRUN`, line 0 waits until the windows that fill at the frame start have their
 grants, every core reset of two cycles or more sets `STATUS.CORE_RESET`, and no line request of an abandoned
